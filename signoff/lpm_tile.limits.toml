@@ -1,0 +1,34 @@
+# lpm_tile: the search tile, hardened once and placed eight times in castlebar_lpm
+kind = "block"
+kit = "asap7"
+
+# planned size: twice the estimate of 26,000 placed cells a tile
+cells = 52000
+
+[limits]
+# 3% of supply at 1.2 times the power-virus power is 2.5% at 1.0 times, since static drop
+# is linear in current; fed at its own M6 supply pins, the tile's share of that total is 1.0%
+# and the top's 1.5%
+ir_drop_pct = 1.0
+
+[power]
+workload = "test=virus"
+
+[routing]
+# tiles route on M1 to M6 only
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# core clock, functional
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+# scan shift at 100 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
