@@ -1,0 +1,191 @@
+============================
+Castlebar-LPM design review
+============================
+
+The plan was reviewed in passes by reviewers who had no part in writing it and who
+had only the requirements and the plan. Each pass worked concrete cases through the
+plan step by step and recomputed its budgets. Three passes, on ordinary operation,
+on limits, errors and mode changes, and on budgets, found R1 to R9. A second pass
+over the revised plan found S1 to S5. F1 to F4 were found while the specification
+was written. Each finding below is fixed in the design or settled in the
+specification, and the last column names the bench run or check that covers it.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The key shift register loaded on the input valid while the match bits moved in
+       every cycle. With key P = 0x0A000000, one idle cycle and key Q = 0, Q is
+       compared partly with P's nibbles and falsely hits 10.0.0.0/8.
+     - high
+     - A valid bit travels with the key, and key stage s loads only when valid[s-1]
+       is set.
+     - ``test=lookups``
+   * - R2
+     - Forwarding held one update. Hits A, B, A with A at 100 leave A at 101, and in
+       A, B, C, A the read of A falls on the edge that writes it, with no rule for
+       that case.
+     - high
+     - Each bank keeps its last three counts (ages 1 to 3) and the youngest match
+       wins. The SRAM model returns the old word on a read at the write edge and has
+       an active-high write mask.
+     - ``test=counters``
+   * - R3
+     - Register accesses shared the lookup's index and increment path. With all
+       lookups hitting index 0, a read of counter 300 in bank 1 either displaced a
+       lookup or waited forever.
+     - high
+     - Each bank has an address mux after K13 and its own capture and forwarding,
+       and register accesses have a return register. An access waits only for the
+       bank it uses.
+     - ``test=idle_bank``
+   * - R4
+     - The toggle handshake broke under a reset of one domain. A core reset during a
+       pending write raised ``rp_ack`` for a write never done, and a register-port
+       reset made the core repeat the last write (counter 5 set to 0 after 1,000
+       hits).
+     - high
+     - The handshake state of both domains is reset by either reset, synchronized
+       into each domain, and no request is taken and no acknowledge raised while the
+       other domain is in reset.
+     - ``test=core_reset``, ``test=reg_reset``, ``test=both_resets``
+   * - R5
+     - The virus run loaded each entry through the register port, 1,536 accesses of
+       about 34 core cycles, which is 51,840 cycles and over the 50,000-cycle limit.
+     - medium
+     - One register address writes an entry field in all eight tiles, so set-up
+       takes 3 x 64 accesses, about 6,500 cycles.
+     - ``test=virus``, which fails at 50,000 cycles
+   * - R6
+     - Match flops had no reset and were enabled by m[s-1] OR m[s]. After reset a
+       key that misses at stage 1 leaves m[2..8] unknown, so ``res_hit`` and
+       ``res_index`` are unknown while ``res_valid`` is 1.
+     - medium
+     - m[1..8] clear synchronously on reset, with the enable widened by reset.
+     - four-state run (``test=lookups`` with ``+xcheck``)
+   * - R7
+     - The tile fed only at its M6 under the bump squares read about 4.2% at its
+       worst alignment with stock straps, and was charged the lateral spread that
+       the top's grid carries.
+     - high
+     - The tile-alone analysis includes the top's M7 to M9 straps and the bumps of
+       each of its eight placements, at 2.5%. Sign-off shares are 1.5% for the top
+       and 1.0% for the tile.
+     - per-tile alignment IR analysis, sign-off IR at both levels, flat IR analysis
+   * - R8
+     - Tile budgets of 0.40 ns each way do not close. ``hit_index`` from ``u_tile3``
+       to K13 needs 0.43 to 0.50 ns on the top side, and 0.40 + 0.40 + 0.027 ns
+       leaves 62 ps for the clock offset between the levels.
+     - medium
+     - Tile inputs get 0.45 ns and outputs 0.62 ns of external delay, and the tiles'
+       clock pins are advanced so that the levels' mean arrivals differ by at most
+       40 ps.
+     - flat timing across the hierarchy at SS and FF in both modes
+   * - R9
+     - SRAM power for IR ignored the virus traffic. All lookups hit index 0, so
+       ``u_cnt_ram0`` is read and written in each cycle (6 mW, about 21 W/mm2),
+       while 3 mW was charged.
+     - medium
+     - Sign-off charges 4 mW for each 256x64 and 6 mW for each 128x64, the flat
+       analysis loads each instance by its access count, and the grid over
+       ``u_cnt_ram0`` is designed for that density.
+     - flat IR analysis with the worst location per rail
+   * - S1
+     - A short core reset just after an acknowledged write left the register side's
+       request toggle at 1 while the core's toggle was reset to 0. The core saw a
+       new request and repeated the held write, which could make an old route valid
+       again.
+     - high
+     - Fixed in the design. The request and the acknowledge cross as levels, and a
+       hold flop on each side keeps both sides idle until the other has seen the
+       reset, so no completed access is repeated.
+     - ``test=core_reset`` (one-cycle pulse after an acknowledged entry write)
+   * - S2
+     - The reset synchronizer's output fell as soon as the reset input did, so the
+       assertion reached the synchronous-reset logic through untimed paths.
+     - medium
+     - Fixed in the design. Two plain flops follow the two clearing flops, and all
+       synchronous resets come from the last plain flop, so both edges of the reset
+       are timed.
+     - sign-off crossings (reset scheme) and slack at both levels, ``test=core_reset``
+   * - S3
+     - The set-up of about 6,500 cycles diluted the virus power of a 50,000-cycle
+       run, and the SRAM power taken from access counts fell likewise. A drop read
+       as 2.5% would be up to 2.87% under sustained load.
+     - medium
+     - Fixed in the design. The virus run prints a power window that opens after
+       set-up once the pipeline is full, and all IR analyses use that window.
+     - ``test=virus`` (window figures), sign-off power and IR, flat and per-tile IR
+       analyses
+   * - S4
+     - A register write of a counter used only the forwarding compare and did not
+       enter the history. A hit on that counter one cycle later incremented the old
+       count, so the write was lost.
+     - high
+     - Fixed in the design. A register write travels the counter pipeline as an
+       operation that replaces the count and enters the history, and a register read
+       travels it too and returns the forwarded count.
+     - ``test=counter_race``
+   * - S5
+     - A core reset during an access, with ``rp_req`` held at 1, left the requester
+       waiting forever, because the plan neither repeated the access nor
+       acknowledged one that was not done.
+     - medium
+     - Settled in the specification. A request still held after either reset starts
+       a new access, which is done and acknowledged normally, so an access
+       interrupted before its acknowledge may be done twice.
+     - ``test=core_reset``, ``test=reg_reset`` (``rp_req`` held across the reset)
+   * - F1
+     - The tile's skew of 80 ps and the offset of 40 ps between the levels let a
+       tile port register lie 40 + 80 = 120 ps from the top's mean arrival, so a
+       path across the tile edge can see more than the 100 ps limit across the
+       slice.
+     - medium
+     - Fixed in the specification. The port registers of each level are held within
+       30 ps of that level's mean arrival, so a boundary path sees at most
+       30 + 40 + 30 = 100 ps.
+     - flat timing across the hierarchy (skew on boundary paths), sign-off clocks at
+       both levels
+   * - F2
+     - The counter write and the result are registered at the same edge, so a
+       lookup that a core reset drops at K17 can still increment its counter. A
+       bench that expects the counts to equal the delivered hits fails on a correct
+       design.
+     - low
+     - Settled in the specification. Each lookup dropped by a core reset may or may
+       not have incremented its counter.
+     - ``test=core_reset``, ``test=both_resets``
+   * - F3
+     - A register-port reset clears ``rp_ack`` while it is 1. If the requester has
+       not yet dropped ``rp_req``, the held request starts the access again after the
+       reset, although the slice had acknowledged it.
+     - low
+     - Settled in the specification. An access is complete only once the slice
+       samples ``rp_req`` low with ``rp_ack`` high, and a request held after the
+       reset is a new access.
+     - ``test=reg_reset`` (reset while ``rp_ack`` is 1)
+   * - F4
+     - Under a register-port reset lookups keep running. A ``COUNTER`` write to
+       counter 7 that was done but not acknowledged is done again after the reset
+       when ``rp_req`` is held, and the hits on counter 7 between the two executions
+       are lost. A clear of an ECC count behaves alike.
+     - low
+     - Settled in the specification, which states this outcome. Software that needs
+       exact counts reads the counter back after a reset.
+     - ``test=reg_reset`` (``rp_req`` held across it)
+
+The passes also checked the following and found them sound: the latency of 17
+cycles against 22, the nibble ranges of the stages, the enable rule of the match
+flops, the clear, write and set order of entry updates with the stage-8 check, the
+bank and address arithmetic of both tables, the Hsiao (64,56) code with its 56
+weight-3 columns, SRAM read timing (218 ps from clock to output), the estimates of
+the named paths at SS (key fan-out and compare about 0.51 ns, counter loop about
+0.50 ns, SRAM read into SEC-DED about 0.80 ns), SRAM hold at FF (3 to 5 buffers), pin
+counts per edge, the reserved third of M6 against about 125 bus bits, the top's IR
+share against the sheet resistance of M8 and M9, and two scan chains per tile.

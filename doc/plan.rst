@@ -1,0 +1,669 @@
+===========================
+Castlebar-LPM specification
+===========================
+
+Design
+======
+
+Castlebar-LPM is the ternary longest-prefix-match slice of one forwarding pipeline
+of a router ASIC. It holds 512 IPv4 prefix entries, which override the algorithmic
+route table that follows it. The slice is built in ASAP7 for a core clock of
+1.125 GHz.
+
+The slice consists of eight copies of the hardened search tile ``lpm_tile`` and the
+top ``castlebar_lpm``. Each tile holds 64 entries in flip-flops. An entry has a
+32-bit value, a 32-bit mask and a valid bit. The top holds the key and update
+distribution, an eight-way select, a next-hop table of 512 words with SEC-DED in two
+256x64 SRAMs, 512 hit counters of 32 bits in two 128x64 SRAMs, and a register port on
+its own clock.
+
+A lookup enters with a key and a 12-bit tag and leaves as one result, in order, after
+a fixed latency. The slice accepts one lookup per cycle and has no backpressure
+on either side. The ports, the register map and the outcome wherever
+requests meet are given in the Castlebar-LPM interface specification.
+
+Function
+--------
+
+An entry matches a key K when it is valid and ``((K ^ value) & mask) == 0``. A mask
+bit of 1 compares that key bit. Each tile returns its lowest matching entry. The top
+takes the result of the lowest-numbered tile that found a match, so tile 0 has the
+highest priority. The 9-bit index of the hit is ``{tile, entry}``. Software keeps the
+entries sorted by prefix length, longest first, so that the first match is the
+longest prefix.
+
+A hit returns the 56 data bits of next-hop word ``index``, corrected by SEC-DED, and
+increments hit counter ``index``. A miss returns zeros for hit, index and next hop,
+reads no next-hop word and changes no counter.
+
+Pipeline
+========
+
+Each row below is a capture edge, counted from K0, the edge at which the key is
+accepted. The result is registered at K17, which is within the specification's
+bound of 22 cycles. The five spare cycles are held for re-pipelining the three
+paths that the requirements name: the 64-way encode, the select into the SRAM
+address and the counter update loop.
+
+.. list-table:: Lookup pipeline
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Edge
+     - Place
+     - Registered
+   * - K0
+     - spine, west end
+     - key, tag and valid (``lpm_key_dist``)
+   * - K1
+     - spine, at each tile column
+     - key copy for the two tiles of column c (``u_tile<c>`` and ``u_tile<c+4>``)
+   * - K2 to K12
+     - tile
+     - the tile pipeline (table below)
+   * - K13
+     - spine, middle
+     - eight-way select (``lpm_select``) into ``sel_valid``, ``sel_hit`` and ``sel_index[8:0]``
+   * - K14
+     - SRAM pins
+     - next-hop bank and counter bank capture the address from the bank's address mux
+   * - K15
+     - spine
+     - next-hop word and counter word in flops, per bank
+   * - K16
+     - spine, east end
+     - SEC-DED check and correction, counter increment with forwarding
+   * - K17
+     - spine, east end
+     - result output register, counter write port captures the new count
+
+The tag and the valid bit travel beside the lookup in a delay line of the top
+(``lpm_result``) from K0 to K17. The tiles do not carry the tag.
+
+Tile pipeline
+-------------
+
+Tile inputs are registered at the tile edge, and tile outputs come straight
+from flops. Stage s compares key nibble ``[35-4s:32-4s]``, so stage 1
+compares bits [31:28] and the most significant nibble goes first.
+
+.. list-table:: Tile pipeline
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Registered
+   * - K2
+     - input register, with ``kv[0]`` from ``key_valid`` in every cycle and ``k[0]`` from ``key_value`` only when ``key_valid`` is 1
+   * - K3 to K10
+     - compare stage s = 1 to 8 registers the match bits ``m_e[s]`` of all entries, and the key shift register moves on
+   * - K11
+     - first level of the priority encoder, with a found bit and a 3-bit index for each group of 8 entries
+   * - K12
+     - tile outputs ``hit_valid``, ``hit_found`` and ``hit_index``, the lowest matching entry (0 when none matched)
+
+The update path has a timing of its own. The top registers an update at edge U. The tile
+registers the update fields at U+1 and writes the entry field at U+2. The read-back
+register ``rbk_data`` is loaded at U+2 from the registered entry and field numbers in
+every cycle.
+
+Compare stage
+=============
+
+The compare follows the stage-controlled pipeline of "SCP-TCAM: A Power-Efficient
+Search Engine for Fast IP Lookup", sections III and IV, with a nibble in place of a
+bit in each stage. An entry that mismatched in one stage stops switching in the
+stages after it. The requirements ask that each stage, with its enable, completes
+in one cycle.
+
+For entry e, ``m_e[0] = valid_e & kv[0]``. Stage s computes
+
+``c = AND over the nibble of ~(M & (K ^ V))``
+
+and registers ``m_e[s] <= m_e[s-1] & c``. Stage 8 also ANDs the entry's current
+valid bit, so a lookup hits an entry only if the entry was valid at the edge that
+registered stage 1 (K3) and at the edge that registered stage 8 (K10).
+
+Enables
+-------
+
+The flop ``m_e[s]`` is clock-gated with the enable ``m_e[s-1] | m_e[s] | reset``. A
+mismatched entry clocks its next match flop once to clear it and then stops. The
+reset term clears the match flops ``m[1..8]`` synchronously, so no match bit is
+unknown after reset.
+
+The key shift register keeps only the nibbles still needed. ``k[0]`` holds 32 bits
+and ``k[s]`` holds nibbles s+1 to 8. Each key stage has a valid bit ``kv[s]``, which
+moves in every cycle. Key stage s loads only when ``kv[s-1]`` is 1, so each lookup's
+nibbles stay paired with its own match bits across gaps in the key stream, and an
+idle tile does not switch.
+
+Operand isolation
+-----------------
+
+The key nibble into entry e's compare in stage s is ANDed with ``m_e[s-1]``. The
+compare gates of a mismatched entry therefore hold still while later keys pass. These
+AND gates do not change the match result, so synthesis must be told to keep them.
+
+Entry updates
+=============
+
+Entries are written over a broadcast update bus, one field of one entry in each
+access. The fields are the value, the mask and the control word, whose bit 0 is the
+valid bit. The top decodes a write strobe for each tile. One register address writes
+the same entry field in all eight tiles at once, so the bench sets up all 512
+entries in 3 x ENTRIES accesses. Read-back returns one field, registered in the tile
+and selected 8 to 1 in the top.
+
+A write of the value or the mask of a valid entry gives lookups in flight a mixed
+compare, in which some nibbles use the old field and some the new. The documented
+software order avoids this:
+
+1. clear the valid bit,
+2. write the value and the mask,
+3. set the valid bit.
+
+The order is safe because of the stage-8 check. A lookup samples the valid bit at
+K3 and at K10, which are 7 cycles (6.2 ns) apart. Successive update writes are at
+least four ``reg_clk`` cycles (20 ns) apart, because each access completes a
+four-phase handshake through two synchronizers. A lookup that sees the entry valid
+at both edges therefore saw no field change between them.
+
+Next-hop table
+==============
+
+The table holds 512 words of 56 data bits and 8 check bits in ``u_nh_ram0`` and
+``u_nh_ram1`` (``fakeram_256x64``, one read-write port). The bank is ``index[8]`` and
+the address is ``index[7:0]``. A word holds the data in bits [55:0] and the check
+bits in bits [63:56].
+
+The code is a Hsiao SEC-DED (64,56) code. Data bit i has as its column the i-th 8-bit
+value of weight 3 in increasing order (0x07, 0x0B, 0x0D, 0x0E, 0x13 and so on), which
+uses all 56 such values. Check bit j is the XOR of the data bits whose column has bit
+j set, and its own column is ``1 << j``. The syndrome is the stored check bits XOR
+the check bits computed from the stored data.
+
+.. list-table:: Syndrome decode
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Syndrome
+     - Result
+   * - 0
+     - clean word
+   * - weight 1
+     - single error in a check bit, data delivered as stored, counted as corrected
+   * - weight 3
+     - single error in the data bit with that column, which is inverted, counted as corrected
+   * - any other
+     - uncorrectable, data delivered as read, counted, and the lookup's index kept
+
+Corrections are not written back, so a stored error is corrected and counted again
+on each read. A word is written in two register accesses. The low half is staged
+first, and the write of the high half commits the word with the check bits of the
+encoder. A diagnostic address commits the word with check bits given by software, so
+that the bench can plant errors through the register port.
+
+Hit counters and forwarding
+===========================
+
+Counter n (n is the 9-bit index) is half ``n[0]`` of word ``n[7:1]`` in bank ``n[8]``,
+held in ``u_cnt_ram0`` and ``u_cnt_ram1`` (``fakeregfile_128x64``, one read port and
+one write port with a write mask). Half 0 is bits [31:0]. Each hit reads the word at
+K14, captures it at K15, registers the incremented half at K16 (wrapping at 2^32) and
+writes that half alone at K17 through the active-high write mask. Updates of the two
+counters of one word therefore do not disturb each other.
+
+An update is visible to a read of the SRAM only four cycles after its own slot.
+Take an operation X in slot t (its K13 edge). X reads at edge t+1 and its write
+lands at edge t+4. A later operation d cycles behind reads at edge t+d+1, which sees
+the written word only for d of 4 or more. For d = 3 the read falls on the write
+edge, and the project's model of ``fakeregfile_128x64`` returns the old word there.
+Each bank therefore keeps a history of its last three operations that wrote a count
+(ages 1 to 3, which are the K16 register and two delayed copies), each with a valid bit, the
+8-bit counter number within the bank and the count. At K16 the youngest matching age
+wins, and the SRAM word is used when none matches. Back-to-back hits and the
+sequences A,B,A and A,B,C,A on one counter count all hits.
+
+A register write of a counter goes down the same pipeline as an operation that
+replaces the count with the written value and enters the history. A register read
+goes down the same pipeline, returns the forwarded count and writes nothing. The
+order of hits and register accesses on one counter is therefore the order of their
+slots.
+
+Register port and the slot rule
+===============================
+
+The register port is a four-phase request and acknowledge on ``reg_clk`` (200 MHz),
+asynchronous to ``clk``. Inside the slice the request and the acknowledge cross as
+levels, each through a two-flop synchronizer (``lpm_sync``). The request fields are
+held while the request level is high and are read by the core only after the
+synchronized level, so they cross as qualified data. The return data crosses the same
+way under the synchronized acknowledge level. The protocol rules are in the
+Castlebar-LPM interface specification.
+
+Entry accesses use the update bus and do not wait for lookups. The status registers
+are decoded in ``lpm_regport``. Next-hop and counter accesses use an SRAM bank and
+obey the slot rule:
+
+- At the K13 register, bank b is used by a lookup when ``sel_valid & sel_hit`` is 1
+  and ``sel_index[8] == b``. The lookup uses both the next-hop bank and the counter
+  bank of its index.
+- A waiting register access to bank b of a table takes the first K13 cycle in which
+  no lookup uses bank b. It then goes through that bank's address mux, capture
+  register and, for counters, forwarding. A register access captures its word into a
+  separate return register.
+- An access does not displace a lookup and does not wait on the other bank. While
+  lookups use its bank in each cycle, it waits.
+
+Resets
+======
+
+Each clock domain has its own reset input, ``rst_n`` for ``clk`` and ``reg_rst_n``
+for ``reg_clk``. Both are asynchronous and active low.
+
+Reset synchronizers
+-------------------
+
+Each domain has one reset synchronizer (``lpm_reset_sync``, instances
+``u_core_reset_sync`` and ``u_reg_reset_sync``). It contains two flops with an
+asynchronous clear, which catch a reset pulse of any width, followed by two plain
+flops on the same clock. All synchronous resets of the domain are driven from the
+last plain flop. Both edges of the internal reset therefore leave a clocked flop and
+are timed, and the raw input reaches only the two clear pins.
+
+The synchronized reset asserts at the second or third rising edge after the input
+falls and releases at the fourth or fifth rising edge after it rises. A pulse of any
+width gives at least two cycles of synchronous reset. The synchronizer flops are the
+only flops without scan.
+
+The tile's ``rst_n`` port is synchronous. It is driven from the core synchronizer and
+registered once at the tile edge, so a tile enters and leaves reset one cycle after
+the top. The top's select register is itself in reset in the cycle in which a tile
+may still present an old hit, because the synchronous reset lasts at least two
+cycles.
+
+What is reset
+-------------
+
+The reset clears the entry valid bits, the pipeline valid bits, the match flops
+``m[1..8]``, the counter forwarding history, the handshake state and the ECC status
+registers. It leaves the SRAM contents, the entry values and masks, and the data
+registers (the next-hop staging register among them) as they were. All flops other
+than the synchronizers uses a synchronous reset or none, since the scan flops of
+ASAP7 have no asynchronous reset.
+
+Handshake holds
+---------------
+
+Each side of the register-port handshake has a hold flop, so that a reset of either
+domain puts both sides in a known state and no completed access is replayed.
+
+- The core hold is set by the core reset or by the register-port reset synchronized
+  into ``clk``. It is released only when both of those are inactive and the core has
+  seen the register side's hold high through its synchronizer for at least two
+  cycles. The dropped request level has then crossed.
+- The register hold is the register-port reset OR the core hold synchronized into
+  ``reg_clk``.
+- While the core side is in hold, its acknowledge level is 0 and it takes no request.
+  While the register side is in hold, its request level is 0, and an access waiting
+  for its acknowledge is dropped. An ``rp_ack`` already raised still completes its
+  four phases, unless the register-port reset itself clears it.
+
+The release of the holds needs ``reg_clk`` to run. The outcomes that the ports show
+are given in the Castlebar-LPM interface specification, section "Resets".
+
+Clocking and modes
+==================
+
+.. list-table:: Clocks and modes
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 0.889 ns
+     - core, mode ``func``
+   * - ``reg_clk``
+     - 5.0 ns
+     - register port, asynchronous to ``clk``, mode ``func``
+   * - both
+     - 10.0 ns
+     - mode ``shift``, with ``scan_en`` held at 1 by case analysis
+
+Setup is closed at SS (0.63 V, 100 C) and hold at FF. Both use 5% OCV derates early
+and late on cells and nets, and 10% on the SRAMs, whose views are typical only.
+Setup uncertainty is 27 ps and hold uncertainty 8 ps. Power and IR drop are analyzed
+at TT. Drop as a share of the supply is the same at all corners to first order,
+because current scales with voltage at a fixed frequency.
+
+Clock skew is at most 80 ps within a tile and 100 ps across the slice. SLVT cells are
+at most 28% of the cells at each level, and LVT is unrestricted.
+
+Crossings between ``clk`` and ``reg_clk`` are bounded with ``set_max_delay
+-ignore_clock_latency`` and excluded from hold, and each is listed as a synchronizer,
+reset or qualified crossing. A qualified crossing is bounded to one period of the
+receiving clock, because its qualifying level takes at least that long through its
+two-flop synchronizer.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers of the level.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 14 22 20 44
+
+   * - Level
+     - Ports
+     - External delay
+     - Left inside, after 27 ps uncertainty
+   * - top
+     - ``key_*`` in
+     - 0.355 ns
+     - 0.507 ns from the west pins to the K0 registers
+   * - top
+     - ``res_*`` out (10 fF)
+     - 0.400 ns
+     - 0.462 ns from the K17 clock to the east pins
+   * - top
+     - ``rp_*`` in and out (4 fF)
+     - 2.0 ns against ``reg_clk``
+     - 2.973 ns
+   * - top
+     - ``scan_*`` in ``shift``
+     - 2.0 ns
+     - 7.973 ns
+   * - tile
+     - every input
+     - 0.45 ns
+     - 0.412 ns to the edge register
+   * - tile
+     - every output
+     - 0.62 ns
+     - 0.24 ns from the output flop's clock
+
+The top's inputs are driven by ``BUFx4_ASAP7_75t_L``.
+
+The tile budgets split each path that crosses the tile edge. On the input side the
+top's distribution flop at K1 and about 100 um of wire take 0.45 ns, and the tile
+keeps the rest of the period, 0.45 + 0.44 = 0.889 ns, for a wire and its edge
+register. On the output side the top's eight-way select, its index mux and the bank
+address mux, after about 200 um of wire, take 0.62 ns. The tile keeps 0.24 ns, so
+0.62 + 0.24 ns is the period less the setup uncertainty. The longest top part is
+``hit_index`` from ``u_tile3`` to the K13 register, estimated at 0.43 to 0.50 ns.
+
+The top's clock tree advances the tiles' ``clk`` pins by the tile's insertion delay,
+so the mean register arrivals of a tile and of the top differ by at most 40 ps. The
+output side keeps 0.62 - 0.50 = 0.12 ns for that offset. The port registers of each
+level are held within 30 ps of that level's mean arrival, so a path across the tile
+edge sees at most 30 + 40 + 30 = 100 ps of skew, which is the limit across the slice.
+
+Floorplan
+=========
+
+Tile
+----
+
+The tile is a rectangle 1.25 times as wide as it is tall, sized for 52% standard-cell
+utilization after routing (cells and taps over the core). Its outline follows from
+its cell area:
+
+``A_core = A_final / 0.52``, ``height = sqrt(A_core / 1.25)``, ``width = 1.25 x height``,
+
+where ``A_final`` is the synthesized cell area plus the scan flops' extra area
+(SDFHx1 is 0.073 um2 larger than the flop it replaces) plus the growth from the clock
+tree, repair and taps. The height is rounded up to whole rows of 0.27 um.
+
+.. list-table:: Tile outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Estimate
+     - First synthesis
+   * - cells
+     - 26,000
+     - to be filled from the first synthesis
+   * - flops
+     - 4,900
+     - to be filled from the first synthesis
+   * - cell area with scan flops
+     - 3,400 um2
+     - to be filled from the first synthesis
+   * - growth from tree, repair and taps
+     - 10%
+     - to be filled from the first synthesis
+   * - final cell and tap area
+     - 3,740 um2
+     - to be filled from the first synthesis
+   * - core area at 52%
+     - 7,190 um2
+     - to be filled from the first synthesis
+   * - core width x height
+     - 95 x 76 um
+     - to be filled from the first synthesis
+
+The estimate takes 0.36 um2 for each scan flop and 0.075 um2 for an average gate.
+
+The tile's entries stack along its height, and the eight compare stages run along
+its width in eight columns, stage 1 at the west. The key shift register runs along
+the spine edge, and each stage's key nibble enters its column from there and rises
+to all entries. Each entry's match bits run west to east along its row. Value and
+mask nibble s, with its write data and read-back mux, sit in column s. The priority
+encoder sits at the east end beside the output ports.
+
+The ports lie on the long edge that faces the spine. Key, write data and read-back
+nibble s sit at column s, and the hit outputs sit at the east end. The 120 signal
+ports and the clock fit with ease on an edge of about 95 um.
+
+The tile routes on M1 to M6. One third of its M6 tracks is left free in horizontal
+bands, drawn as M6 routing blockages in the tile and as free space in its abstract.
+The top's key and result buses (about 125 bits) run along the tile rows in those
+bands. A tile 76 um tall has about 1,190 M6 tracks, so the bands give about
+390 tracks for them.
+
+Top
+---
+
+Two rows of four tiles sit around a horizontal spine, with channels of at most 10 um
+between tiles. The upper row, ``u_tile0`` to ``u_tile3`` from west to east, is placed
+R0 with its ports to the south. The lower row, ``u_tile4`` to ``u_tile7``, is mirrored
+MX with its ports to the north. Column c holds ``u_tile<c>`` and ``u_tile<c+4>``.
+
+The spine holds, from west to east:
+
+- key input and distribution,
+- update distribution, the eight-way select and the two next-hop SRAMs,
+- SEC-DED, the two counter SRAMs, the counter logic and the result registers.
+
+The register-port logic and its synchronizers sit at the south side of the spine near
+column 1, wired to the south pins over the lower tiles on M7. The SRAM pins lie on
+the west edge of each macro on M4 and face the logic that drives them. Each SRAM
+keeps room for about five hold buffers on each input beside its pins.
+
+Keys, ``clk`` and ``rst_n`` enter on the west edge and results leave on the east edge.
+The register port, ``reg_clk``, ``reg_rst_n`` and scan are on the south edge.
+
+The die is about 4 x 95 + 3 x 10 = 410 um wide. Its height is two tile heights plus
+the spine, whose height is set by the 42.0 um next-hop SRAMs rather than by its logic
+(about 10,000 cells), which gives about 2 x 76 + 50 = 202 um. These figures move with
+the tile outline.
+
+The top routes signals on M1 to M7, and M8 and M9 carry power only.
+
+Power grid and IR drop
+======================
+
+The IR limit of the requirements is 3% of the supply per rail at 1.2 times the
+power-virus power. Static drop is linear in current, so this is held as 2.5% at the
+measured power, which the analyses below use.
+
+Grid
+----
+
+The slice has one supply pair, VDD and VSS. The tile grid has M1 and M2 followpin
+rails, M5 vertical straps and M6 horizontal straps outside the reserved bands, and
+its supply pins are on M6. The top repeats this in the spine, adds M7 vertical straps
+over the whole die that reach the tiles' M6, and M8 horizontal and M9 vertical wide
+straps with stacked vias at every crossing.
+
+Bumps form a checkerboard at 50 um pitch over the die, centered at (25 + 50 i,
+25 + 50 j) um from the die's lower-left corner, with VDD where i + j is even and VSS
+where it is odd. Each bump lands on M9 and feeds the analysis at each M9 strap point
+within a 20 um square about its center.
+
+Two places need a denser grid than the stock pitch. The whole entry array switches
+at once under the virus load, and the densest clock buffering sits at the center of
+the tile. ``u_cnt_ram0`` draws 6 mW over its 281 um2, about 21 W/mm2.
+
+Analyses
+--------
+
+.. list-table:: IR analyses
+   :header-rows: 1
+   :widths: 28 46 12 14
+
+   * - Analysis
+     - Scope and feed
+     - Limit
+     - Reports
+   * - flat (project's own script)
+     - all cells of the top and the eight tiles, fed at the bump squares
+     - 2.5%
+     - worst location per rail
+   * - each tile alone (project's own script)
+     - the tile with the top's M7 to M9 straps over its footprint, fed at the bump
+       squares of each of the eight placements that its instances have
+     - 2.5%
+     - worst alignment per rail
+   * - sign-off, top
+     - fed at the bumps, tiles as macros drawing their own run's power at their M6 pins
+     - 1.5%
+     - per rail
+   * - sign-off, tile
+     - fed at its M6 supply pins
+     - 1.0%
+     - per rail
+
+The sign-off limits share the 2.5% between the levels, because their drops add. The
+split may be moved between the levels after the first measured pass, but the total
+may not.
+
+SRAM power
+----------
+
+The requirements give 4 mW for a ``fakeram_256x64`` and 3 mW for a
+``fakeregfile_128x64``, each at one access per cycle. In the virus run all lookups
+hit index 0, so ``u_nh_ram0`` is read in each cycle (4 mW) and ``u_cnt_ram0`` is
+read and written in each cycle (6 mW). Sign-off gives each macro of a kind its
+maximum, 4 mW and 6 mW. The flat analysis loads each instance by its access count in
+the power window.
+
+Power-virus run and power window
+--------------------------------
+
+The virus run (bench run ``+test=virus``) lasts under 50,000 core cycles, set-up
+included. Every entry of all eight tiles is valid and matches through all eight
+stages while the key bits toggle in every cycle, and every lookup reads the next-hop
+table and updates a counter. Its standard-cell power is the highest of all runs.
+
+The set-up writes all 512 entries through the all-tiles address in 192 accesses,
+about 6,500 cycles. Averaged over a 50,000-cycle run it would dilute the power by
+13%, so a drop read as 2.5% could be 2.87% under sustained load. All power and IR
+analyses therefore use the window from ``FIGURE virus_window_start_ns`` to ``FIGURE
+virus_window_end_ns``, which the run prints. The window opens when set-up is over and
+the pipeline is full of virus lookups.
+
+Test
+====
+
+The design has full scan. All flops except those of the reset synchronizers are
+ASAP7 SDFH scan flops (inverting QN). The flops are swapped after the floorplan, and
+the chains are stitched by location after global placement. Clock gates are
+``ICGx1_ASAP7_75t_R`` behind ``lpm_clock_gate``, with SE driven from ``scan_en``.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chain
+     - Ports
+     - Flops
+   * - tile t, chain k (k = 0, 1)
+     - ``scan_in[2t+k]``, ``scan_out[2t+k]``
+     - half of the tile's flops (about 2,450)
+   * - top, ``clk``
+     - ``scan_in[16]``, ``scan_out[16]``
+     - the top's own ``clk`` flops
+   * - top, ``reg_clk``
+     - ``scan_in[17]``, ``scan_out[17]``
+     - the ``reg_clk`` flops
+
+A chain holds at most 3,000 flops and does not mix clock domains, and no chain ends on
+the first stage of a synchronizer. In the RTL the scan outputs are tied to 0 and the
+scan inputs are unread. A scan shift simulation passes a pattern through every
+chain.
+
+The four-state simulation runs the bench with ``+test=lookups +xcheck``. It fails if a
+control output is unknown once reset has acted: ``res_valid``, ``res_hit`` and
+``rp_ack`` at the top, and ``hit_valid`` and ``hit_found`` of the tiles.
+
+The self-checking testbench ``lpm_tb`` has the runs below, within 40 s together.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``test=lookups``
+     - random lookups with random gaps between keys, against the reference model, and
+       the latency figure
+   * - ``test=counters``
+     - back-to-back sequences A,A and A,B,A and A,B,C,A on one counter, with register
+       reads and writes between hits, and counter wrap
+   * - ``test=idle_bank``
+     - register accesses to bank 1 under continuous hits on bank 0, with the bounded
+       wait asserted
+   * - ``test=core_reset``
+     - ``rst_n`` alone in mid-traffic with an access pending, a one-cycle pulse after an
+       acknowledged entry write, ``rp_req`` held across the reset, and an access in the
+       first cycle after it
+   * - ``test=reg_reset``
+     - ``reg_rst_n`` alone in mid-traffic with an access pending, ``rp_req`` held across
+       it, and an access in the first cycle after it
+   * - ``test=both_resets``
+     - both resets together in mid-traffic, released in both orders, and an access in
+       the first cycle after
+   * - ``test=rewrite``
+     - entry rewrites during lookups in the documented order, the all-tiles write, and
+       read-back
+   * - ``test=ecc``
+     - single and double errors planted through the diagnostic address, corrected data,
+       counts and last index
+   * - ``test=counter_race``
+     - a register write or read of a counter within three cycles before and after hits
+       on it
+   * - ``test=regmap``
+     - every register, read-back of each field, unmapped addresses and the all-tiles
+       write
+   * - ``test=virus``
+     - the power-virus run, with the figures ``latency_cycles``,
+       ``lookups_per_cycle_pct`` and the power window
+
+Size
+====
+
+``ENTRIES`` sets the entries of each tile. It is a multiple of 8 from 48 to 64, and
+the entry index stays 6 bits wide. The SRAMs are sized for 64 entries a tile, and the
+throughput does not depend on ``ENTRIES``.
+
+``ENTRIES`` is planned at 64 and fixed from the first synthesis before the outline is
+frozen. It stays 64 if a tile of 64 entries places at or under the estimate of 26,000
+cells. Otherwise the value whose placed tile is nearest that estimate is taken. The
+register ``ENTRIES`` reports it. An entry number at or above ``ENTRIES`` ignores
+writes, reads 0 and never matches, so software places no route there.
