@@ -1,0 +1,103 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+ENTRIES ?= 64
+
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CORNER_LIBS = $(foreach vt,LVT RVT SLVT, \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS = $(call CORNER_LIBS,SS)
+FAST_LIBS = $(call CORNER_LIBS,FF)
+TYPICAL_LIBS = $(call CORNER_LIBS,TT)
+
+# tile
+TILE_BUILD := $(BUILD)/lpm_tile
+TILE_RTL = rtl/lpm_clock_gate.sv $(sort $(wildcard rtl/lpm_tile*.sv))
+TILE_SDC := constraints/lpm_tile_func.sdc
+TILE_SDC_FILES = $(TILE_SDC) $(wildcard constraints/lpm_tile_common.sdc)
+TILE_CONFIG := flow/lpm_tile/config.mk
+TILE_KEEP_NETS := *key_isolated*
+TILE_FLOORPLAN_SCRIPTS := flow/scripts/lpm_tile_pins.tcl flow/scripts/lpm_tile_pdn.tcl \
+  flow/scripts/lpm_tile_post_floorplan.tcl flow/scripts/scan_swap.tcl
+TILE_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/lpm_tile_place_report.tcl
+TILE_CTS_SCRIPTS := flow/scripts/lpm_tile_pre_cts.tcl flow/scripts/lpm_tile_post_cts.tcl
+
+.PHONY: all ci tile-synth tile-floorplan tile-place tile-cts tile-checks tile-equivalence tile-layout-check \
+  tile-early tile-views tile-picture ci-tile FORCE
+all: tile-place
+
+tile-synth: $(TILE_BUILD)/synth.v
+tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
+tile-place: $(TILE_BUILD)/3_place.odb
+tile-cts: $(TILE_BUILD)/4_cts.odb
+tile-checks: $(TILE_BUILD)/place_checks.pass
+tile-equivalence: $(TILE_BUILD)/equivalence/pass
+tile-views: $(TILE_BUILD)/views/lpm_tile.lef
+tile-picture: $(TILE_BUILD)/lpm_tile.png
+tile-layout-check: $(TILE_BUILD)/layout_check.pass
+tile-early: $(TILE_BUILD)/early.pass
+ci-tile: tile-checks tile-equivalence
+ci: ci-tile tile-layout-check tile-early
+
+# content stamps
+# A stamp is rewritten only when the content of its inputs changes, so a stage
+# is redone for a real change and not for a newer file time.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(TILE_BUILD)/synth.stamp: FORCE
+	$(call content_stamp,$(TILE_RTL) $(TILE_SDC_FILES) tools/synth.tcl,ENTRIES=$(ENTRIES) $(TILE_KEEP_NETS) $(SLOW_LIBS))
+
+$(TILE_BUILD)/floorplan.stamp: $(TILE_BUILD)/synth.v FORCE
+	$(call content_stamp,$< $(TILE_SDC_FILES) $(TILE_CONFIG) $(TILE_FLOORPLAN_SCRIPTS),)
+
+$(TILE_BUILD)/place.stamp: $(TILE_BUILD)/2_floorplan.odb FORCE
+	$(call content_stamp,$< $(TILE_BUILD)/floorplan.stamp $(TILE_BUILD)/2_floorplan.sdc $(TILE_CONFIG) $(TILE_PLACE_SCRIPTS),)
+
+$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/3_place.odb FORCE
+	$(call content_stamp,$< $(TILE_BUILD)/place.stamp $(TILE_SDC_FILES) $(TILE_CONFIG) $(TILE_CTS_SCRIPTS),)
+
+# abstract for the top
+# Each corner is written in a session of its own, from constraints without the
+# driving cells, so no corner's figures leak into another's view.
+$(TILE_BUILD)/views/lpm_tile.lef: $(TILE_BUILD)/3_place.odb flow/scripts/write_views.tcl $(TILE_SDC_FILES)
+	mkdir -p $(@D)
+	$(call write_view,$<,slow,$(SLOW_LIBS),1)
+	$(call write_view,$<,fast,$(FAST_LIBS),0)
+	$(call write_view,$<,typical,$(TYPICAL_LIBS),0)
+
+# floorplan and scan targets of the placed tile
+$(TILE_BUILD)/layout_check.pass: $(TILE_BUILD)/3_place.odb scripts/check_layout.py $(TILE_CONFIG)
+	rm -f $@
+	openroad -python -exit scripts/check_layout.py lpm_tile $(TILE_BUILD)/3_place.def $(TILE_CONFIG) \
+	  > $(TILE_BUILD)/layout_check.log 2>&1 || { grep -E '^FAIL|CHECK' $(TILE_BUILD)/layout_check.log; exit 1; }
+	touch $@
+
+# early sign-off of the placed tile's constraints and taps
+$(TILE_BUILD)/early.pass: $(TILE_BUILD)/3_place.odb $(TILE_SDC_FILES) signoff/lpm_tile.toml
+	rm -f $@
+	signoff run signoff/lpm_tile.toml --early $(TILE_BUILD)/3_place.def > $(TILE_BUILD)/early.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/early.log; exit 1; }
+	touch $@
+
+# layout picture
+$(TILE_BUILD)/lpm_tile.png: $(TILE_BUILD)/3_place.odb flow/scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(TILE_BUILD)/3_place.def IMAGE=$(abspath $@) \
+	  LEF_FILES="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	  openroad -no_init flow/scripts/save_image.tcl > $(TILE_BUILD)/picture.log 2>&1
+
+include tools/tools.mk
+-include tools/sim.mk
+
+FORCE:
