@@ -277,11 +277,11 @@ slice can accept a key at each edge.
      - 0
    * - no result
      - 0
-     - any
-     - any
+     - 0
+     - 0
 
-While ``res_valid`` is 0, ``res_hit`` is 0, and ``res_tag``, ``res_index`` and
-``res_nexthop`` carry no meaning.
+While ``res_valid`` is 0, ``res_tag``, ``res_hit``, ``res_index`` and
+``res_nexthop`` are all 0, from the first edge at which the core reset acts.
 
 The hit is the lowest matching entry of the lowest tile that has one. An entry
 matches a key K when it is valid and ``((K ^ value) & mask) == 0``. Each hit
