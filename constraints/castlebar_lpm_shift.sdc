@@ -1,0 +1,5 @@
+set clock_period 10000
+set reg_clock_period 10000
+set scan_budget {2000 2000}
+set scan_en_value 1
+source [file join [file dirname [info script]] castlebar_lpm_common.sdc]

@@ -1,0 +1,4 @@
+set clock_period 10000
+set scan_budget {2000 2000}
+set scan_en_value 1
+source [file join [file dirname [info script]] lpm_tile_common.sdc]
