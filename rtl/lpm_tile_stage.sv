@@ -13,13 +13,28 @@ module lpm_tile_stage #(
   output logic [ENTRIES-1:0]      match_out
 );
 
+  localparam int GROUP = 8;
+
+  logic [ENTRIES-1:0]       entry_enable;
+  logic [ENTRIES/GROUP-1:0] group_clk;
+
+  // match flop clock gates, one per group of eight entries
+  // A gate per entry would cost as much area as the flop it gates, so eight
+  // entries share one; a flop whose own enable is low then reloads its 0.
+  for (genvar group = 0; group < ENTRIES/GROUP; group++) begin : gate
+    lpm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|entry_enable[group*GROUP +: GROUP]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk[group])
+    );
+  end
+
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : row
     logic [3:0] key_isolated;
     logic [3:0] bit_match;
     logic       nibble_match;
     logic       match_next;
-    logic       gate_enable;
-    logic       gated_clk;
     logic       match;
 
     // operand isolation
@@ -38,16 +53,9 @@ module lpm_tile_stage #(
     end
 
     // a missed entry clocks its match flop once to clear it, then stops
-    assign gate_enable = match_in[entry] | match | reset;
+    assign entry_enable[entry] = match_in[entry] | match | reset;
 
-    lpm_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (gate_enable),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge group_clk[entry/GROUP]) begin
       if (reset) begin
         match <= 1'b0;
       end else begin
