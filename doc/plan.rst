@@ -127,10 +127,14 @@ registered stage 1 (K3) and at the edge that registered stage 8 (K10).
 Enables
 -------
 
-The flop ``m_e[s]`` is clock-gated with the enable ``m_e[s-1] | m_e[s] | reset``. A
-mismatched entry clocks its next match flop once to clear it and then stops. The
-reset term clears the match flops ``m[1..8]`` synchronously, so no match bit is
-unknown after reset.
+Each entry's match flop ``m_e[s]`` has the enable ``m_e[s-1] | m_e[s] | reset``.
+The match flops of eight neighbouring entries share one clock gate, enabled by the
+OR of their eight enables. A group whose entries have all mismatched clocks its next
+match flops once to clear them and then stops. A flop whose own enable is low while
+its group is clocked reloads its 0, which does not change the function. One gate per
+flop would cost as much area as the flop it gates and would put 512 gated branches
+into each tile's clock tree. The reset term clears the match flops ``m[1..8]``
+synchronously, so no match bit is unknown after reset.
 
 The key shift register keeps only the nibbles still needed. ``k[0]`` holds 32 bits
 and ``k[s]`` holds nibbles s+1 to 8. Each key stage has a valid bit ``kv[s]``, which
