@@ -64,6 +64,68 @@ $(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/cts.stamp
 	cp $(TILE_RESULTS)/4_cts.odb $@
 	$(call write_def,$@,$(@:.odb=.def))
 
+# global route, judged by its congestion table before detailed routing
+$(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/grt.stamp
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/4_cts.sdc $(TILE_RESULTS)/
+	$(TILE_FLOW) do-5_1_grt > $(TILE_BUILD)/grt.log 2>&1 \
+	  || { tail -30 $(TILE_BUILD)/grt.log; exit 1; }
+	awk '/GRT-0096/ {table = 1} table {print} table && /^Total/ {exit}' $(TILE_LOGS)/5_1_grt.log \
+	  > $(TILE_BUILD)/reports/grt_congestion.rpt
+	cat $(TILE_BUILD)/reports/grt_congestion.rpt $(TILE_BUILD)/reports/grt_timing.rpt
+	awk '/^Total/ {exit ($$NF != 0)}' $(TILE_BUILD)/reports/grt_congestion.rpt \
+	  || { echo "global route overflows"; exit 1; }
+	cp $(TILE_RESULTS)/5_1_grt.sdc $(TILE_BUILD)/5_1_grt.sdc
+	cp $(TILE_RESULTS)/5_1_grt.odb $@
+
+# detailed route
+$(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/route.stamp
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_BUILD)/5_1_grt.odb $(TILE_BUILD)/5_1_grt.sdc $(TILE_RESULTS)/
+	$(TILE_FLOW) do-5_2_route > $(TILE_BUILD)/route.log 2>&1 \
+	  || { tail -30 $(TILE_BUILD)/route.log; exit 1; }
+	cp $(TILE_BUILD)/flow/reports/asap7/lpm_tile/base/5_route_drc.rpt $(TILE_BUILD)/reports/route_drc.rpt
+	grep -c 'violation type' $(TILE_BUILD)/reports/route_drc.rpt || true
+	cp $(TILE_RESULTS)/5_2_route.odb $@
+
+# engineering change on the routed tile
+tile_setting = $(shell sed -n 's/^.*export $(1) = //p' $(TILE_CONFIG))
+$(TILE_BUILD)/5_3_eco.odb: $(TILE_BUILD)/eco.stamp
+	ECO_INPUT=$(TILE_BUILD)/5_2_route.odb ECO_OUTPUT=$@ ECO_SDC_OUTPUT=$(TILE_BUILD)/5_3_eco.sdc \
+	  ECO_DRC_INPUT=$(TILE_BUILD)/reports/route_drc.rpt \
+	  DONT_USE_CELLS="$(call tile_setting,DONT_USE_CELLS)" \
+	  SETUP_SLACK_MARGIN=$(call tile_setting,SETUP_SLACK_MARGIN) \
+	  HOLD_SLACK_MARGIN=$(call tile_setting,HOLD_SLACK_MARGIN) \
+	  ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" TILE_SDC=$(abspath $(TILE_SDC)) \
+	  TILE_REPORTS=$(abspath $(TILE_BUILD))/reports FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_SCRIPT) flow/scripts/lpm_tile_eco.tcl > $(TILE_BUILD)/eco.log 2>&1 \
+	  || { rm -f $@; tail -30 $(TILE_BUILD)/eco.log; exit 1; }
+	cat $(TILE_BUILD)/reports/eco_summary.rpt
+
+# fill, final reports and the GDS merge
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/final.stamp
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_BUILD)/5_3_eco.odb $(TILE_RESULTS)/5_2_route.odb
+	cp $(TILE_BUILD)/5_3_eco.sdc $(TILE_RESULTS)/5_1_grt.sdc
+	$(TILE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds > $(TILE_BUILD)/final.log 2>&1 \
+	  || { tail -30 $(TILE_BUILD)/final.log; exit 1; }
+	cp $(TILE_RESULTS)/6_final.def $(TILE_BUILD)/final.def
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
+	cp $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.sdc $(TILE_BUILD)/
+	cp $(TILE_RESULTS)/6_final.odb $@
+
+$(TILE_BUILD)/final.def $(TILE_BUILD)/final.gds: $(TILE_BUILD)/6_final.odb
+
+# the project's own figures of the routed tile, one session a corner
+$(TILE_BUILD)/reports/final_figures.rpt: $(TILE_BUILD)/6_final.odb flow/scripts/lpm_tile_figures.tcl $(TILE_SDC_FILES)
+	$(foreach corner,$(TILE_CORNERS), \
+	  FIGURES_ODB=$< FIGURES_CORNER=$(corner) FIGURES_LIBS="$(call CORNER_LIBS,$(CORNER_TAG_$(corner)))" \
+	  FIGURES_REPORT=$(@D)/figures_$(corner).rpt TILE_SDC=$(abspath $(TILE_SDC)) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_SCRIPT) flow/scripts/lpm_tile_figures.tcl > $(@D)/figures_$(corner).log 2>&1 \
+	  || { tail -20 $(@D)/figures_$(corner).log; exit 1; };)
+	cat $(foreach corner,$(TILE_CORNERS),$(@D)/figures_$(corner).rpt) > $@
+	cat $@
+
 # checks of the placed tile
 # Names that match nothing are warned of when the constraints are first read
 # (STA-0363 to STA-0368) and exceptions left empty by them (STA-0471).
@@ -107,7 +169,7 @@ $(TILE_EQCHECK)/pass: $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/synth.stamp tools/
 # timing view of one corner, and with the last argument 1 also the abstract
 define write_view
 	VIEW_ODB=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(3)" VIEW_LEF=$(4) VIEW_DIR=$(abspath $(@D)) \
-	  VIEW_SDC=$(abspath $(TILE_SDC)) \
-	  $(PNR_SCRIPT) flow/scripts/write_views.tcl > $(@D)/lpm_tile_$(2).log 2>&1 \
-	  || { tail -20 $(@D)/lpm_tile_$(2).log; exit 1; }
+	  VIEW_SDC=$(abspath $(TILE_BUILD))/view_constraints/$(notdir $(TILE_SDC)) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_SCRIPT) flow/scripts/write_views.tcl > $(TILE_BUILD)/view_$(2).log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/view_$(2).log; exit 1; }
 endef
