@@ -17,6 +17,9 @@ CORNER_LIBS = $(foreach vt,LVT RVT SLVT, \
 SLOW_LIBS = $(call CORNER_LIBS,SS)
 FAST_LIBS = $(call CORNER_LIBS,FF)
 TYPICAL_LIBS = $(call CORNER_LIBS,TT)
+CORNER_TAG_slow := SS
+CORNER_TAG_fast := FF
+CORNER_TAG_typical := TT
 
 # tile
 TILE_BUILD := $(BUILD)/lpm_tile
@@ -29,18 +32,27 @@ TILE_FLOORPLAN_SCRIPTS := flow/scripts/lpm_tile_pins.tcl flow/scripts/lpm_tile_p
   flow/scripts/lpm_tile_post_floorplan.tcl flow/scripts/scan_swap.tcl
 TILE_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/lpm_tile_place_report.tcl
 TILE_CTS_SCRIPTS := flow/scripts/lpm_tile_pre_cts.tcl flow/scripts/lpm_tile_post_cts.tcl
+TILE_GRT_SCRIPTS := flow/scripts/lpm_tile_grt_report.tcl
+TILE_ECO_SCRIPTS := flow/scripts/lpm_tile_eco.tcl
+TILE_CORNERS := slow fast typical
+TILE_VIEWS := $(TILE_BUILD)/views
 
-.PHONY: all ci tile-synth tile-floorplan tile-place tile-cts tile-checks tile-equivalence tile-layout-check \
-  tile-early tile-views tile-picture ci-tile FORCE
+.PHONY: all ci tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-checks \
+  tile-equivalence tile-layout-check tile-early tile-views tile-figures tile-picture tile-signoff ci-tile FORCE
 all: tile-place
 
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 tile-place: $(TILE_BUILD)/3_place.odb
 tile-cts: $(TILE_BUILD)/4_cts.odb
+tile-grt: $(TILE_BUILD)/5_1_grt.odb
+tile-route: $(TILE_BUILD)/5_2_route.odb
+tile-eco: $(TILE_BUILD)/5_3_eco.odb
+tile-final: $(TILE_BUILD)/final.gds
 tile-checks: $(TILE_BUILD)/place_checks.pass
 tile-equivalence: $(TILE_BUILD)/equivalence/pass
-tile-views: $(TILE_BUILD)/views/lpm_tile.lef
+tile-views: $(TILE_VIEWS)/lpm_tile.lef
+tile-figures: $(TILE_BUILD)/reports/final_figures.rpt
 tile-picture: $(TILE_BUILD)/lpm_tile.png
 tile-layout-check: $(TILE_BUILD)/layout_check.pass
 tile-early: $(TILE_BUILD)/early.pass
@@ -68,14 +80,34 @@ $(TILE_BUILD)/place.stamp: $(TILE_BUILD)/2_floorplan.odb FORCE
 $(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/3_place.odb FORCE
 	$(call content_stamp,$< $(TILE_BUILD)/place.stamp $(TILE_SDC_FILES) $(TILE_CONFIG) $(TILE_CTS_SCRIPTS),)
 
-# abstract for the top
-# Each corner is written in a session of its own, from constraints without the
-# driving cells, so no corner's figures leak into another's view.
-$(TILE_BUILD)/views/lpm_tile.lef: $(TILE_BUILD)/3_place.odb flow/scripts/write_views.tcl $(TILE_SDC_FILES)
-	mkdir -p $(@D)
-	$(call write_view,$<,slow,$(SLOW_LIBS),1)
+$(TILE_BUILD)/grt.stamp: $(TILE_BUILD)/4_cts.odb FORCE
+	$(call content_stamp,$< $(TILE_BUILD)/cts.stamp $(TILE_BUILD)/4_cts.sdc $(TILE_CONFIG) $(TILE_GRT_SCRIPTS),)
+
+$(TILE_BUILD)/route.stamp: $(TILE_BUILD)/5_1_grt.odb FORCE
+	$(call content_stamp,$< $(TILE_BUILD)/grt.stamp $(TILE_CONFIG),)
+
+$(TILE_BUILD)/eco.stamp: $(TILE_BUILD)/5_2_route.odb FORCE
+	$(call content_stamp,$< $(TILE_BUILD)/route.stamp $(TILE_SDC_FILES) $(TILE_ECO_SCRIPTS),)
+
+$(TILE_BUILD)/final.stamp: $(TILE_BUILD)/5_3_eco.odb FORCE
+	$(call content_stamp,$< $(TILE_BUILD)/eco.stamp $(TILE_CONFIG),)
+
+# hand-off views of the routed tile
+# Each corner's Liberty and SPEF are written in a session of their own, so no
+# corner's figures leak into another's view. The constraints are read from a
+# copy without the driving cells, which would otherwise be counted into every
+# arc of the view. The abstract shows the reserved M6 bands free.
+$(TILE_VIEWS)/lpm_tile.lef: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/final.gds flow/scripts/write_views.tcl \
+  $(TILE_SDC_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D) $(TILE_BUILD)/view_constraints
+	$(foreach sdc,$(TILE_SDC_FILES),grep -v set_driving_cell $(sdc) > $(TILE_BUILD)/view_constraints/$(notdir $(sdc));)
+	$(call write_view,$<,slow,$(SLOW_LIBS),0)
 	$(call write_view,$<,fast,$(FAST_LIBS),0)
-	$(call write_view,$<,typical,$(TYPICAL_LIBS),0)
+	$(call write_view,$<,typical,$(TYPICAL_LIBS),1)
+	cp $(TILE_BUILD)/final.gds $(@D)/lpm_tile.gds
+	cp $(TILE_BUILD)/6_final.v $(@D)/lpm_tile.v
+	cp $(TILE_BUILD)/6_final.sdc $(@D)/lpm_tile.sdc
 
 # floorplan and scan targets of the placed tile
 $(TILE_BUILD)/layout_check.pass: $(TILE_BUILD)/3_place.odb scripts/check_layout.py $(TILE_CONFIG)
@@ -91,13 +123,19 @@ $(TILE_BUILD)/early.pass: $(TILE_BUILD)/3_place.odb $(TILE_SDC_FILES) signoff/lp
 	  || { tail -20 $(TILE_BUILD)/early.log; exit 1; }
 	touch $@
 
-# layout picture
-$(TILE_BUILD)/lpm_tile.png: $(TILE_BUILD)/3_place.odb flow/scripts/save_image.tcl
-	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(TILE_BUILD)/3_place.def IMAGE=$(abspath $@) \
+# sign-off of the routed tile
+tile-signoff: $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def $(TILE_BUILD)/synth.v
+	signoff run signoff/lpm_tile.toml -j $(FLOW_CORES) --out $(TILE_BUILD)/signoff_full > $(TILE_BUILD)/signoff_full.log 2>&1; \
+	  status=$$?; tail -40 $(TILE_BUILD)/signoff_full.log; exit $$status
+
+# layout picture of the routed tile
+$(TILE_BUILD)/lpm_tile.png: $(TILE_BUILD)/final.def flow/scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(TILE_BUILD)/final.def IMAGE=$(abspath $@) \
 	  LEF_FILES="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
 	  openroad -no_init flow/scripts/save_image.tcl > $(TILE_BUILD)/picture.log 2>&1
 
 include tools/tools.mk
+include tools/top.mk
 -include tools/sim.mk
 
 FORCE:

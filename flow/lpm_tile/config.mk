@@ -16,12 +16,21 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/lpm_tile_func.sdc
 export TILE_SDC = $(SDC_FILE)
 
+# corners
+# Setup is repaired at the slow corner and hold at the fast one, where sign-off
+# judges them; one corner alone would leave fast-corner hold unrepaired.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
 # floorplan
-# The outline is 1.25 times as wide as tall. The core of 91.64 x 72.90 um
-# (270 rows) holds 2,735 um2 of synthesized cells, 360 um2 more for the scan
-# flops and about 10% growth from the clock tree and repair, at 52% after routing.
-export DIE_AREA = 0 0 93.825 75.06
-export CORE_AREA = 1.08 1.08 92.745 73.98
+# The outline is 1.25 times as wide as tall. The synthesized cells take
+# 2,602 um2, the scan flops 361 um2 more, and the clock tree, repair and taps
+# brought a routed tile of this netlist to 3,281 um2. At 52% that needs a core
+# of 6,310 um2, 71.05 um tall, rounded up to 263 rows. The die width is then
+# snapped to the manufacturing grid.
+export DIE_AREA = 0 0 91.463 73.17
+export CORE_AREA = 1.08 1.08 90.383 72.09
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/lpm_tile_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/lpm_tile_post_floorplan.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/lpm_tile_pdn.tcl
@@ -36,6 +45,18 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/lpm_tile_place_report.tcl
 export TILE_REPORTS = $(TILE_BUILD)/reports
 
 # clock tree and repair
+# Hold inside the tile reads 4 to 6 ps worse in the flat timing of the slice,
+# and the extracted wires of sign-off differ from the estimates by about as
+# much, so repairs aim 10 ps past both checks.
 export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/lpm_tile_pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/lpm_tile_post_cts.tcl
+
+# routing
+# The tile has no antenna rules on this kit, and the global route is judged
+# from its congestion table before detailed routing starts.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/lpm_tile_grt_report.tcl
