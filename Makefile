@@ -136,6 +136,7 @@ $(TILE_BUILD)/lpm_tile.png: $(TILE_BUILD)/final.def flow/scripts/save_image.tcl
 
 include tools/tools.mk
 include tools/top.mk
--include tools/sim.mk
+include tools/sim.mk
+include scripts/analysis.mk
 
 FORCE:

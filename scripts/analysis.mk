@@ -1,0 +1,140 @@
+ANALYSIS := $(BUILD)/analysis
+ANALYSIS_THREADS := 4
+ANALYSIS_RUN = $(PNR) -exit -no_init -threads $(ANALYSIS_THREADS)
+ANALYSIS_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+ANALYSIS_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
+
+# The analyses read other stages' results without naming them as prerequisites,
+# so that no analysis starts a layout run. Each script fails on a missing input.
+.PHONY: analysis analysis-estimate flat-timing flat-timing-estimate flat-ir flat-ir-estimate tile-ir sram-power \
+  top-estimate
+
+analysis: flat-timing flat-ir tile-ir
+analysis-estimate: flat-timing-estimate flat-ir-estimate tile-ir
+
+# flat timing
+# One session a corner and mode, each with both levels' netlists and the
+# tile's parasitics read into all eight instances.
+FLAT_TOP_NETLIST = $(TOP_VIEWS)/castlebar_lpm.v
+FLAT_TOP_SPEF = $(TOP_VIEWS)/castlebar_lpm_$(corner).spef
+
+define flat_timing
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@fail=0; \
+	$(foreach corner,slow fast,$(foreach mode,func shift, \
+	  FLAT_CORNER=$(corner) FLAT_MODE=$(mode) FLAT_REPORT=$(abspath $(1))/$(mode)_$(corner).rpt \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_TILE_NETLIST=$(TILE_VIEWS)/lpm_tile.v FLAT_TILE_SPEF=$(TILE_VIEWS)/lpm_tile_$(corner).spef \
+	  FLAT_SDC=constraints/castlebar_lpm_$(mode).sdc \
+	  FLAT_LIBS="$(call CORNER_LIBS,$(CORNER_TAG_$(corner))) $(ANALYSIS_SRAM_LIBS)" \
+	  $(ANALYSIS_RUN) scripts/flat_timing/flat_timing.tcl > $(1)/$(mode)_$(corner).log 2>&1 || fail=1; \
+	  grep -h -E '^(PASS|FAIL)' $(1)/$(mode)_$(corner).log || tail -3 $(1)/$(mode)_$(corner).log;)) \
+	cat $(foreach corner,slow fast,$(foreach mode,func shift,$(1)/$(mode)_$(corner).rpt)) > $(1)/figures.rpt \
+	  2>/dev/null; \
+	exit $$fail
+endef
+
+flat-timing:
+	$(call flat_timing,$(ANALYSIS)/flat_timing)
+
+# before the top is routed: its netlist with wires estimated from the placement
+TOP_ESTIMATE_ODB ?= $(TOP_BUILD)/4_cts.odb
+TOP_ESTIMATE := $(ANALYSIS)/top_estimate
+flat-timing-estimate: FLAT_TOP_NETLIST = $(TOP_ESTIMATE)/castlebar_lpm.v
+flat-timing-estimate: FLAT_TOP_SPEF = $(TOP_ESTIMATE)/castlebar_lpm.spef
+flat-timing-estimate: top-estimate
+	$(call flat_timing,$(ANALYSIS)/flat_timing_estimate)
+
+# netlist, wires and cell power of the placed top, all estimated
+top-estimate:
+	@test -s $(TOP_ESTIMATE_ODB) || { echo "FAIL missing input $(TOP_ESTIMATE_ODB)"; exit 1; }
+	@rm -rf $(TOP_ESTIMATE)
+	@mkdir -p $(TOP_ESTIMATE)
+	ESTIMATE_ODB=$(TOP_ESTIMATE_ODB) ESTIMATE_SPEF=$(TOP_ESTIMATE)/castlebar_lpm.spef \
+	  ESTIMATE_NETLIST=$(TOP_ESTIMATE)/castlebar_lpm.v FLOW_HOME=$(FLOW_HOME) \
+	  ESTIMATE_LIBS="$(SLOW_LIBS) $(ANALYSIS_SRAM_LIBS) $(TILE_VIEWS)/lpm_tile_slow.lib" \
+	  $(ANALYSIS_RUN) scripts/flat_timing/top_estimate.tcl > $(TOP_ESTIMATE)/netlist.log 2>&1 \
+	  || { tail -5 $(TOP_ESTIMATE)/netlist.log; exit 1; }
+	ESTIMATE_ODB=$(TOP_ESTIMATE_ODB) ESTIMATE_POWER=$(TOP_ESTIMATE)/power.tsv FLOW_HOME=$(FLOW_HOME) \
+	  ESTIMATE_SDC=constraints/castlebar_lpm_func.sdc \
+	  ESTIMATE_LIBS="$(TYPICAL_LIBS) $(ANALYSIS_SRAM_LIBS) $(TILE_VIEWS)/lpm_tile_typical.lib" \
+	  $(ANALYSIS_RUN) scripts/ir/top_power_estimate.tcl > $(TOP_ESTIMATE)/power.log 2>&1 \
+	  || { tail -5 $(TOP_ESTIMATE)/power.log; exit 1; }
+	@grep -A 9 '^Group' $(TOP_ESTIMATE)/power.log
+
+# SRAM power of the virus run
+# The bench runs with a probe bound into each SRAM model, and each macro draws
+# its power per access a cycle over the run's power window.
+SRAM_POWER := $(ANALYSIS)/sram
+sram-power: $(SRAM_POWER)/sram_power.tsv
+$(SRAM_POWER)/sram_power.tsv: designs/castlebar_lpm.json $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
+  scripts/ir/sram_access_probe.sv scripts/ir/sram_power.py
+	rm -rf $(SRAM_POWER)
+	mkdir -p $(SRAM_POWER)
+	verilator --binary --timing -j $(ANALYSIS_THREADS) --top-module lpm_tb --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(SRAM_POWER)/obj -o lpm_tb \
+	  $(SIM_RTL) $(SIM_MODELS) scripts/ir/sram_access_probe.sv $(SIM_BENCH) -v $(SIM_CELLS) \
+	  > $(SRAM_POWER)/build.log 2>&1 || { grep -m 20 '%Error' $(SRAM_POWER)/build.log; exit 1; }
+	$(SRAM_POWER)/obj/lpm_tb +verilator+seed+1 +test=virus +period_ns=$(SIM_PERIOD_NS) > $(SRAM_POWER)/virus.log 2>&1 \
+	  || { tail -5 $(SRAM_POWER)/virus.log; exit 1; }
+	python3 scripts/ir/sram_power.py $(SRAM_POWER)/virus.log --period-ns $(SIM_PERIOD_NS) --out $@
+
+# static drop
+# Power is the virus run's at the typical corner, with the supply at 0.7 V. The
+# tiles' and the top's cells draw what the sign-off runs measured for each
+# instance, and the SRAMs what their accesses give. The specification's 3% at
+# 1.2 times that power is held as 2.5% at 1.0 times, since static drop is
+# linear in it.
+IR_SUPPLY_V := 0.7
+IR_LIMIT_PCT := 2.5
+IR_TOP_DEF = $(TOP_BUILD)/final.def
+IR_TILE_DEF = $(TILE_BUILD)/final.def
+IR_TILE_POWER = $(TILE_BUILD)/signoff_full/power/instances.tsv
+IR_TOP_POWER = $(TOP_BUILD)/signoff_full/power/instances.tsv
+IR_SRAM_POWER = $(SRAM_POWER)/sram_power.tsv
+IR_UNMATCHED = 0
+IR_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_128x64.lef
+
+# one view: folder, view, power tables, instances allowed without a figure
+define drop
+	python3 scripts/ir/flatten_def.py --top-def $(IR_TOP_DEF) --tile-def $(IR_TILE_DEF) \
+	  $(foreach lef,$(IR_LEFS),--lef $(lef)) --view $(2) --out $(1)/$(2).def > $(1)/$(2).log 2>&1 \
+	  || { cat $(1)/$(2).log; exit 1; }; \
+	IR_VIEW=$(2) IR_DEF=$(1)/$(2).def IR_REPORT=$(abspath $(1))/$(2).rpt IR_POWER="$(3)" IR_UNMATCHED_LIMIT=$(4) \
+	  IR_LIBS="$(TYPICAL_LIBS)" IR_LEFS="$(IR_LEFS)" IR_LAYER_RC=flow/scripts/top_layer_rc.tcl \
+	  IR_SUPPLY_V=$(IR_SUPPLY_V) IR_LIMIT_PCT=$(IR_LIMIT_PCT) FLOW_HOME=$(FLOW_HOME) \
+	  $(ANALYSIS_RUN) scripts/ir/ir.tcl >> $(1)/$(2).log 2>&1; \
+	status=$$?; grep -h -E '^(power:|PASS|FAIL)| drop_pct ' $(1)/$(2).log; exit $$status
+endef
+
+# whole slice: every cell of the top and of the eight tiles
+flat-ir: $(IR_SRAM_POWER)
+	@rm -rf $(ANALYSIS)/ir_flat
+	@mkdir -p $(ANALYSIS)/ir_flat
+	$(call drop,$(ANALYSIS)/ir_flat,flat,$(IR_TILE_POWER) $(IR_TOP_POWER) $(IR_SRAM_POWER),$(IR_UNMATCHED))
+
+# before the top has its own measured power: its cells' estimated power
+flat-ir-estimate: IR_TOP_DEF = $(TOP_BUILD)/4_cts.def
+flat-ir-estimate: IR_TOP_POWER = $(TOP_ESTIMATE)/power.tsv
+flat-ir-estimate: IR_UNMATCHED = 1000000
+flat-ir-estimate: $(IR_SRAM_POWER) top-estimate
+	@rm -rf $(ANALYSIS)/ir_flat_estimate
+	@mkdir -p $(ANALYSIS)/ir_flat_estimate
+	$(call drop,$(ANALYSIS)/ir_flat_estimate,flat,$(IR_TILE_POWER) $(IR_TOP_POWER) $(IR_SRAM_POWER),$(IR_UNMATCHED))
+
+# each tile alone, in each of its eight placements, under the top's M7 to M9
+# The top's grid over the tiles is the same at every stage, so the placed top
+# serves until it is routed.
+tile-ir: IR_TOP_DEF = $(firstword $(wildcard $(TOP_BUILD)/final.def) $(TOP_BUILD)/4_cts.def)
+tile-ir:
+	@rm -rf $(ANALYSIS)/ir_tiles
+	@mkdir -p $(ANALYSIS)/ir_tiles
+	@fail=0; \
+	$(foreach tile,$(ANALYSIS_TILES),( $(call drop,$(ANALYSIS)/ir_tiles,$(tile),$(IR_TILE_POWER),$(IR_UNMATCHED)) ) || fail=1;) \
+	cat $(ANALYSIS)/ir_tiles/*.rpt 2>/dev/null | grep drop_pct | sort -k4 -g -r \
+	  | awk '!seen[$$2]++ {print "worst alignment:", $$0}' | tee $(ANALYSIS)/ir_tiles/worst.rpt; \
+	exit $$fail

@@ -1,0 +1,143 @@
+set view $::env(IR_VIEW)
+set report $::env(IR_REPORT)
+set supply $::env(IR_SUPPLY_V)
+set limit $::env(IR_LIMIT_PCT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+proc fail {message} {
+  puts stderr "FAIL $message"
+  exit 1
+}
+
+foreach file [concat $::env(IR_LIBS) $::env(IR_LEFS) $::env(IR_DEF) $::env(IR_POWER)] {
+  if {![file readable $file] || [file size $file] == 0} {
+    fail "missing input $file"
+  }
+}
+
+# supply network and cells
+# The typical libraries set the units that the layer resistances are given in.
+foreach lib $::env(IR_LIBS) {
+  read_liberty $lib
+}
+foreach lef $::env(IR_LEFS) {
+  read_lef $lef
+}
+read_def $::env(IR_DEF)
+set block [ord::get_db_block]
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+# layer resistance
+# The platform leaves M8 and M9 without resistance, so the flow's values from
+# the extraction rules are set for them.
+source $platform/setRC.tcl
+source $::env(IR_LAYER_RC)
+
+# instance power
+# Each table lists instance, cell and at the end watts. A tile's names stand
+# without the tile instance, so one table serves all eight copies. Where some
+# instances may go without a figure, as in an estimate on a newer layout than
+# the measured power, each draws the mean of its cell in the tables, or of all
+# cells where its own is missing.
+set power [dict create]
+set cell_sum [dict create]
+set cell_count [dict create]
+foreach table $::env(IR_POWER) {
+  set input [open $table]
+  while {[gets $input line] >= 0} {
+    set fields [split $line "\t"]
+    set watts [lindex $fields end]
+    if {[llength $fields] < 3 || ![string is double -strict $watts]} {
+      continue
+    }
+    set cell [lindex $fields 1]
+    dict set power [string map {\\ {}} [lindex $fields 0]] $watts
+    if {![string match *_ASAP7_* $cell]} {
+      continue
+    }
+    if {![dict exists $cell_count $cell]} {
+      dict set cell_count $cell 0
+      dict set cell_sum $cell 0.0
+    }
+    dict incr cell_count $cell
+    dict set cell_sum $cell [expr {[dict get $cell_sum $cell] + $watts}]
+  }
+  close $input
+}
+set total 0.0
+set loaded 0
+set unmatched 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set master [[$inst getMaster] getName]
+  regsub {^u_tile[0-7]/} $name {} local
+  if {[dict exists $power $name]} {
+    set watts [dict get $power $name]
+  } elseif {[dict exists $power $local]} {
+    set watts [dict get $power $local]
+  } elseif {[[$inst getMaster] getType] ni {CORE BLOCK}} {
+    continue
+  } else {
+    incr unmatched
+    if {[dict exists $cell_count $master]} {
+      set watts [expr {[dict get $cell_sum $master] / [dict get $cell_count $master]}]
+    } else {
+      set watts [expr {[tcl::mathop::+ {*}[dict values $cell_sum]] / [tcl::mathop::+ {*}[dict values $cell_count]]}]
+    }
+  }
+  if {$watts > 0} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    set total [expr {$total + $watts}]
+    incr loaded
+  }
+}
+puts [format "power: %.3f mW on %d instances, %d of them at a mean" [expr {$total * 1e3}] \
+  $loaded $unmatched]
+if {$unmatched > $::env(IR_UNMATCHED_LIMIT)} {
+  fail "$unmatched instances of $view have no power figure"
+}
+
+# static drop of each rail
+# The solver feeds each net over its pins, which are the bump squares on M9.
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0
+set out [open $report w]
+puts $out [format "%s power_mw %.3f cell_mean_instances %d" $view [expr {$total * 1e3}] $unmatched]
+set failures {}
+set stem [file rootname $report]
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -voltage_file ${stem}_$net.csv
+
+  # worst node of the rail
+  set input [open ${stem}_$net.csv]
+  gets $input
+  set worst ""
+  while {[gets $input line] >= 0} {
+    lassign [split $line ,] inst terminal layer x y volts
+    set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+    if {$worst eq "" || $drop > [lindex $worst 0]} {
+      set worst [list $drop $inst $layer $x $y]
+    }
+  }
+  close $input
+  if {$worst eq ""} {
+    fail "no voltages for $net"
+  }
+  lassign $worst drop inst layer x y
+  set percent [expr {100.0 * $drop / $supply}]
+  set line [format "%s %s drop_pct %.3f drop_mv %.2f at %s %s (%.3f, %.3f) limit_pct %s" $view $net $percent \
+    [expr {$drop * 1e3}] $inst $layer $x $y $limit]
+  puts $out $line
+  puts $line
+  if {$percent > $limit} {
+    lappend failures [format "%s drop %.3f%% over %s%%" $net $percent $limit]
+  }
+}
+close $out
+
+if {[llength $failures]} {
+  fail "$view: [join $failures {; }]"
+}
+puts "PASS drop $view"
