@@ -37,7 +37,7 @@ TILE_ECO_SCRIPTS := flow/scripts/lpm_tile_eco.tcl
 TILE_CORNERS := slow fast typical
 TILE_VIEWS := $(TILE_BUILD)/views
 
-.PHONY: all ci tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-checks \
+.PHONY: all ci ci-model layout-check-test ci-signoff-tile ci-signoff-top top-early tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-checks \
   tile-equivalence tile-layout-check tile-early tile-views tile-figures tile-picture tile-signoff ci-tile FORCE
 all: tile-place
 
@@ -57,7 +57,23 @@ tile-picture: $(TILE_BUILD)/lpm_tile.png
 tile-layout-check: $(TILE_BUILD)/layout_check.pass
 tile-early: $(TILE_BUILD)/early.pass
 ci-tile: tile-checks tile-equivalence
-ci: ci-tile tile-layout-check tile-early
+
+# continuous integration, the README's test command
+ci:
+	bash scripts/ci.sh
+
+ci-model:
+	python3 -m unittest discover -s model -p 'test_*.py'
+	python3 model/make_cases.py --check
+
+layout-check-test:
+	bash tests/check_layout/run.sh
+
+# sign-off of sources, bench and mutants at each level
+SIGNOFF_JOBS ?= 8
+ci-signoff-tile ci-signoff-top: ci-signoff-%:
+	signoff run signoff/$(if $(filter tile,$*),lpm_tile,castlebar_lpm).toml -j $(SIGNOFF_JOBS) \
+	  --only lock,design,bench,mutants --out $(BUILD)/ci/signoff_$*
 
 # content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a stage
@@ -123,6 +139,15 @@ $(TILE_BUILD)/early.pass: $(TILE_BUILD)/3_place.odb $(TILE_SDC_FILES) signoff/lp
 	  || { tail -20 $(TILE_BUILD)/early.log; exit 1; }
 	touch $@
 
+# early sign-off of the top's constraints on its synthesized netlist
+top-early: $(BUILD)/castlebar_lpm/early.pass
+$(BUILD)/castlebar_lpm/early.pass: $(BUILD)/castlebar_lpm/synth.v signoff/castlebar_lpm.toml \
+  constraints/castlebar_lpm_func.sdc constraints/castlebar_lpm_shift.sdc constraints/castlebar_lpm_common.sdc
+	rm -f $@
+	signoff run signoff/castlebar_lpm.toml --early $< > $(@D)/early.log 2>&1 \
+	  || { tail -20 $(@D)/early.log; exit 1; }
+	touch $@
+
 # sign-off of the routed tile
 tile-signoff: $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def $(TILE_BUILD)/synth.v
 	signoff run signoff/lpm_tile.toml -j $(FLOW_CORES) --out $(TILE_BUILD)/signoff_full > $(TILE_BUILD)/signoff_full.log 2>&1; \
@@ -138,5 +163,6 @@ include tools/tools.mk
 include tools/top.mk
 include tools/sim.mk
 include scripts/analysis.mk
+include scripts/checks.mk
 
 FORCE:
