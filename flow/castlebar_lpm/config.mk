@@ -9,7 +9,7 @@ export DESIGN_NICKNAME = castlebar_lpm
 
 # synthesis
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth.v
-export SDC_FILE ?= $(PROJECT_ROOT)/constraints/castlebar_lpm_func.sdc
+export SDC_FILE ?= $(PROJECT_ROOT)/flow/castlebar_lpm/castlebar_lpm_flow.sdc
 export TOP_SDC = $(SDC_FILE)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -22,7 +22,16 @@ export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/fakeram_256x64.lef $(SRAM_VIEWS)/lef/
   $(TILE_VIEWS)/lpm_tile.lef
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/NLDM/fakeram_256x64.lib $(SRAM_VIEWS)/lib/NLDM/fakeregfile_128x64.lib \
   $(TILE_VIEWS)/lpm_tile_slow.lib
+export ADDITIONAL_GDS = $(TILE_VIEWS)/lpm_tile.gds
 export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+# Setup is repaired at the slow corner and hold at the fast one. The SRAMs
+# have one typical view, which serves both corners under its wider derate.
+export CORNERS = slow fast
+SRAM_LIBS = $(SRAM_VIEWS)/lib/NLDM/fakeram_256x64.lib $(SRAM_VIEWS)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/lpm_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/lpm_tile_fast.lib
 
 # floorplan
 # The bumps stand at 50 um, and the die holds eight columns and four rows of
@@ -59,11 +68,28 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_report.tcl
 
 # The placement report, shared with the tile, writes to this folder.
 export TILE_REPORTS = $(TOP_BUILD)/reports
+export TOP_REPORTS = $(TOP_BUILD)/reports
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder spends up to a tenth of the period of skew on timing unless
+# bounded, which put the tiles of column 1 up to 42 ps behind the top's
+# registers at the slow corner, over the 40 ps allowed between the levels.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
+
+# Repairs aim 10 ps past setup and 5 ps past hold, for the difference between
+# the estimated and the extracted wires.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# routing
+# The kit has no antenna rules, and the global route is judged from its
+# congestion table before detailed routing starts.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_report.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_layer_rc.tcl

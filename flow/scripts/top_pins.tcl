@@ -23,10 +23,10 @@ set_io_pin_constraint -region right:$spine_edge -pin_names [concat res_valid res
   [bus_bits res_tag 11 0] [bus_bits res_index 8 0] [bus_bits res_nexthop 55 0]]
 
 # south edge
-# The register port and the top's own chains sit under column 1, where their
-# logic is. Each tile's chain ports sit under its column: inputs below the
-# first compare stage, outputs below the priority encoder.
-set_io_pin_constraint -region [column_span 1 0.0 1.0] -pin_names [concat reg_clk reg_rst_n \
+# The register port and the top's own chains sit under the middle of column 2,
+# where their logic is. Each tile's chain ports sit under its column: inputs
+# below the first compare stage, outputs below the priority encoder.
+set_io_pin_constraint -region [column_span 2 0.2 0.8] -pin_names [concat reg_clk reg_rst_n \
   rp_req rp_we rp_ack [bus_bits rp_addr 15 0] [bus_bits rp_wdata 31 0] [bus_bits rp_rdata 31 0] \
   scan_en scan_in[16] scan_in[17] scan_out[16] scan_out[17]]
 for {set tile 0} {$tile < 8} {incr tile} {

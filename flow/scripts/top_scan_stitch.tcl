@@ -1,4 +1,4 @@
-# Each chain runs as a ring through the spine from its ports under column 1:
+# Each chain runs as a ring through the spine from its ports under column 2:
 # west along the lower half, east along the upper half and back west along the
 # lower half, in 5.4 um strips walked up and down. A synchronizer's second
 # stage follows its first, so no chain ends on a first stage.
