@@ -7,7 +7,7 @@ SIM_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design
 SIM_MODELS := tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_128x64.sv
 SIM_BENCH := tb/lpm_tb.sv
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_TESTS := lookups counters idle_bank core_reset reg_reset both_resets rewrite ecc counter_race regmap virus
+SIM_TESTS := lookups counters idle_bank core_reset reg_reset both_resets rewrite ecc counter_race regmap entries virus
 SIM_RUNS := $(addprefix sim-,$(SIM_TESTS))
 
 .PHONY: sim sim-build sim-xcheck $(SIM_RUNS)
