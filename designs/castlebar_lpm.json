@@ -68,6 +68,7 @@
       "+test=ecc",
       "+test=counter_race",
       "+test=regmap",
+      "+test=entries",
       "+test=virus"
     ],
     "timescale": "1ns/1ps"

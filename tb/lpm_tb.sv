@@ -4,6 +4,7 @@ module lpm_tb;
 
   localparam int LATENCY = 17;
   localparam int LATENCY_LIMIT = 22;
+  localparam int LAST_COMPARE = 10;
   localparam int ENTRIES = 64;
   localparam int TILES = 8;
   localparam int INDEXES = TILES * ENTRIES;
@@ -12,6 +13,7 @@ module lpm_tb;
 
   // edges counted from the first edge after a reset input moves
   localparam int RESULTS_KEPT = 2;
+  localparam int RESET_ACTS = 4;
   localparam int KEYS_DROPPED = 4;
   localparam int ACK_AFTER_TAKE = 12;
   localparam int TAKE_AFTER_RESET = 16;
@@ -277,23 +279,55 @@ module lpm_tb;
     return 0;
   endfunction
 
+  typedef struct {
+    logic [31:0] value;
+    logic [31:0] mask;
+    bit          valid;
+  } entry_state_t;
+
+  // nibbles 1 to split compared with the earlier fields, the rest with the later ones
+  function automatic bit split_matches(input logic [31:0] key, input entry_state_t earlier, input entry_state_t later,
+                                       input int split);
+    logic [31:0] high;
+    high = ~(32'hFFFF_FFFF >> (4 * split));
+    return key_matches(key, (earlier.value & high) | (later.value & ~high), (earlier.mask & high) | (later.mask & ~high));
+  endfunction
+
   // possible and certain hits of a lookup whose compare window opens at edge first
   function automatic void lookup_candidates(input logic [31:0] key, input longint first,
                                             output int certain_first, output bit [INDEXES-1:0] possible);
     bit [INDEXES-1:0] certain;
     bit               hit;
-    for (int index = 0; index < INDEXES; index++) begin
+    int               index;
+    entry_state_t     earlier;
+    entry_state_t     later [int];
+    for (index = 0; index < INDEXES; index++) begin
       hit = entry_valid[index] && key_matches(key, entry_value[index], entry_mask[index]);
       certain[index] = hit;
       possible[index] = hit;
     end
-    foreach (entry_log[position]) begin
-      if (entry_log[position].stop >= first) begin
-        hit = entry_log[position].old_valid
-              && key_matches(key, entry_log[position].old_value, entry_log[position].old_mask);
-        certain[entry_log[position].index] &= hit;
-        possible[entry_log[position].index] |= hit;
+    // newest change first: one raised after the last compare edge was not seen, so the entry was as before it,
+    // and one that lands within the window may also give a compare mixed of both states
+    for (int position = entry_log.size() - 1; position >= 0; position--) begin
+      index = entry_log[position].index;
+      if (!later.exists(index)) later[index] = '{entry_value[index], entry_mask[index], entry_valid[index]};
+      earlier = '{entry_log[position].old_value, entry_log[position].old_mask, entry_log[position].old_valid};
+      hit = earlier.valid && key_matches(key, earlier.value, earlier.mask);
+      if (entry_log[position].start > first + LAST_COMPARE) begin
+        certain[index] = hit;
+        possible[index] = hit;
+      end else if (entry_log[position].stop >= first) begin
+        certain[index] &= hit;
+        possible[index] |= hit;
+        if (earlier.valid && later[index].valid) begin
+          for (int split = 1; split < 8; split++) begin
+            hit = split_matches(key, earlier, later[index], split);
+            certain[index] &= hit;
+            possible[index] |= hit;
+          end
+        end
       end
+      later[index] = earlier;
     end
     certain_first = -1;
     for (int index = INDEXES - 1; index >= 0; index--) begin
@@ -587,7 +621,10 @@ module lpm_tb;
     end
   end
 
-  // result check against the shadow
+  // result check against the shadow; a run that sets unwritten_nexthop checks only hit and index
+  // where the next-hop word was never written, and then reads no status or counter
+  bit unwritten_nexthop = 1'b0;
+
   function automatic void count_hit(input int index);
     int          kind;
     logic [55:0] data;
@@ -617,12 +654,15 @@ module lpm_tb;
         fail($sformatf("key 0x%08h tag 0x%03h hit index %0d, expected %0d", entry.key, entry.tag, res_index,
                        certain_first));
       end
-      if (!nexthop_known[index]) fail($sformatf("hit index %0d, whose next-hop word was never written", index));
-      data = decode_word(nexthop_word[index], kind);
-      if (res_nexthop !== data) begin
-        fail($sformatf("index %0d next hop 0x%014h, expected 0x%014h", index, res_nexthop, data));
+      if (nexthop_known[index]) begin
+        data = decode_word(nexthop_word[index], kind);
+        if (res_nexthop !== data) begin
+          fail($sformatf("index %0d next hop 0x%014h, expected 0x%014h", index, res_nexthop, data));
+        end
+        count_hit(index);
+      end else if (!unwritten_nexthop) begin
+        fail($sformatf("hit index %0d, whose next-hop word was never written", index));
       end
-      count_hit(index);
       hits_seen++;
     end else if (res_hit === 1'b0) begin
       if (certain_first >= 0) begin
@@ -649,9 +689,13 @@ module lpm_tb;
 
   always @(negedge clk) begin
     logic [79:0] line;
-    if (monitor_armed) begin
+    // every field is 0 without a result, from the first edge at which the core reset acts
+    if (cycle >= RESET_ACTS) begin
       if ($isunknown({res_valid, res_hit})) fail("res_valid or res_hit is unknown after reset");
-      if (res_valid === 1'b0 && res_hit !== 1'b0) fail("res_hit is 1 while res_valid is 0");
+      if (res_valid === 1'b0 && {res_tag, res_hit, res_index, res_nexthop} !== '0) begin
+        fail($sformatf("no result, but tag 0x%03h hit %b index %0d next hop 0x%014h", res_tag, res_hit, res_index,
+                       res_nexthop));
+      end
       if (xcheck_wide && res_valid === 1'b1 && $isunknown({res_tag, res_index, res_nexthop})) begin
         fail("a valid result carries unknown bits");
       end
@@ -659,8 +703,7 @@ module lpm_tb;
 
     if (vector_active && cycle >= vector_base && cycle < vector_base + vector_lines) begin
       line = vector_expect[cycle - vector_base];
-      if (line[78] ? ({res_valid, res_tag, res_hit, res_index, res_nexthop} !== line[78:0])
-                   : ({res_valid, res_hit} !== 2'b00)) begin
+      if ({res_valid, res_tag, res_hit, res_index, res_nexthop} !== line[78:0]) begin
         fail($sformatf("vector line %0d: result {valid %b tag %03h hit %b index %0d nexthop %014h}, expected {valid %b tag %03h hit %b index %0d nexthop %014h}",
                        cycle - vector_base, res_valid, res_tag, res_hit, res_index, res_nexthop,
                        line[78], line[77:66], line[65], line[64:56], line[55:0]));
@@ -1537,8 +1580,8 @@ module lpm_tb;
     real    window_start_ns;
     real    window_end_ns;
 
+    // a mask of 0 matches every key, whatever the value holds
     for (int entry = 0; entry < tile_entries; entry++) begin
-      write_reg(16'h1800 + 16'(entry * 4), 32'h5A5A_5A5A);
       write_reg(16'h1800 + 16'(entry * 4) + 16'h1, 32'h0);
       write_reg(16'h1800 + 16'(entry * 4) + 16'h2, 32'h1);
     end
@@ -1579,6 +1622,106 @@ module lpm_tb;
     if (cycle >= VIRUS_LIMIT_CYCLES) fail($sformatf("virus run took %0d core cycles", cycle));
   endtask
 
+  // +test=entries: every entry written field by field, then looked up at every compare bit
+  localparam logic [31:0] HIGH_HALF = 32'hFFFF_0000;
+
+  logic [31:0] entry_code [ENTRIES];
+
+  function automatic logic [15:0] all_tiles_address(input int entry, input int field);
+    return 16'h1800 + 16'(entry) * 16'h4 + 16'(field);
+  endfunction
+
+  task automatic push_spaced_key(input logic [31:0] address);
+    if ($urandom_range(99) < 20) push_gap();
+    push_key(address);
+  endtask
+
+  // the entry's value, each compared bit flipped alone, and every ignored bit flipped
+  task automatic push_entry_keys(input int entry, input logic [31:0] mask);
+    push_spaced_key(entry_code[entry] ^ ($urandom & ~mask));
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (mask[bit_index]) push_spaced_key(entry_code[entry] ^ (32'h1 << bit_index) ^ ($urandom & ~mask));
+    end
+    push_spaced_key(entry_code[entry] ^ ~mask);
+  endtask
+
+  function automatic int ignored_bit(input int entry);
+    return (7 * entry + 3) % 32;
+  endfunction
+
+  task automatic test_entries();
+    int          groups;
+    int          entry;
+    logic [31:0] reserved;
+
+    // each half holds the entry number and its complement, so two entries differ in two bits of it
+    for (int entry = 0; entry < tile_entries; entry++) begin
+      entry_code[entry] = {~6'(entry), 4'($urandom), 6'(entry), 6'(entry), ~6'(entry), 3'($urandom), 1'b1};
+    end
+    groups = tile_entries / 8;
+    unwritten_nexthop = 1'b1;
+
+    // mask with one bit ignored, then value with bit 0 set, in all tiles while the entry is invalid: no key
+    // may hit it
+    for (int entry = 0; entry < tile_entries; entry++) begin
+      write_reg(all_tiles_address(entry, 1), ~(32'h1 << ignored_bit(entry)));
+      write_reg(all_tiles_address(entry, 0), entry_code[entry]);
+    end
+    for (int entry = 0; entry < tile_entries; entry++) push_spaced_key(entry_code[entry]);
+    drain();
+
+    // tiles made valid from the last to the first, so each answers in turn for every entry; each group
+    // starts at another place in each tile, and that entry is looked up while alone in its group
+    for (int tile = TILES - 1; tile >= 0; tile--) begin
+      for (int group = 0; group < groups; group++) begin
+        for (int place = 0; place < 8; place++) begin
+          entry = 8 * group + (tile + group + place) % 8;
+          write_reg(entry_address(tile, entry, 2), 32'h1);
+          push_gap();
+          push_key(entry_code[entry]);
+          push_spaced_key(entry_code[entry] ^ (32'h1 << ignored_bit(entry)));
+          push_spaced_key(entry_code[entry] ^ (32'h1 << ((ignored_bit(entry) + 1 + $urandom_range(30)) % 32)));
+        end
+      end
+      push_spaced_key(32'hFFFF_FFFF);
+      push_spaced_key(32'h0000_0000);
+    end
+
+    // every tile valid: the lower half flipped bit by bit, the upper half follows below
+    for (int entry = 0; entry < tile_entries; entry++) begin
+      for (int bit_index = 0; bit_index < 16; bit_index++) push_spaced_key(entry_code[entry] ^ (32'h1 << bit_index));
+    end
+    drain();
+
+    // the upper half compared, and a reserved write with bit 0 clear after every mask
+    for (int entry = 0; entry < tile_entries; entry++) begin
+      write_reg(all_tiles_address(entry, 1), HIGH_HALF);
+      reserved = {16'h0, 15'($urandom), 1'b0};
+      write_reg(all_tiles_address(entry, 3), reserved);
+      push_entry_keys(entry, HIGH_HALF);
+    end
+    drain();
+
+    // read-back from each tile
+    for (int tile = 0; tile < TILES; tile++) begin
+      check_reg(entry_address(tile, 8 * tile + 1 + tile % 7, tile % 4));
+      check_reg(entry_address(tile, 8 * tile + 7 - tile % 7, 2));
+    end
+    for (int entry = 0; entry < tile_entries; entry++) push_spaced_key(entry_code[entry] ^ ($urandom & ~HIGH_HALF));
+    drain();
+
+    // a core reset clears every valid bit and keeps values and masks
+    core_reset(4);
+    wait_cycles(12);
+    for (int entry = 0; entry < tile_entries; entry++) push_spaced_key(entry_code[entry] ^ ($urandom & ~HIGH_HALF));
+    drain();
+    for (int group = 0; group < groups; group++) begin
+      write_reg(all_tiles_address(8 * group + (8 - group) % 8, 2), 32'h1);
+      push_entry_keys(8 * group + (8 - group) % 8, HIGH_HALF);
+    end
+    drain();
+  endtask
+
   // watchdog
   longint watchdog_cycles = 60000;
 
@@ -1607,6 +1750,7 @@ module lpm_tb;
       "ecc": test_ecc();
       "counter_race": test_counter_race();
       "regmap": test_regmap();
+      "entries": test_entries();
       "virus": test_virus();
       default: fail({"unknown test ", test_name});
     endcase
