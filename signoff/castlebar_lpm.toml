@@ -66,6 +66,7 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "lpm_tile"
 lef = "build/lpm_tile/views/lpm_tile.lef"
 gds = "build/lpm_tile/final.gds"
+report = "build/lpm_tile/signoff_full/report.json"
 lib = { slow = "build/lpm_tile/views/lpm_tile_slow.lib", typical = "build/lpm_tile/views/lpm_tile_typical.lib", fast = "build/lpm_tile/views/lpm_tile_fast.lib" }
 model = ["rtl/lpm_tile.sv", "rtl/lpm_tile_key_pipe.sv", "rtl/lpm_tile_stage.sv", "rtl/lpm_tile_entries.sv", "rtl/lpm_tile_prio_enc.sv", "rtl/lpm_clock_gate.sv"]
 
