@@ -37,7 +37,7 @@ TILE_ECO_SCRIPTS := flow/scripts/lpm_tile_eco.tcl
 TILE_CORNERS := slow fast typical
 TILE_VIEWS := $(TILE_BUILD)/views
 
-.PHONY: all ci ci-model layout-check-test ci-signoff-tile ci-signoff-top top-early tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-checks \
+.PHONY: all readme-picture ci ci-model layout-check-test ci-signoff-tile ci-signoff-top top-early tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-checks \
   tile-equivalence tile-layout-check tile-early tile-views tile-figures tile-picture tile-signoff ci-tile FORCE
 all: tile-place
 
@@ -69,11 +69,11 @@ ci-model:
 layout-check-test:
 	bash tests/check_layout/run.sh
 
-# sign-off of sources, bench and mutants at each level
+# sign-off of sources, bench, mutants and coverage at each level (coverage since the RTL freeze)
 SIGNOFF_JOBS ?= 8
 ci-signoff-tile ci-signoff-top: ci-signoff-%:
 	signoff run signoff/$(if $(filter tile,$*),lpm_tile,castlebar_lpm).toml -j $(SIGNOFF_JOBS) \
-	  --only lock,design,bench,mutants --out $(BUILD)/ci/signoff_$*
+	  --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff_$*
 
 # content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a stage
@@ -166,3 +166,19 @@ include scripts/analysis.mk
 include scripts/checks.mk
 
 FORCE:
+
+# small picture of the routed top for the README
+readme-picture: doc/images/castlebar_lpm.png
+doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
+	convert $< -strip -resize 800x400 $@
+
+# every level from the sources to GDS, its whole sign-off run, then the project's own analyses
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-final tile-views
+	$(MAKE) tile-signoff; echo $$? > $(BUILD)/signoff_tile.status
+	$(MAKE) top-final top-views
+	$(MAKE) top-signoff; echo $$? > $(BUILD)/signoff_top.status
+	$(MAKE) -k analysis checks
+	@test "$$(cat $(BUILD)/signoff_tile.status $(BUILD)/signoff_top.status)" = "$$(printf '0\n0')" \
+	  || { echo "sign-off did not pass at every level"; exit 1; }

@@ -2,9 +2,9 @@
 Castlebar-LPM design review
 ============================
 
-The plan was reviewed in passes by reviewers who had no part in writing it and who
-had only the requirements and the plan. Each pass worked concrete cases through the
-plan step by step and recomputed its budgets. Three passes, on ordinary operation,
+The plan was reviewed in independent passes that had no part in writing it and were
+given only the requirements and the plan. Each pass worked concrete cases through
+the plan step by step and recomputed its budgets. Three passes, on ordinary operation,
 on limits, errors and mode changes, and on budgets, found R1 to R9. A second pass
 over the revised plan found S1 to S5. F1 to F4 were found while the specification
 was written. Each finding below is fixed in the design or settled in the
@@ -169,7 +169,7 @@ specification, and the last column names the bench run or check that covers it.
      - Settled in the specification. An access is complete only once the slice
        samples ``rp_req`` low with ``rp_ack`` high, and a request held after the
        reset is a new access.
-     - ``test=reg_reset`` (reset while ``rp_ack`` is 1)
+     - none yet: no bench run asserts ``reg_rst_n`` while ``rp_ack`` is 1 (open)
    * - F4
      - Under a register-port reset lookups keep running. A ``COUNTER`` write to
        counter 7 that was done but not acknowledged is done again after the reset

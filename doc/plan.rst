@@ -428,30 +428,39 @@ tree, repair and taps. The height is rounded up to whole rows of 0.27 um.
 
    * - Figure
      - Estimate
-     - First synthesis
-   * - cells
+     - Measured (run T09)
+   * - cells after synthesis
      - 26,000
-     - to be filled from the first synthesis
+     - 14,542
    * - flops
      - 4,900
-     - to be filled from the first synthesis
+     - 4,940
    * - cell area with scan flops
      - 3,400 um2
-     - to be filled from the first synthesis
+     - 2,963 um2
    * - growth from tree, repair and taps
      - 10%
-     - to be filled from the first synthesis
+     - 10.8%
    * - final cell and tap area
      - 3,740 um2
-     - to be filled from the first synthesis
+     - 3,281 um2
    * - core area at 52%
      - 7,190 um2
-     - to be filled from the first synthesis
+     - 6,338 um2 (263 rows)
    * - core width x height
      - 95 x 76 um
-     - to be filled from the first synthesis
+     - 89.26 x 71.01 um
+   * - die width x height
+     - 97 x 78 um
+     - 91.46 x 73.17 um
+   * - utilization after routing
+     - 52%
+     - 51.7%
 
-The estimate takes 0.36 um2 for each scan flop and 0.075 um2 for an average gate.
+The estimate takes 0.36 um2 for each scan flop and 0.075 um2 for an average gate. The
+tile has fewer cells than the estimate because the compare of a whole entry maps to
+a few complex gates per nibble. With 64 entries a placed tile has 17,282 cells, under
+the estimate of 26,000, so ``ENTRIES`` stays 64 (section "Size").
 
 The tile's entries stack along its height, and the eight compare stages run along
 its width in eight columns, stage 1 at the west. The key shift register runs along
@@ -467,8 +476,8 @@ ports and the clock fit with ease on an edge of about 95 um.
 The tile routes on M1 to M6. One third of its M6 tracks is left free in horizontal
 bands, drawn as M6 routing blockages in the tile and as free space in its abstract.
 The top's key and result buses (about 125 bits) run along the tile rows in those
-bands. A tile 76 um tall has about 1,190 M6 tracks, so the bands give about
-390 tracks for them.
+bands. The tile of run T09 has 1,143 M6 tracks, and four bands of
+equal height hold 388 of them.
 
 Top
 ---
@@ -484,18 +493,26 @@ The spine holds, from west to east:
 - update distribution, the eight-way select and the two next-hop SRAMs,
 - SEC-DED, the two counter SRAMs, the counter logic and the result registers.
 
-The register-port logic and its synchronizers sit at the south side of the spine near
-column 1, wired to the south pins over the lower tiles on M7. The SRAM pins lie on
-the west edge of each macro on M4 and face the logic that drives them. Each SRAM
-keeps room for about five hold buffers on each input beside its pins.
+The register-port logic and its synchronizers sit at the south side of the spine
+under the middle of column 2, wired to the south pins over ``u_tile6`` on M7. Column 1
+was planned, but there the register port's flops piled up at the corner of a
+next-hop bank and the global route overflowed (run P03). The SRAM pins lie on the
+west edge of each macro on M4. ``u_nh_ram0`` is mirrored (MY), so the two next-hop
+banks face the select and address logic between them. Each SRAM keeps room for about
+five hold buffers on each input beside its pins, with soft blockages above and below
+it.
 
 Keys, ``clk`` and ``rst_n`` enter on the west edge and results leave on the east edge.
 The register port, ``reg_clk``, ``reg_rst_n`` and scan are on the south edge.
 
-The die is about 4 x 95 + 3 x 10 = 410 um wide. Its height is two tile heights plus
-the spine, whose height is set by the 42.0 um next-hop SRAMs rather than by its logic
-(about 10,000 cells), which gives about 2 x 76 + 50 = 202 um. These figures move with
-the tile outline.
+The die is 400 x 200 um, so that it holds eight by four bump sites at the 50 um pitch
+(section "Power grid and IR drop"). The tile columns are 93.744 um apart (the tile
+width rounded up to the 0.432 um macro grid), which leaves channels of 2.28 um, and
+the spare width lies at both sides. The channels hold no rows, since the top's wires
+cross the tile rows on M7 and in the tiles' M6 bands. The lower row stands 1.08 um
+above the die edge, so that the south pins keep their slots, and the spine between
+the rows is 52.4 um tall, set by the 42.0 um next-hop SRAMs rather than by its logic
+(about 10,000 cells). The figures are those of run P06.
 
 The top routes signals on M1 to M7, and M8 and M9 carry power only.
 
@@ -575,9 +592,11 @@ included. Every entry of all eight tiles is valid and matches through all eight
 stages while the key bits toggle in every cycle, and every lookup reads the next-hop
 table and updates a counter. Its standard-cell power is the highest of all runs.
 
-The set-up writes all 512 entries through the all-tiles address in 192 accesses,
-about 6,500 cycles. Averaged over a 50,000-cycle run it would dilute the power by
-13%, so a drop read as 2.5% could be 2.87% under sustained load. All power and IR
+The set-up writes the mask and the control field of all 512 entries through the
+all-tiles address (with a mask of 0 an entry matches whatever its value holds), then
+next-hop word 0 and counter 0. It takes 5,275 cycles, and the whole run 7,412. Averaged
+over a 50,000-cycle run a set-up of about 6,500 cycles would dilute the power by 13%,
+so a drop read as 2.5% could be 2.87% under sustained load. All power and IR
 analyses therefore use the window from ``FIGURE virus_window_start_ns`` to ``FIGURE
 virus_window_end_ns``, which the run prints. The window opens when set-up is over and
 the pipeline is full of virus lookups.
@@ -599,13 +618,13 @@ the chains are stitched by location after global placement. Clock gates are
      - Flops
    * - tile t, chain k (k = 0, 1)
      - ``scan_in[2t+k]``, ``scan_out[2t+k]``
-     - half of the tile's flops (about 2,450)
+     - 2,650 (k = 0) and 2,290 (k = 1) of the tile's 4,940
    * - top, ``clk``
      - ``scan_in[16]``, ``scan_out[16]``
-     - the top's own ``clk`` flops
+     - the top's own 1,602 ``clk`` flops
    * - top, ``reg_clk``
      - ``scan_in[17]``, ``scan_out[17]``
-     - the ``reg_clk`` flops
+     - the 88 ``reg_clk`` flops
 
 A chain holds at most 3,000 flops and does not mix clock domains, and no chain ends on
 the first stage of a synchronizer. In the RTL the scan outputs are tied to 0 and the
@@ -613,8 +632,10 @@ scan inputs are unread. A scan shift simulation passes a pattern through every
 chain.
 
 The four-state simulation runs the bench with ``+test=lookups +xcheck``. It fails if a
-control output is unknown once reset has acted: ``res_valid``, ``res_hit`` and
-``rp_ack`` at the top, and ``hit_valid`` and ``hit_found`` of the tiles.
+control output of the slice is unknown once reset has acted: ``res_valid``,
+``res_hit`` and ``rp_ack``. The bench sees the tiles only through the top's ports, so
+an unknown ``hit_found`` shows as an unknown ``res_hit``, while an unknown
+``hit_valid`` of a tile that found nothing does not show.
 
 The self-checking testbench ``lpm_tb`` has the runs below, within 40 s together.
 
@@ -655,9 +676,22 @@ The self-checking testbench ``lpm_tb`` has the runs below, within 40 s together.
    * - ``test=regmap``
      - every register, read-back of each field, unmapped addresses and the all-tiles
        write
+   * - ``test=entries``
+     - every entry of every tile written field by field through single-tile writes,
+       the tiles made valid from tile 7 down so that each answers for all its
+       entries, single key bits flipped at every stage, the reserved field, read-back
+       from each tile, and a core reset that clears every valid bit and keeps values
+       and masks
    * - ``test=virus``
      - the power-virus run, with the figures ``latency_cycles``,
        ``lookups_per_cycle_pct`` and the power window
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b3aeb78 ("Gate the match flops in groups of eight
+entries"). From then on coverage runs in continuous integration, and a change of the
+RTL needs a reason from a report, a review or a failing test.
 
 Size
 ====

@@ -1,0 +1,249 @@
+Runs
+====
+
+One row a run. WNS and TNS are setup figures at SS in ``func``, hold is the worst hold
+slack at the fast corner, both in ps. Overflow counts global-route edges, DRC the
+router's markers after detailed routing (sign-off DRC where the stage is a whole
+sign-off run). Area is the standard-cell area in um2. A dash means the stage had not
+produced that figure. Runs with a record of their own are linked below the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 18 8 8 8 8 7 9 18
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Note
+   * - T01
+     - tile
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,549.6
+     - 14,655 cells, isolation removed
+   * - T02
+     - tile
+     - synthesis
+     - +3 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 2,734.7
+     - 15,266 cells, isolation held, ENTRIES stays 64
+   * - T03
+     - tile
+     - placement
+     - -141.2
+     - -211.9
+     - -
+     - -
+     - -
+     - -
+     - scan chains end 75 um from their pins
+   * - T04
+     - tile
+     - placement
+     - +20.4
+     - 0
+     - +19.3
+     - -
+     - -
+     - 3,175
+     - 16,167 cells, 47.9% placed
+   * - T05
+     - tile
+     - clock tree
+     - +18.7
+     - 0
+     - +12.5
+     - -
+     - -
+     - -
+     - one corner, skew 12.4 ps
+   * - T06
+     - tile
+     - synthesis, bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,602
+     - match gates per eight entries
+   * - T07
+     - tile
+     - whole sign-off
+     - +71.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - -
+     - RTL before T06, superseded
+   * - T08
+     - tile
+     - whole sign-off
+     - +61.4
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - -
+     - 49.1% utilization
+   * - T09
+     - tile
+     - whole sign-off
+     - +54.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,249.7
+     - 51.7%, FAIL on mutants only
+   * - T10
+     - tile
+     - whole sign-off
+     - +54.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,249.7
+     - SIGNOFF PASS, recorded
+   * - M01
+     - both
+     - mutants, coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - tile 28/30, top 27/30
+   * - P01
+     - top
+     - placement
+     - +18.2
+     - 0
+     - -
+     - 14 (trial)
+     - -
+     - 1,190
+     - flow mode -141.5 on scan_en
+   * - P02
+     - top
+     - placement
+     - 0 (flow mode)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - scan_en window as in shift
+   * - P03
+     - top
+     - global route
+     - -
+     - -
+     - -
+     - 14 to 0
+     - -
+     - -
+     - SRAMs and register port moved
+   * - P04
+     - top
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 656 to 0
+     - -
+     - M5 obstruction at register files
+   * - P05
+     - top
+     - clock tree
+     - +104
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - skew 94.7 to 43.1 ps
+   * - P06
+     - top
+     - whole sign-off
+     - +110.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 1,483.4
+     - FAIL on mutants, levels open
+   * - F01
+     - slice
+     - flat timing
+     - +58.8
+     - 0
+     - +10.2
+     - -
+     - -
+     - -
+     - offset 7.6 ps, skew 48.3 ps
+   * - F02
+     - slice
+     - flat IR
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - VDD 0.455%, VSS 0.484%
+   * - F03
+     - tile
+     - IR, eight alignments
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - VDD 0.51%, VSS 0.54%
+   * - F04
+     - both
+     - scan shift
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 18 chains flushed
+   * - F05
+     - tile
+     - power per run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - virus 6.56 mW, next 1.34 mW
+
+Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
+``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
+``T10_tile_signoff.rst`` (T10, M01),
+``P03_top_route.rst`` (P02 to P04), ``P05_top_clock.rst``, ``P06_top_signoff.rst``,
+``F01_slice_analyses.rst`` (F01 to F05).
