@@ -191,6 +191,26 @@ produced that figure. Runs with a record of their own are linked below the table
      - 0
      - 1,483.4
      - FAIL on mutants, levels open
+   * - P07
+     - top
+     - whole sign-off
+     - +110.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 1,483.4
+     - mutants could not start a run
+   * - P08
+     - top
+     - whole sign-off
+     - +110.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 1,483.4
+     - SIGNOFF PASS, recorded
    * - F01
      - slice
      - flat timing
@@ -246,4 +266,5 @@ Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
 ``T10_tile_signoff.rst`` (T10, M01),
 ``P03_top_route.rst`` (P02 to P04), ``P05_top_clock.rst``, ``P06_top_signoff.rst``,
+``P07_top_signoff.rst`` (P07, P08),
 ``F01_slice_analyses.rst`` (F01 to F05).

@@ -1,4 +1,23 @@
 name,figure,value
+castlebar_lpm,bench_latency_cycles,17
+castlebar_lpm,bench_lookups_per_cycle_pct,100
+castlebar_lpm,bench_virus_setup_cycles,5275
+castlebar_lpm,bench_virus_total_cycles,7412
+castlebar_lpm,bench_virus_window_end_ns,6474.31
+castlebar_lpm,bench_virus_window_start_ns,4710.77
+castlebar_lpm,cell_area_um2,1483.35
+castlebar_lpm,core_area_um2,20950.8
+castlebar_lpm,die_area_um2,80000
+castlebar_lpm,excepted_endpoints,360
+castlebar_lpm,exceptions,13
+castlebar_lpm,hold_slack_ns,0.005428
+castlebar_lpm,max_delays_ns,10.889
+castlebar_lpm,period_ns,0.889
+castlebar_lpm,power_mw,96.1949
+castlebar_lpm,setup_slack_ns,0.110191
+castlebar_lpm,synth_cells,5013
+castlebar_lpm,timed_endpoints,9232
+castlebar_lpm,wire_length_um,161753
 lpm_tile,bench_latency_cycles,17
 lpm_tile,bench_lookups_per_cycle_pct,100
 lpm_tile,bench_virus_setup_cycles,5275
