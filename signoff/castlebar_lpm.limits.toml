@@ -85,3 +85,13 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# outline at RTL freeze: two rows of four tiles around the spine, 8 x 4 bump sites at 50 um
+[[goal]]
+figure = "die_area_um2"
+max = 80000
+
+# power-virus run, set-up included
+[[goal]]
+figure = "bench_virus_total_cycles"
+max = 49999

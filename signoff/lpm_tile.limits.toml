@@ -32,3 +32,13 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 1.25 to 1, sized for 52% utilization after routing
+[[goal]]
+figure = "die_area_um2"
+max = 6700
+
+# power-virus run, set-up included
+[[goal]]
+figure = "bench_virus_total_cycles"
+max = 49999
