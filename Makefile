@@ -172,13 +172,31 @@ readme-picture: doc/images/castlebar_lpm.png
 doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 	convert $< -strip -resize 800x400 $@
 
-# every level from the sources to GDS, its whole sign-off run, then the project's own analyses
+# every level from the sources to GDS, its whole sign-off run, then the project's own checks
+# The top's layout runs beside the tile's sign-off, and the checks that read
+# only routed views run beside the top's. The sign-off runs are started
+# directly, not through make, so that no two make processes redo the same
+# content stamps at once. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_TOP_JOBS ?= 10
+SIGNOFF_BESIDE := tile-figures top-figures tile-layout-check flat-timing scan-shift
+SIGNOFF_AFTER := targets flat-ir tile-ir power-runs
+define signoff_run
+	signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/$(1)/signoff_full $(SIGNOFF_FLAGS) \
+	  > $(BUILD)/$(1)/signoff_full.log 2>&1; echo $$? > $(BUILD)/signoff_$(1).status
+endef
+
 .PHONY: signoff
 signoff:
+	rm -f $(BUILD)/signoff_*.status $(BUILD)/signoff_checks_*.status
 	$(MAKE) tile-final tile-views
-	$(MAKE) tile-signoff; echo $$? > $(BUILD)/signoff_tile.status
-	$(MAKE) top-final top-views
-	$(MAKE) top-signoff; echo $$? > $(BUILD)/signoff_top.status
-	$(MAKE) -k analysis checks
-	@test "$$(cat $(BUILD)/signoff_tile.status $(BUILD)/signoff_top.status)" = "$$(printf '0\n0')" \
-	  || { echo "sign-off did not pass at every level"; exit 1; }
+	( $(call signoff_run,lpm_tile,$(FLOW_CORES)) ) & \
+	  $(MAKE) top-final top-views; status=$$?; wait; exit $$status
+	tail -12 $(BUILD)/lpm_tile/signoff_full.log
+	( $(call signoff_run,castlebar_lpm,$(SIGNOFF_TOP_JOBS)) ) & \
+	  $(MAKE) -k $(SIGNOFF_BESIDE); echo $$? > $(BUILD)/signoff_checks_beside.status; wait
+	tail -12 $(BUILD)/castlebar_lpm/signoff_full.log
+	$(MAKE) -k $(SIGNOFF_AFTER); echo $$? > $(BUILD)/signoff_checks_after.status
+	@grep -H . $(BUILD)/signoff_*.status
+	@! grep -L -x 0 $(BUILD)/signoff_*.status | grep -q . || { echo "sign-off did not pass at every level"; exit 1; }
+	@echo "sign-off passed at every level, and every check of the project passed"

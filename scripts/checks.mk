@@ -105,3 +105,14 @@ $(CHECKS_BUILD)/power/pass: $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_RUNS_
 	touch $@
 
 CHECKS_FORCE:
+
+# targets that the sign-off command does not measure, from the routed figures
+.PHONY: targets targets-test
+targets:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/targets/targets.py --tile $(TILE_BUILD)/reports/final_figures.rpt \
+	  --top $(TOP_BUILD)/reports/final_figures.rpt --flat $(BUILD)/analysis/flat_timing/figures.rpt \
+	  > $(CHECKS_BUILD)/targets.rpt; status=$$?; cat $(CHECKS_BUILD)/targets.rpt; exit $$status
+
+targets-test:
+	bash tests/targets/run.sh
