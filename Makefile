@@ -33,7 +33,8 @@ TILE_FLOORPLAN_SCRIPTS := flow/scripts/lpm_tile_pins.tcl flow/scripts/lpm_tile_p
 TILE_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/lpm_tile_place_report.tcl
 TILE_CTS_SCRIPTS := flow/scripts/lpm_tile_pre_cts.tcl flow/scripts/lpm_tile_post_cts.tcl
 TILE_GRT_SCRIPTS := flow/scripts/lpm_tile_grt_report.tcl
-TILE_ECO_SCRIPTS := flow/scripts/lpm_tile_eco.tcl
+ECO_SCRIPT := flow/scripts/eco.tcl
+TILE_ECO_SCRIPTS := $(ECO_SCRIPT)
 TILE_CORNERS := slow fast typical
 TILE_VIEWS := $(TILE_BUILD)/views
 
