@@ -88,19 +88,24 @@ $(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/route.stamp
 	grep -c 'violation type' $(TILE_BUILD)/reports/route_drc.rpt || true
 	cp $(TILE_RESULTS)/5_2_route.odb $@
 
+# engineering change on a routed level: build folder, configuration, constraints,
+# slow and fast libraries
+level_setting = $(shell sed -n 's/^.*export $(2) = //p' $(1))
+define eco
+	ECO_INPUT=$(1)/5_2_route.odb ECO_OUTPUT=$(1)/5_3_eco.odb ECO_SDC_OUTPUT=$(1)/5_3_eco.sdc \
+	  ECO_DRC_INPUT=$(1)/reports/route_drc.rpt ECO_REPORTS=$(abspath $(1))/reports ECO_SDC=$(abspath $(3)) \
+	  DONT_USE_CELLS="$(call level_setting,$(2),DONT_USE_CELLS)" \
+	  SETUP_SLACK_MARGIN=$(call level_setting,$(2),SETUP_SLACK_MARGIN) \
+	  HOLD_SLACK_MARGIN=$(call level_setting,$(2),HOLD_SLACK_MARGIN) \
+	  ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_SCRIPT) $(ECO_SCRIPT) > $(1)/eco.log 2>&1 \
+	  || { rm -f $(1)/5_3_eco.odb; tail -30 $(1)/eco.log; exit 1; }
+	cat $(1)/reports/eco_summary.rpt
+endef
+
 # engineering change on the routed tile
-tile_setting = $(shell sed -n 's/^.*export $(1) = //p' $(TILE_CONFIG))
 $(TILE_BUILD)/5_3_eco.odb: $(TILE_BUILD)/eco.stamp
-	ECO_INPUT=$(TILE_BUILD)/5_2_route.odb ECO_OUTPUT=$@ ECO_SDC_OUTPUT=$(TILE_BUILD)/5_3_eco.sdc \
-	  ECO_DRC_INPUT=$(TILE_BUILD)/reports/route_drc.rpt \
-	  DONT_USE_CELLS="$(call tile_setting,DONT_USE_CELLS)" \
-	  SETUP_SLACK_MARGIN=$(call tile_setting,SETUP_SLACK_MARGIN) \
-	  HOLD_SLACK_MARGIN=$(call tile_setting,HOLD_SLACK_MARGIN) \
-	  ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" TILE_SDC=$(abspath $(TILE_SDC)) \
-	  TILE_REPORTS=$(abspath $(TILE_BUILD))/reports FLOW_HOME=$(FLOW_HOME) \
-	  $(PNR_SCRIPT) flow/scripts/lpm_tile_eco.tcl > $(TILE_BUILD)/eco.log 2>&1 \
-	  || { rm -f $@; tail -30 $(TILE_BUILD)/eco.log; exit 1; }
-	cat $(TILE_BUILD)/reports/eco_summary.rpt
+	$(call eco,$(TILE_BUILD),$(TILE_CONFIG),$(TILE_SDC),$(SLOW_LIBS),$(FAST_LIBS))
 
 # fill, final reports and the GDS merge
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/final.stamp

@@ -8,14 +8,14 @@ TOP_MODE_SDC := constraints/castlebar_lpm_func.sdc constraints/castlebar_lpm_shi
 TOP_CONFIG := flow/castlebar_lpm/config.mk
 TOP_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/lpm_tile_slow.lib
-TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_geometry.tcl flow/scripts/top_scan_swap.tcl \
+TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_geometry.tcl flow/scripts/scan_swap.tcl \
   flow/scripts/top_macro_place.tcl flow/scripts/top_pdn.tcl flow/scripts/top_post_pdn.tcl \
   flow/scripts/top_bumps.tcl flow/scripts/top_pins.tcl
 TOP_PLACE_SCRIPTS := flow/scripts/top_scan_stitch.tcl flow/scripts/top_place_report.tcl \
   flow/scripts/lpm_tile_place_report.tcl
 TOP_CTS_SCRIPTS := flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl
 TOP_GRT_SCRIPTS := flow/scripts/top_grt_report.tcl
-TOP_ECO_SCRIPTS := flow/scripts/top_eco.tcl
+TOP_ECO_SCRIPTS := $(ECO_SCRIPT)
 TOP_CORNERS := slow fast typical
 TOP_VIEWS := $(TOP_BUILD)/views
 
@@ -143,19 +143,9 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/route.stamp
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 
 # engineering change on the routed top
-top_setting = $(shell sed -n 's/^.*export $(1) = //p' $(TOP_CONFIG))
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.stamp
-	ECO_INPUT=$(TOP_BUILD)/5_2_route.odb ECO_OUTPUT=$@ ECO_SDC_OUTPUT=$(TOP_BUILD)/5_3_eco.sdc \
-	  ECO_DRC_INPUT=$(TOP_BUILD)/reports/route_drc.rpt \
-	  DONT_USE_CELLS="$(call top_setting,DONT_USE_CELLS)" \
-	  SETUP_SLACK_MARGIN=$(call top_setting,SETUP_SLACK_MARGIN) \
-	  HOLD_SLACK_MARGIN=$(call top_setting,HOLD_SLACK_MARGIN) \
-	  ECO_SLOW_LIBS="$(SLOW_LIBS) $(TOP_MACRO_LIBS)" \
-	  ECO_FAST_LIBS="$(FAST_LIBS) $(filter-out %_slow.lib,$(TOP_MACRO_LIBS)) $(TILE_VIEWS)/lpm_tile_fast.lib" \
-	  TOP_SDC=$(abspath $(TOP_FLOW_SDC)) TOP_REPORTS=$(abspath $(TOP_BUILD))/reports FLOW_HOME=$(FLOW_HOME) \
-	  $(PNR_SCRIPT) flow/scripts/top_eco.tcl > $(TOP_BUILD)/eco.log 2>&1 \
-	  || { rm -f $@; tail -30 $(TOP_BUILD)/eco.log; exit 1; }
-	cat $(TOP_BUILD)/reports/eco_summary.rpt
+	$(call eco,$(TOP_BUILD),$(TOP_CONFIG),$(TOP_FLOW_SDC),$(SLOW_LIBS) $(TOP_MACRO_LIBS),$\
+	  $(FAST_LIBS) $(filter-out %_slow.lib,$(TOP_MACRO_LIBS)) $(TILE_VIEWS)/lpm_tile_fast.lib)
 
 # fill, final reports and the GDS merge with the tile's layout
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.stamp
