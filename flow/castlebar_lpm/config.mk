@@ -11,6 +11,7 @@ export DESIGN_NICKNAME = castlebar_lpm
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth.v
 export SDC_FILE ?= $(PROJECT_ROOT)/flow/castlebar_lpm/castlebar_lpm_flow.sdc
 export TOP_SDC = $(SDC_FILE)
+export LEVEL_SDC = $(SDC_FILE)
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -15,6 +15,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/lpm_tile_func.sdc
 export TILE_SDC = $(SDC_FILE)
+export LEVEL_SDC = $(SDC_FILE)
 
 # corners
 # Setup is repaired at the slow corner and hold at the fast one, where sign-off

@@ -59,4 +59,4 @@ utl::info FLW 904 "scan swap: $swapped flops, $kept reset synchronizer flops kep
 
 # The swap makes the flops anew, which drops the timing exceptions that name
 # them, so the level's constraints are read again.
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(LEVEL_SDC)
