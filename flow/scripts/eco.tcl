@@ -1,8 +1,8 @@
-set report_dir $::env(TILE_REPORTS)
+set report_dir $::env(ECO_REPORTS)
 file mkdir $report_dir
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# slow and fast corners on the routed tile
+# slow and fast corners on the routed level
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -15,7 +15,7 @@ read_db $::env(ECO_INPUT)
 # Port budgets count from the mean clock arrival of the routed tree, so the
 # constraints are read with the tree marked as built.
 set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC)
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -27,22 +27,16 @@ proc extract_routed {spef} {
   read_spef $spef
 }
 
-proc violations {label} {
-  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+proc timing_figures {label} {
   set figures [dict create \
-    setup_wns_ps [format %.1f $setup] \
+    setup_wns_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] \
     setup_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]] \
-    hold_wns_ps [format %.1f $hold] \
+    hold_wns_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] \
     hold_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd min] * 1e12}]] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]
-  set line "$label"
-  dict for {name value} $figures {
-    append line " $name $value"
-  }
-  utl::info FLW 945 $line
+  utl::info FLW 945 "$label [join $figures]"
   return $figures
 }
 
@@ -56,9 +50,9 @@ proc router_markers {report} {
   return $count
 }
 
-# figures of the routed tile
+# figures of the routed level
 extract_routed $report_dir/route.spef
-set before [violations before]
+set before [timing_figures before]
 set markers_before [router_markers $::env(ECO_DRC_INPUT)]
 set setup_short [expr {[dict get $before setup_wns_ps] < $::env(SETUP_SLACK_MARGIN)}]
 set hold_short [expr {[dict get $before hold_wns_ps] < $::env(HOLD_SLACK_MARGIN)}]
@@ -69,17 +63,18 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
   -digits 1 > $report_dir/route_hold.rpt
 
 # repair of the last misses
-# Slack under the flow's margins is repaired too, because the flat timing of
-# the slice reads the tile's hold a few picoseconds worse. Only new and resized
-# cells may move, so the wiring of the rest of the tile stays as routed.
+# Slack under the level's margins is repaired too, because sign-off and the
+# flat timing of the slice read a few picoseconds worse than this session.
+# Cells that stay are locked, so that only new and resized cells move and the
+# routed wiring of the rest stays.
 set repaired 0
 if {$setup_short || $hold_short || $limit_misses > 0} {
   set block [ord::get_db_block]
-  set kept {}
+  set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend kept $inst
+      lappend locked $inst
     }
   }
 
@@ -94,7 +89,7 @@ if {$setup_short || $hold_short || $limit_misses > 0} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   }
   detailed_placement
-  foreach inst $kept {
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental
@@ -102,8 +97,8 @@ if {$setup_short || $hold_short || $limit_misses > 0} {
 }
 
 # detailed route of the changed nets and of any marker left
-# The database is written before the new extraction, so it holds the wiring
-# exactly as routed.
+# The database is written before the new extraction, which would drop the
+# router's patches, so it holds the wiring exactly as routed.
 set markers_after $markers_before
 if {$repaired || $markers_before > 0} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
@@ -114,12 +109,12 @@ write_sdc -no_timestamp $::env(ECO_SDC_OUTPUT)
 if {$repaired || $markers_before > 0} {
   extract_routed $report_dir/eco.spef
 }
-set after [violations after]
+set after [timing_figures after]
 
 set out [open $report_dir/eco_summary.rpt w]
 puts $out "figure before after"
-foreach name [dict keys $before] {
-  puts $out "$name [dict get $before $name] [dict get $after $name]"
+dict for {name value} $before {
+  puts $out "$name $value [dict get $after $name]"
 }
 puts $out "router_markers $markers_before $markers_after"
 puts $out "repaired $repaired"
