@@ -232,3 +232,38 @@ define top_figures
 	  $(PNR_SCRIPT) flow/scripts/top_figures.tcl > $(basename $(5)).log 2>&1 \
 	  || { tail -20 $(basename $(5)).log; exit 1; };
 endef
+
+# the top's jobs
+# The top's stages name the tile as a cell of its Liberty view, so the reference
+# reads that view in place of the tile's RTL, or the stages can't serve as hints.
+# With two clocks the control rule is off, and crossings are left to the sign-off.
+TOP_FINAL_EQCHECK := $(TOP_BUILD)/final_equivalence
+TOP_FINAL_NETLIST := $(TOP_BUILD)/6_final.v
+TOP_SYNTH_EQCHECK := $(TOP_BUILD)/synth_equivalence
+TOP_EQCHECK_JOBS := $(TOP_FINAL_EQCHECK)/pass $(TOP_SYNTH_EQCHECK)/pass
+$(TOP_EQCHECK_JOBS): private EQ_TOP = castlebar_lpm
+$(TOP_EQCHECK_JOBS): private EQ_LIBS = $(SLOW_LIBS) $(TOP_MACRO_LIBS)
+$(TOP_EQCHECK_JOBS): private EQ_REF_OPTIONS =
+$(TOP_EQCHECK_JOBS): private EQ_RTL = $(filter-out rtl/lpm_tile%,$(TOP_RTL))
+$(TOP_EQCHECK_JOBS): private EQ_STAGES = $(TOP_BUILD)/stages
+$(TOP_EQCHECK_JOBS): private EQ_CLOCKS = clk reg_clk
+$(TOP_EQCHECK_JOBS): private EQ_CONTROL_RULE = off
+
+# equivalence of the final top, after the ECO, with the RTL
+.PHONY: top-final-equivalence top-synth-equivalence
+top-final-equivalence: $(TOP_FINAL_EQCHECK)/pass
+$(TOP_FINAL_EQCHECK)/pass: private EQ_NETLIST = $(TOP_FINAL_NETLIST)
+$(TOP_FINAL_EQCHECK)/pass: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/synth.v $(TILE_VIEWS)/lpm_tile.lef $(EQCHECK_SCRIPTS)
+	$(run_equivalence)
+
+# equivalence of the top's synthesized netlist, the one that the sign-off's RTL check reads
+top-synth-equivalence: $(TOP_SYNTH_EQCHECK)/pass
+$(TOP_SYNTH_EQCHECK)/pass: private EQ_NETLIST = $(TOP_BUILD)/synth.v
+$(TOP_SYNTH_EQCHECK)/pass: $(TOP_BUILD)/synth.v $(TILE_VIEWS)/lpm_tile.lef $(EQCHECK_SCRIPTS)
+	$(run_equivalence)
+
+# every level's proof for the sign-off run, and the test that they fail on a bad netlist
+.PHONY: signoff-equivalence equivalence-test
+signoff-equivalence: tile-final-equivalence top-synth-equivalence top-final-equivalence
+equivalence-test: tile-final-equivalence top-final-equivalence tools/eqcheck/bad_input.sh tools/eqcheck/swap_pins.py
+	bash tools/eqcheck/bad_input.sh
