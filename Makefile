@@ -172,13 +172,13 @@ readme-picture: doc/images/castlebar_lpm.png
 doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 	convert $< -strip -resize 800x400 $@
 
-# every level from the sources to GDS, its whole sign-off run, then the project's own analyses
+# every level from the sources to GDS, its whole sign-off run, then the project's own analyses and proofs
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-final tile-views
 	$(MAKE) tile-signoff; echo $$? > $(BUILD)/signoff_tile.status
 	$(MAKE) top-final top-views
 	$(MAKE) top-signoff; echo $$? > $(BUILD)/signoff_top.status
-	$(MAKE) -k analysis checks
+	$(MAKE) -k analysis checks signoff-equivalence
 	@test "$$(cat $(BUILD)/signoff_tile.status $(BUILD)/signoff_top.status)" = "$$(printf '0\n0')" \
 	  || { echo "sign-off did not pass at every level"; exit 1; }
