@@ -85,11 +85,13 @@ $(SRAM_POWER)/sram_power.tsv: designs/castlebar_lpm.json $(SIM_RTL) $(SIM_MODELS
 # static drop
 # Power is the virus run's at the typical corner, with the supply at 0.7 V. The
 # tiles' and the top's cells draw what the sign-off runs measured for each
-# instance, and the SRAMs what their accesses give. The specification's 3% at
-# 1.2 times that power is held as 2.5% at 1.0 times, since static drop is
-# linear in it.
+# instance, and the SRAMs what their accesses give. Every analysis solves the
+# grid at 1.2 times that power, which is judged against the specification's 3%
+# per rail, and at 1.0 times, which is reported beside it.
 IR_SUPPLY_V := 0.7
-IR_LIMIT_PCT := 2.5
+IR_SCALE := 1.2
+IR_REFERENCE_SCALE := 1.0
+IR_LIMIT_PCT := 3
 IR_TOP_DEF = $(TOP_BUILD)/final.def
 IR_TILE_DEF = $(TILE_BUILD)/final.def
 IR_TILE_POWER = $(TILE_BUILD)/signoff_full/power/instances.tsv
@@ -98,33 +100,50 @@ IR_SRAM_POWER = $(SRAM_POWER)/sram_power.tsv
 IR_UNMATCHED = 0
 IR_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_128x64.lef
+IR_WORST = python3 scripts/ir/worst_case.py --scale $(IR_SCALE) --reference-scale $(IR_REFERENCE_SCALE)
 
-# one view: folder, view, power tables, instances allowed without a figure
-define drop
+# supply network and cells of one view: folder, view
+define flatten
 	python3 scripts/ir/flatten_def.py --top-def $(IR_TOP_DEF) --tile-def $(IR_TILE_DEF) \
-	  $(foreach lef,$(IR_LEFS),--lef $(lef)) --view $(2) --out $(1)/$(2).def > $(1)/$(2).log 2>&1 \
-	  || { cat $(1)/$(2).log; exit 1; }; \
-	IR_VIEW=$(2) IR_DEF=$(1)/$(2).def IR_REPORT=$(abspath $(1))/$(2).rpt IR_POWER="$(3)" IR_UNMATCHED_LIMIT=$(4) \
-	  IR_LIBS="$(TYPICAL_LIBS)" IR_LEFS="$(IR_LEFS)" IR_LAYER_RC=flow/scripts/top_layer_rc.tcl \
-	  IR_SUPPLY_V=$(IR_SUPPLY_V) IR_LIMIT_PCT=$(IR_LIMIT_PCT) FLOW_HOME=$(FLOW_HOME) \
-	  $(ANALYSIS_RUN) scripts/ir/ir.tcl >> $(1)/$(2).log 2>&1; \
-	status=$$?; grep -h -E '^(power:|PASS|FAIL)| drop_pct ' $(1)/$(2).log; exit $$status
+	  $(foreach lef,$(IR_LEFS),--lef $(lef)) --view $(2) --out $(1)/$(2).def --blocks $(1)/$(2)_blocks.tsv \
+	  > $(1)/$(2).log 2>&1 || { cat $(1)/$(2).log; exit 1; }
 endef
 
-# whole slice: every cell of the top and of the eight tiles
+# drop of one view under one load: folder, view, case, power tables, instances allowed without a figure
+define drop
+	IR_VIEW=$(2) IR_CASE=$(3) IR_DEF=$(1)/$(2).def IR_BLOCKS=$(1)/$(2)_blocks.tsv \
+	  IR_REPORT=$(abspath $(1))/$(2)_$(3).rpt IR_POWER="$(4)" IR_UNMATCHED_LIMIT=$(5) \
+	  IR_LIBS="$(TYPICAL_LIBS)" IR_LEFS="$(IR_LEFS)" IR_LAYER_RC=flow/scripts/top_layer_rc.tcl \
+	  IR_SUPPLY_V=$(IR_SUPPLY_V) IR_SCALE=$(IR_SCALE) IR_REFERENCE_SCALE=$(IR_REFERENCE_SCALE) \
+	  IR_LIMIT_PCT=$(IR_LIMIT_PCT) FLOW_HOME=$(FLOW_HOME) \
+	  $(ANALYSIS_RUN) scripts/ir/ir.tcl > $(1)/$(2)_$(3).log 2>&1; \
+	status=$$?; grep -h -E '^(power:|PASS|FAIL)| drop_pct ' $(1)/$(2)_$(3).log; exit $$status
+endef
+
+# whole slice under each SRAM bank: folder, power tables of the cells
+# The virus run sends every lookup to bank 0. Bank 1 takes the same accesses in
+# the second case, so the figure holds whichever bank a workload uses.
+define flat_drop
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	$(call flatten,$(1),flat)
+	python3 scripts/ir/sram_bank.py $(IR_SRAM_POWER) --out $(1)/sram_power_bank1.tsv
+	@fail=0; \
+	( $(call drop,$(1),flat,bank0,$(2) $(IR_SRAM_POWER),$(IR_UNMATCHED)) ) || fail=1; \
+	( $(call drop,$(1),flat,bank1,$(2) $(1)/sram_power_bank1.tsv,$(IR_UNMATCHED)) ) || fail=1; \
+	$(IR_WORST) $(1)/flat_bank0.rpt $(1)/flat_bank1.rpt --out $(1)/worst.rpt || fail=1; \
+	exit $$fail
+endef
+
 flat-ir: $(IR_SRAM_POWER)
-	@rm -rf $(ANALYSIS)/ir_flat
-	@mkdir -p $(ANALYSIS)/ir_flat
-	$(call drop,$(ANALYSIS)/ir_flat,flat,$(IR_TILE_POWER) $(IR_TOP_POWER) $(IR_SRAM_POWER),$(IR_UNMATCHED))
+	$(call flat_drop,$(ANALYSIS)/ir_flat,$(IR_TILE_POWER) $(IR_TOP_POWER))
 
 # before the top has its own measured power: its cells' estimated power
 flat-ir-estimate: IR_TOP_DEF = $(TOP_BUILD)/4_cts.def
 flat-ir-estimate: IR_TOP_POWER = $(TOP_ESTIMATE)/power.tsv
 flat-ir-estimate: IR_UNMATCHED = 1000000
 flat-ir-estimate: $(IR_SRAM_POWER) top-estimate
-	@rm -rf $(ANALYSIS)/ir_flat_estimate
-	@mkdir -p $(ANALYSIS)/ir_flat_estimate
-	$(call drop,$(ANALYSIS)/ir_flat_estimate,flat,$(IR_TILE_POWER) $(IR_TOP_POWER) $(IR_SRAM_POWER),$(IR_UNMATCHED))
+	$(call flat_drop,$(ANALYSIS)/ir_flat_estimate,$(IR_TILE_POWER) $(IR_TOP_POWER))
 
 # each tile alone, in each of its eight placements, under the top's M7 to M9
 # The top's grid over the tiles is the same at every stage, so the placed top
@@ -134,7 +153,9 @@ tile-ir:
 	@rm -rf $(ANALYSIS)/ir_tiles
 	@mkdir -p $(ANALYSIS)/ir_tiles
 	@fail=0; \
-	$(foreach tile,$(ANALYSIS_TILES),( $(call drop,$(ANALYSIS)/ir_tiles,$(tile),$(IR_TILE_POWER),$(IR_UNMATCHED)) ) || fail=1;) \
-	cat $(ANALYSIS)/ir_tiles/*.rpt 2>/dev/null | grep drop_pct | sort -k4 -g -r \
-	  | awk '!seen[$$2]++ {print "worst alignment:", $$0}' | tee $(ANALYSIS)/ir_tiles/worst.rpt; \
+	$(foreach tile,$(ANALYSIS_TILES),( $(call flatten,$(ANALYSIS)/ir_tiles,$(tile)) && \
+	  $(call drop,$(ANALYSIS)/ir_tiles,$(tile),virus,$(IR_TILE_POWER),$(IR_UNMATCHED)) ) || fail=1;) \
+	$(IR_WORST) $(foreach tile,$(ANALYSIS_TILES),$(ANALYSIS)/ir_tiles/$(tile)_virus.rpt) \
+	  --out $(ANALYSIS)/ir_tiles/worst.rpt || fail=1; \
 	exit $$fail
+

@@ -67,7 +67,8 @@ def die_area(header, path):
 
 
 def macro_sizes(lef_paths, units):
-    sizes, macro = {}, None
+    """Size of every LEF macro, and the names of those of class BLOCK."""
+    sizes, blocks, macro = {}, set(), None
     for path in lef_paths:
         try:
             text = open(path).read()
@@ -79,7 +80,9 @@ def macro_sizes(lef_paths, units):
                 macro = words[1]
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (round(float(words[1]) * units), round(float(words[3]) * units))
-    return sizes
+            elif macro and len(words) >= 2 and words[0] == "CLASS" and words[1] == "BLOCK":
+                blocks.add(macro)
+    return sizes, blocks
 
 
 def wires(lines, path):
@@ -131,6 +134,7 @@ def main():
     parser.add_argument("--bump-pitch", type=float, default=50.0)
     parser.add_argument("--bump-square", type=float, default=20.0)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--blocks", help="writes the outline of each tile and SRAM of the view, in um")
     options = parser.parse_args()
 
     top_header, top = sections(options.top_def)
@@ -139,12 +143,12 @@ def main():
     for line in top_header:
         if line.startswith("UNITS"):
             units = int(re.findall(r"\d+", line)[0])
-    sizes = macro_sizes(options.lef, units)
+    sizes, block_masters = macro_sizes(options.lef, units)
     die = die_area(top_header, options.top_def)
     tile_width, tile_height = die_area(tile_header, options.tile_def)[2:]
 
     # tile instances and the rest of the top's cells
-    tiles, top_cells = {}, []
+    tiles, top_cells, top_macros = {}, [], []
     for statement in statements(top["COMPONENTS"]):
         text = " ".join(line.strip() for line in statement)
         match = COMPONENT.match(text)
@@ -157,6 +161,8 @@ def main():
             tiles[name] = (int(x), int(y), orientation)
         else:
             top_cells.append("    " + text)
+            if master in block_masters:
+                top_macros.append((name, master, int(x), int(y), orientation))
     if len(tiles) != 8:
         fail(f"{options.top_def} holds {len(tiles)} tile instances, not 8")
     if options.view == "flat":
@@ -322,6 +328,21 @@ def main():
                 out.write(f"      {lead} {layer} {width} + SHAPE {shape} ( {points[0][0]} {points[0][1]} ) {end}\n")
             out.write("      ;\n")
         out.write("END SPECIALNETS\nEND DESIGN\n")
+
+    # outlines of the tiles and SRAMs
+    if options.blocks:
+        with open(options.blocks, "w") as out:
+            out.write("block\tmaster\tx1_um\ty1_um\tx2_um\ty2_um\n")
+            outlines = [(name, "lpm_tile", *tiles[name][:2], tile_width, tile_height) for name in placed]
+            if options.view == "flat":
+                for name, master, x, y, orientation in top_macros:
+                    width, height = sizes[master]
+                    if orientation in ("E", "W", "FE", "FW"):
+                        width, height = height, width
+                    outlines.append((name, master, x, y, width, height))
+            for name, master, x, y, width, height in outlines:
+                out.write(f"{name}\t{master}\t{x / units:.3f}\t{y / units:.3f}\t"
+                          f"{(x + width) / units:.3f}\t{(y + height) / units:.3f}\n")
 
     for net in SUPPLIES:
         print(f"{options.view} {net}: {len(routed[net])} wires and vias, {len(squares[net])} feed shapes on M9")

@@ -1,7 +1,10 @@
 set view $::env(IR_VIEW)
+set case $::env(IR_CASE)
 set report $::env(IR_REPORT)
 set supply $::env(IR_SUPPLY_V)
 set limit $::env(IR_LIMIT_PCT)
+set judged $::env(IR_SCALE)
+set reference $::env(IR_REFERENCE_SCALE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 proc fail {message} {
@@ -9,7 +12,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach file [concat $::env(IR_LIBS) $::env(IR_LEFS) $::env(IR_DEF) $::env(IR_POWER)] {
+foreach file [concat $::env(IR_LIBS) $::env(IR_LEFS) $::env(IR_DEF) $::env(IR_BLOCKS) $::env(IR_POWER)] {
   if {![file readable $file] || [file size $file] == 0} {
     fail "missing input $file"
   }
@@ -66,6 +69,7 @@ foreach table $::env(IR_POWER) {
   }
   close $input
 }
+set loads {}
 set total 0.0
 set loaded 0
 set unmatched 0
@@ -88,7 +92,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$watts > 0} {
-    set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    lappend loads [$inst getName] $watts
     set total [expr {$total + $watts}]
     incr loaded
   }
@@ -99,45 +103,76 @@ if {$unmatched > $::env(IR_UNMATCHED_LIMIT)} {
   fail "$unmatched instances of $view have no power figure"
 }
 
+# tiles and SRAMs of the view, for naming the block under a node
+set blocks {}
+set input [open $::env(IR_BLOCKS)]
+gets $input
+while {[gets $input line] >= 0} {
+  lappend blocks [split $line "\t"]
+}
+close $input
+
+proc block_at {x y} {
+  foreach outline $::blocks {
+    lassign $outline name master x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return $name
+    }
+  }
+  return top
+}
+
 # static drop of each rail
 # The solver feeds each net over its pins, which are the bump squares on M9.
+# Each load scale is solved from instance powers set anew, the reference first.
+# Every instance draws its power over the supply voltage, so the rail's current
+# is the total power over the supply.
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 set out [open $report w]
-puts $out [format "%s power_mw %.3f cell_mean_instances %d" $view [expr {$total * 1e3}] $unmatched]
+puts $out [format "%s %s power_mw %.3f cell_mean_instances %d" $view $case [expr {$total * 1e3}] $unmatched]
 set failures {}
 set stem [file rootname $report]
-foreach net {VDD VSS} {
-  analyze_power_grid -net $net -voltage_file ${stem}_$net.csv
+foreach scale [list $reference $judged] {
+  foreach {name watts} $loads {
+    set_pdnsim_inst_power -inst $name -power [expr {$watts * $scale}]
+  }
+  set current [expr {$total * $scale / $supply}]
+  foreach net {VDD VSS} {
+    set voltages ${stem}_${net}_x$scale.csv
+    analyze_power_grid -net $net -voltage_file $voltages
 
-  # worst node of the rail
-  set input [open ${stem}_$net.csv]
-  gets $input
-  set worst ""
-  while {[gets $input line] >= 0} {
-    lassign [split $line ,] inst terminal layer x y volts
-    set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
-    if {$worst eq "" || $drop > [lindex $worst 0]} {
-      set worst [list $drop $inst $layer $x $y]
+    # worst node of the rail
+    set input [open $voltages]
+    gets $input
+    set worst ""
+    while {[gets $input line] >= 0} {
+      lassign [split $line ,] inst terminal layer x y volts
+      set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+      if {$worst eq "" || $drop > [lindex $worst 0]} {
+        set worst [list $drop $inst $layer $x $y]
+      }
     }
-  }
-  close $input
-  if {$worst eq ""} {
-    fail "no voltages for $net"
-  }
-  lassign $worst drop inst layer x y
-  set percent [expr {100.0 * $drop / $supply}]
-  set line [format "%s %s drop_pct %.3f drop_mv %.2f at %s %s (%.3f, %.3f) limit_pct %s" $view $net $percent \
-    [expr {$drop * 1e3}] $inst $layer $x $y $limit]
-  puts $out $line
-  puts $line
-  if {$percent > $limit} {
-    lappend failures [format "%s drop %.3f%% over %s%%" $net $percent $limit]
+    close $input
+    if {$worst eq ""} {
+      fail "no voltages for $net"
+    }
+    lassign $worst drop inst layer x y
+    set percent [expr {100.0 * $drop / $supply}]
+    set verdict [expr {$scale == $judged ? "limit_pct $limit" : "reported"}]
+    set line [format "%s %s %s scale %s drop_pct %.3f drop_mv %.2f x_um %.3f y_um %.3f layer %s instance %s block %s current_ma %.2f %s" \
+      $view $case $net $scale $percent [expr {$drop * 1e3}] $x $y $layer $inst [block_at $x $y] \
+      [expr {$current * 1e3}] $verdict]
+    puts $out $line
+    puts $line
+    if {$scale == $judged && $percent > $limit} {
+      lappend failures [format "%s drop %.3f%% over %s%% at %s times the load" $net $percent $limit $scale]
+    }
   }
 }
 close $out
 
 if {[llength $failures]} {
-  fail "$view: [join $failures {; }]"
+  fail "$view $case: [join $failures {; }]"
 }
-puts "PASS drop $view"
+puts "PASS drop $view $case"
