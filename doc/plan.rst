@@ -520,8 +520,11 @@ Power grid and IR drop
 ======================
 
 The IR limit of the requirements is 3% of the supply per rail at 1.2 times the
-power-virus power. Static drop is linear in current, so this is held as 2.5% at the
-measured power, which the analyses below use.
+power-virus power. The project's own analyses load every instance with 1.2 times its
+measured virus power and judge the drop against 3%, and they also solve the grid at
+the measured power and report that drop beside it. Sign-off loads the measured power,
+so its limits are shares of 2.5%, which is 3% scaled back by 1.2, because static drop
+is linear in current.
 
 Grid
 ----
@@ -553,26 +556,47 @@ Analyses
      - Limit
      - Reports
    * - flat (project's own script)
-     - all cells of the top and the eight tiles, fed at the bump squares
-     - 2.5%
-     - worst location per rail
+     - all cells of the top and the eight tiles, fed at the bump squares, once with
+       each SRAM bank loaded
+     - 3% at 1.2 times
+     - worst location per rail, worse bank
    * - each tile alone (project's own script)
      - the tile with the top's M7 to M9 straps over its footprint, fed at the bump
        squares of each of the eight placements that its instances have
-     - 2.5%
+     - 3% at 1.2 times
      - worst alignment per rail
    * - sign-off, top
      - fed at the bumps, tiles as macros drawing their own run's power at their M6 pins
-     - 1.5%
+     - 1.5% at 1.0 times
      - per rail
    * - sign-off, tile
      - fed at its M6 supply pins
-     - 1.0%
+     - 1.0% at 1.0 times
      - per rail
+
+For each rail the project's analyses report the worst drop in mV and in percent of
+the 0.7 V supply, its place (x and y in um, the layer, the instance whose pin it is
+and the tile, SRAM or top logic under it) and the rail's total current. Every
+instance draws its power over the supply voltage, so the rail's current is the total
+power over the supply, and the two rails carry the same current.
 
 The sign-off limits share the 2.5% between the levels, because their drops add. The
 split may be moved between the levels after the first measured pass, but the total
 may not.
+
+.. figure:: images/ir_flat_VDD.png
+   :alt: static drop of VDD over the slice, eight tiles around the spine
+   :width: 800
+
+   VDD drop of the flat analysis at 1.2 times the virus power, in its worse bank
+   case, from run F09 (``make flat-ir ir-maps``).
+
+.. figure:: images/ir_flat_VSS.png
+   :alt: static drop of VSS over the slice, eight tiles around the spine
+   :width: 800
+
+   VSS drop of the flat analysis at 1.2 times the virus power, in its worse bank
+   case, from run F09.
 
 SRAM power
 ----------
@@ -583,6 +607,14 @@ hit index 0, so ``u_nh_ram0`` is read in each cycle (4 mW) and ``u_cnt_ram0`` is
 read and written in each cycle (6 mW). Sign-off gives each macro of a kind its
 maximum, 4 mW and 6 mW. The flat analysis loads each instance by its access count in
 the power window.
+
+A workload may send its lookups to either bank, so the flat analysis is run twice.
+The first case loads ``u_nh_ram0`` and ``u_cnt_ram0`` as the virus run measured them.
+The second moves the same access rates to ``u_nh_ram1`` and ``u_cnt_ram1`` and leaves
+bank 0 idle. The worse case of each rail is reported. Because static drop is linear
+in the load, a workload that splits its lookups between the banks gives at every node
+a drop between those of the two cases, so the two cases bound it. The top's own cells
+keep their power from the virus run in both cases.
 
 Power-virus run and power window
 --------------------------------

@@ -159,3 +159,12 @@ tile-ir:
 	  --out $(ANALYSIS)/ir_tiles/worst.rpt || fail=1; \
 	exit $$fail
 
+# drop maps of the flat analysis, each rail in its worse bank case at the judged load
+IR_MAPS := doc/images/ir_flat_VDD.png doc/images/ir_flat_VSS.png
+.PHONY: ir-maps
+ir-maps: $(IR_MAPS)
+$(IR_MAPS): doc/images/ir_flat_%.png: scripts/ir/ir_map.py $(ANALYSIS)/ir_flat/flat_blocks.tsv \
+  $(foreach case,bank0 bank1,$(ANALYSIS)/ir_flat/flat_$(case)_%_x$(IR_SCALE).csv)
+	python3 scripts/ir/ir_map.py --rail $* --supply $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) \
+	  --blocks $(ANALYSIS)/ir_flat/flat_blocks.tsv --out $@ \
+	  $(foreach case,bank0 bank1,$(ANALYSIS)/ir_flat/flat_$(case)_$*_x$(IR_SCALE).csv)
