@@ -181,7 +181,7 @@ doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 SIGNOFF_FLAGS ?=
 SIGNOFF_TOP_JOBS ?= 10
 SIGNOFF_BESIDE := tile-figures top-figures tile-layout-check flat-timing scan-shift signoff-equivalence
-SIGNOFF_AFTER := targets flat-ir tile-ir power-runs
+SIGNOFF_AFTER := targets flat-ir ir-maps tile-ir power-runs
 define signoff_run
 	signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/$(1)/signoff_full $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/$(1)/signoff_full.log 2>&1; echo $$? > $(BUILD)/signoff_$(1).status
