@@ -164,6 +164,7 @@ include tools/top.mk
 include tools/sim.mk
 include scripts/analysis.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 FORCE:
 

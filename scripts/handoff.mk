@@ -1,0 +1,122 @@
+# hand-off views of both levels, the integrator's timing check and the tile picture
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_RUN ?= unrecorded
+HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain --untracked-files=no),+modified)
+HANDOFF_TILE_REPORT ?= $(TILE_BUILD)/signoff_full/report.json
+HANDOFF_TOP_REPORT ?= $(TOP_BUILD)/signoff_full/report.json
+HANDOFF_THREADS := 4
+HANDOFF_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+SLICE_VIEWS := $(TOP_BUILD)/slice_views
+TILE_MODE_SDC := constraints/lpm_tile_func.sdc constraints/lpm_tile_shift.sdc constraints/lpm_tile_common.sdc
+
+# The rules below read other stages' results without naming them as
+# prerequisites, so that no hand-off step starts a layout run. A missing
+# input fails the step.
+.PHONY: handoff handoff-check slice-views handoff-picture
+handoff: $(HANDOFF)/manifest.tsv
+slice-views: $(SLICE_VIEWS)/castlebar_lpm.lef
+handoff-picture: doc/images/lpm_tile.png
+
+# parasitics of both routed levels
+# The router's own extraction guesses each via's resistance, and its SPEF read
+# about 5 ps more setup slack at the top than sign-off. The hand-off SPEF is
+# therefore extracted from the DEF in OpenROAD, with the vias' resistance from
+# the platform's RC settings. The kit has one set of extraction rules, so every
+# corner's file holds the same extraction.
+HANDOFF_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_LEF)/asap7sc7p5t_28_SRAM_1x_220121a.lef
+HANDOFF_TOP_LEFS = $(HANDOFF_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_128x64.lef $(TILE_VIEWS)/lpm_tile.lef
+HANDOFF_PARASITICS := $(BUILD)/handoff_parasitics
+define handoff_extract
+	EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(abspath $(3)) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/extract.tcl \
+	  > $(3:.spef=.log) 2>&1 || { tail -20 $(3:.spef=.log); exit 1; }
+endef
+
+$(HANDOFF_PARASITICS)/lpm_tile.stamp: FORCE
+	$(call content_stamp,$(TILE_BUILD)/final.def scripts/handoff/extract.tcl scripts/handoff/via_resistance.tcl,)
+
+$(HANDOFF_PARASITICS)/castlebar_lpm.stamp: FORCE
+	$(call content_stamp,$(TOP_BUILD)/final.def $(TILE_VIEWS)/lpm_tile.lef scripts/handoff/extract.tcl \
+	  scripts/handoff/via_resistance.tcl,)
+
+$(HANDOFF_PARASITICS)/lpm_tile_slow.spef: $(HANDOFF_PARASITICS)/lpm_tile.stamp
+	$(call handoff_extract,$(TILE_BUILD)/final.def,$(HANDOFF_LEFS),$@)
+	cp $@ $(@D)/lpm_tile_fast.spef
+	cp $@ $(@D)/lpm_tile_typical.spef
+
+$(HANDOFF_PARASITICS)/castlebar_lpm_slow.spef: $(HANDOFF_PARASITICS)/castlebar_lpm.stamp
+	$(call handoff_extract,$(TOP_BUILD)/final.def,$(HANDOFF_TOP_LEFS),$@)
+	cp $@ $(@D)/castlebar_lpm_fast.spef
+	cp $@ $(@D)/castlebar_lpm_typical.spef
+
+# abstract and timing views of the routed top, one session a corner
+$(SLICE_VIEWS)/inputs.stamp: FORCE
+	$(call content_stamp,$(TOP_BUILD)/6_final.odb $(foreach corner,$(TOP_CORNERS),$(TILE_VIEWS)/lpm_tile_$(corner).lib) \
+	  $(TOP_MODE_SDC) scripts/handoff/top_views.tcl,)
+
+$(SLICE_VIEWS)/castlebar_lpm.lef: $(SLICE_VIEWS)/inputs.stamp $(HANDOFF_PARASITICS)/castlebar_lpm_slow.spef
+	rm -rf $(SLICE_VIEWS)/constraints $(SLICE_VIEWS)/*.lib $(SLICE_VIEWS)/*.lef
+	mkdir -p $(SLICE_VIEWS)/constraints
+	$(foreach sdc,$(TOP_MODE_SDC),grep -v set_driving_cell $(sdc) > $(SLICE_VIEWS)/constraints/$(notdir $(sdc));)
+	$(foreach corner,$(TOP_CORNERS),\
+	  VIEW_CORNER=$(corner) VIEW_DIR=$(abspath $(SLICE_VIEWS)) VIEW_ODB=$(TOP_BUILD)/6_final.odb \
+	  VIEW_SPEF=$(HANDOFF_PARASITICS)/castlebar_lpm_$(corner).spef VIEW_SDC=$(SLICE_VIEWS)/constraints/castlebar_lpm_func.sdc \
+	  VIEW_LIBS="$(call CORNER_LIBS,$(CORNER_TAG_$(corner))) $(HANDOFF_SRAM_LIBS) $(TILE_VIEWS)/lpm_tile_$(corner).lib" \
+	  VIEW_LEF=$(if $(filter typical,$(corner)),1,0) \
+	  $(PNR) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff/top_views.tcl \
+	  > $(SLICE_VIEWS)/view_$(corner).log 2>&1 || { tail -20 $(SLICE_VIEWS)/view_$(corner).log; exit 1; };)
+
+# one folder with every view of both levels and its manifest
+# The layouts are the GDS files that sign-off read, and each view that a
+# sign-off report lists must match its recorded checksum.
+HANDOFF_VIEWS = \
+  lpm_tile:gds:$(TILE_BUILD)/final.gds=lpm_tile.gds lpm_tile:lef:$(TILE_VIEWS)/lpm_tile.lef \
+  $(foreach corner,$(TILE_CORNERS),lpm_tile:liberty:$(TILE_VIEWS)/lpm_tile_$(corner).lib) \
+  lpm_tile:netlist:$(TILE_VIEWS)/lpm_tile.v \
+  $(foreach corner,$(TILE_CORNERS),lpm_tile:spef:$(HANDOFF_PARASITICS)/lpm_tile_$(corner).spef) \
+  $(foreach sdc,$(TILE_MODE_SDC),lpm_tile:sdc:$(sdc)) \
+  castlebar_lpm:gds:$(TOP_BUILD)/final.gds=castlebar_lpm.gds castlebar_lpm:lef:$(SLICE_VIEWS)/castlebar_lpm.lef \
+  $(foreach corner,$(TOP_CORNERS),castlebar_lpm:liberty:$(SLICE_VIEWS)/castlebar_lpm_$(corner).lib) \
+  castlebar_lpm:netlist:$(TOP_VIEWS)/castlebar_lpm.v \
+  $(foreach corner,$(TOP_CORNERS),castlebar_lpm:spef:$(HANDOFF_PARASITICS)/castlebar_lpm_$(corner).spef) \
+  $(foreach sdc,$(TOP_MODE_SDC),castlebar_lpm:sdc:$(sdc))
+
+$(HANDOFF)/manifest.tsv: slice-views $(HANDOFF_PARASITICS)/lpm_tile_slow.spef FORCE
+	python3 scripts/handoff/collect.py --out $(HANDOFF) --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" \
+	  --signoff lpm_tile=$(HANDOFF_TILE_REPORT) --signoff castlebar_lpm=$(HANDOFF_TOP_REPORT) $(HANDOFF_VIEWS)
+
+# the integrator's timing check
+# The top's hand-off netlist, its parasitics and each mode's constraints, with
+# every tile timed by its Liberty view, in a fresh session for each corner and
+# mode. Its worst slacks must equal the sign-off report's within 1 ps.
+HANDOFF_CHECK := $(BUILD)/handoff_check
+HANDOFF_CHECK_TOLERANCE_NS := 0.001
+
+# The kit's clock gates pass the clock only under a condition on their enables,
+# so in shift, with scan_en held at 1, the timer would leave every gated flop
+# untimed. The check reads run-time copies of the sequential libraries without
+# that condition.
+HANDOFF_GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
+handoff_check_libs = $(foreach lib,$(call CORNER_LIBS,$(1)),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_CHECK)/liberty/$(notdir $(lib)),$(lib)))
+
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK)
+	@mkdir -p $(HANDOFF_CHECK)/liberty
+	@$(foreach lib,$(SLOW_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(lib)),\
+	  sed '/$(HANDOFF_GATE_CONDITION)/d' $(lib) > $(HANDOFF_CHECK)/liberty/$(notdir $(lib));))
+	@fail=0; \
+	$(foreach corner,slow fast,$(foreach mode,func shift, \
+	  CHECK_CORNER=$(CORNER_TAG_$(corner)) CHECK_VIEW_CORNER=$(corner) CHECK_MODE=$(mode) \
+	  CHECK_VIEWS=$(abspath $(HANDOFF)) CHECK_REPORT_DIR=$(abspath $(HANDOFF_CHECK)) \
+	  CHECK_FIGURES=$(abspath $(HANDOFF_CHECK))/$(mode)_$(CORNER_TAG_$(corner)).txt \
+	  CHECK_CELL_LIBS="$(call handoff_check_libs,$(CORNER_TAG_$(corner))) $(HANDOFF_SRAM_LIBS)" \
+	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/integrator_timing.tcl \
+	  > $(HANDOFF_CHECK)/$(mode)_$(CORNER_TAG_$(corner)).log 2>&1 \
+	  || { fail=1; tail -5 $(HANDOFF_CHECK)/$(mode)_$(CORNER_TAG_$(corner)).log; };)) \
+	python3 scripts/handoff/compare_slack.py --tolerance-ns $(HANDOFF_CHECK_TOLERANCE_NS) \
+	  --report $(HANDOFF_TOP_REPORT) \
+	  $(foreach corner,SS FF,$(foreach mode,func shift,$(HANDOFF_CHECK)/$(mode)_$(corner).txt)) | tee $(HANDOFF_CHECK)/comparison.txt || fail=1; \
+	exit $$fail
