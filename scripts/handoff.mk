@@ -120,3 +120,15 @@ handoff-check:
 	  --report $(HANDOFF_TOP_REPORT) \
 	  $(foreach corner,SS FF,$(foreach mode,func shift,$(HANDOFF_CHECK)/$(mode)_$(corner).txt)) | tee $(HANDOFF_CHECK)/comparison.txt || fail=1; \
 	exit $$fail
+
+# picture of the routed tile's M6 for the integration notes, under 150 kB
+HANDOFF_PICTURE := $(BUILD)/handoff_picture
+doc/images/lpm_tile.png: scripts/handoff/tile_picture.tcl FORCE
+	@test -s $(TILE_BUILD)/final.def || { echo "FAIL missing input $(TILE_BUILD)/final.def"; exit 1; }
+	mkdir -p $(HANDOFF_PICTURE)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_BUILD)/final.def PICTURE=$(abspath $(HANDOFF_PICTURE))/lpm_tile_m6.png \
+	  PICTURE_WIDTH=900 LEF_FILES="$(HANDOFF_LEFS)" \
+	  openroad -no_init -no_splash -gui scripts/handoff/tile_picture.tcl > $(HANDOFF_PICTURE)/picture.log 2>&1 \
+	  || { tail -5 $(HANDOFF_PICTURE)/picture.log; exit 1; }
+	convert $(HANDOFF_PICTURE)/lpm_tile_m6.png -strip -resize 720x -colors 16 PNG8:$@
+	@test $$(stat -c %s $@) -lt 153600 || { echo "FAIL $@ is 150 kB or more"; exit 1; }
