@@ -87,6 +87,8 @@ HANDOFF_VIEWS = \
 $(HANDOFF)/manifest.tsv: slice-views $(HANDOFF_PARASITICS)/lpm_tile_slow.spef FORCE
 	python3 scripts/handoff/collect.py --out $(HANDOFF) --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" \
 	  --signoff lpm_tile=$(HANDOFF_TILE_REPORT) --signoff castlebar_lpm=$(HANDOFF_TOP_REPORT) $(HANDOFF_VIEWS)
+	python3 scripts/handoff/integration_figures.py --views $(HANDOFF) --top-def $(TOP_BUILD)/final.def \
+	  > $(HANDOFF)/integration_figures.rpt || { tail -3 $(HANDOFF)/integration_figures.rpt; exit 1; }
 
 # the integrator's timing check
 # The top's hand-off netlist, its parasitics and each mode's constraints, with
