@@ -20,8 +20,8 @@ slice-views: $(SLICE_VIEWS)/castlebar_lpm.lef
 handoff-picture: doc/images/lpm_tile.png
 
 # parasitics of both routed levels
-# The router's own extraction guesses each via's resistance, and its SPEF read
-# about 5 ps more setup slack at the top than sign-off. The hand-off SPEF is
+# The router's own extraction differs from sign-off's, and with its SPEF the
+# top's setup slack at SS read 5.5 ps under sign-off's. The hand-off SPEF is
 # therefore extracted from the DEF in OpenROAD, with the vias' resistance from
 # the platform's RC settings. The kit has one set of extraction rules, so every
 # corner's file holds the same extraction.

@@ -37,7 +37,7 @@ def main():
     expected = [f"{check}_slack_{mode}_{corner}_ns"
                 for mode in ("func", "shift") for corner in ("SS", "FF") for check in ("setup", "hold")]
     failures = 0
-    print(f"{'figure':28} {'hand-off':>10} {'sign-off':>10} {'diff ps':>8}")
+    print(f"{'figure, ps':28} {'hand-off':>10} {'sign-off':>10} {'diff':>8}")
     for name in expected:
         if name not in measured or name not in signed:
             where = "hand-off session" if name not in measured else "sign-off report"
@@ -47,7 +47,7 @@ def main():
         difference = measured[name] - float(signed[name])
         verdict = "" if abs(difference) <= args.tolerance_ns else "  over tolerance"
         failures += bool(verdict)
-        print(f"{name:28} {measured[name]:10.4f} {float(signed[name]):10.4f} {difference * 1e3:+8.2f}{verdict}")
+        print(f"{name:28} {measured[name] * 1e3:10.2f} {float(signed[name]) * 1e3:10.2f} {difference * 1e3:+8.2f}{verdict}")
     if failures:
         print(f"FAIL {failures} of {len(expected)} figures differ by more than {args.tolerance_ns * 1e3:g} ps or are missing")
         return 1

@@ -1,0 +1,624 @@
+===============================
+Castlebar-LPM integration notes
+===============================
+
+Castlebar-LPM is delivered to chip integration as one hard block, ``castlebar_lpm``,
+400 x 200 um in ASAP7. It contains eight hardened search tiles ``lpm_tile`` in two
+rows around a spine that holds the top's logic and four SRAMs. The block routes its
+signals on M1 to M7 and its power grid on M1 to M9, and it is fed from VDD and VSS
+bumps placed over it. Function, ports and the register map are given in the
+Castlebar-LPM specification and the Castlebar-LPM interface specification. These
+notes give what an integrator needs beyond them.
+
+Every figure below comes from run H01, which collected the views of the present
+layouts (the top of run P06, signed off in run P08, and the tile of run T09, signed
+off in run T10) and read them back as an integrator would. Figures drawn from a
+layout, such as pin positions, tracks, insertion delays and slacks, will be renewed
+by the closing run. Sizes, the bump pattern, budgets, chains and corners are fixed by
+the specification.
+
+Hand-off views
+==============
+
+``make handoff`` collects the views of both levels into ``build/handoff`` and writes
+``build/handoff/manifest.tsv``. The manifest lists each file with its level, kind,
+size, SHA-256 checksum, source, run and commit. The run name is taken from the make
+variable ``HANDOFF_RUN`` and is ``unrecorded`` unless given, and the commit comes from
+git, marked ``+modified`` when tracked files differ from it. The target fails on any
+missing view, and on any view whose checksum differs from the one that a sign-off
+report recorded for it. ``integration_figures.rpt`` in the same folder holds the
+figures of these notes.
+
+.. list-table:: Views of each level
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Kind
+     - Files
+     - Made from
+   * - GDS
+     - ``lpm_tile.gds``, ``castlebar_lpm.gds``
+     - the GDS that sign-off read; the top's holds the tiles' layout
+   * - LEF
+     - ``lpm_tile.lef``, ``castlebar_lpm.lef``
+     - abstracts of the routed levels
+   * - Liberty
+     - ``<level>_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - timing models of mode ``func``, one session a corner
+   * - netlist
+     - ``lpm_tile.v``, ``castlebar_lpm.v``
+     - final netlists, the top's with each tile as a block
+   * - SPEF
+     - ``<level>_slow.spef``, ``_fast.spef``, ``_typical.spef``
+     - extraction of the routed level with via resistance
+   * - SDC
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``, ``<level>_common.sdc``
+     - the constraints of each mode, which source the common file beside them
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the
+same extraction. It is made from the DEF in OpenROAD, with each via's resistance from
+the platform's RC settings, and equals the extraction of sign-off. The router's own
+extraction, which the layout flow's views use, read the top's setup slack 5.5 ps lower
+at SS and its hold slack 0.4 ps higher at FF than sign-off (run H01). The tile's Liberty views are those that the top was signed off
+with, and they rest on the router's extraction.
+
+The top's Liberty views are written from its functional constraints without the
+driving cells, because a driving cell on a clock port would be counted into every arc.
+The timing model leaves out path exceptions given with ``-through`` or ``-to``, so it
+can be tighter than the block.
+
+Outline and placement
+=====================
+
+The block's origin is the lower-left corner of its die, and the die is
+(0, 0) to (400, 200) um. The tile is 91.463 x 73.17 um. Instances are given at their
+origin in the top's coordinates.
+
+.. list-table:: Hard instances of castlebar_lpm (run P06)
+   :header-rows: 1
+   :widths: 26 26 28 20
+
+   * - Instance
+     - Master
+     - Origin (um)
+     - Orientation
+   * - ``u_tile0`` to ``u_tile3``
+     - ``lpm_tile``
+     - (13.824 + 93.744 c, 126.630)
+     - R0, ports south
+   * - ``u_tile4`` to ``u_tile7``
+     - ``lpm_tile``
+     - (13.824 + 93.744 c, 1.080)
+     - MX, ports north
+   * - ``u_nh_ram0.u_ram``
+     - ``fakeram_256x64``
+     - (192.240, 80.352)
+     - MY
+   * - ``u_nh_ram1.u_ram``
+     - ``fakeram_256x64``
+     - (285.984, 80.352)
+     - R0
+   * - ``u_cnt_ram0.u_ram``
+     - ``fakeregfile_128x64``
+     - (320.112, 84.672)
+     - R0
+   * - ``u_cnt_ram1.u_ram``
+     - ``fakeregfile_128x64``
+     - (344.736, 84.672)
+     - R0
+
+Column c runs from 0 at the west to 3 at the east, and holds ``u_tile<c>`` and
+``u_tile<c+4>``.
+
+Pins
+====
+
+Keys, ``clk`` and ``rst_n`` enter on the west edge, results leave on the east edge,
+and the register port, its clock and reset, and scan are on the south edge. The
+north edge has no pins. Each signal pin is a minimum-width shape on the die edge.
+
+.. list-table:: Signal pins of castlebar_lpm (run P06)
+   :header-rows: 1
+   :widths: 22 10 10 12 46
+
+   * - Port
+     - Bits
+     - Edge
+     - Layer
+     - Position along the edge (um)
+   * - ``clk``
+     - 1
+     - west
+     - M4
+     - y = 96.492
+   * - ``rst_n``
+     - 1
+     - west
+     - M4
+     - y = 77.964
+   * - ``key_valid``
+     - 1
+     - west
+     - M4
+     - y = 79.692
+   * - ``key_tag``
+     - 12
+     - west
+     - M4
+     - y = 80.460 to 82.284
+   * - ``key_addr``
+     - 32
+     - west
+     - M4
+     - y = 78.060 to 81.708
+   * - ``res_valid``
+     - 1
+     - east
+     - M4
+     - y = 84.204
+   * - ``res_tag``
+     - 12
+     - east
+     - M4
+     - y = 79.596 to 83.340
+   * - ``res_hit``
+     - 1
+     - east
+     - M4
+     - y = 121.356
+   * - ``res_index``
+     - 9
+     - east
+     - M4
+     - y = 120.396 to 121.644
+   * - ``res_nexthop``
+     - 56
+     - east
+     - M4
+     - y = 84.300 to 100.332
+   * - ``reg_clk``
+     - 1
+     - south
+     - M5
+     - x = 268.812
+   * - ``reg_rst_n``
+     - 1
+     - south
+     - M5
+     - x = 269.484
+   * - ``rp_req``, ``rp_we``
+     - 1 each
+     - south
+     - M5
+     - x = 268.524, 265.356
+   * - ``rp_addr``
+     - 16
+     - south
+     - M5
+     - x = 270.732 to 273.324
+   * - ``rp_wdata``
+     - 32
+     - south
+     - M5
+     - x = 265.452 to 268.428
+   * - ``rp_ack``
+     - 1
+     - south
+     - M5
+     - x = 273.420
+   * - ``rp_rdata``
+     - 32
+     - south
+     - M5
+     - x = 268.620 to 272.748
+   * - ``scan_en``
+     - 1
+     - south
+     - M5
+     - x = 226.476
+   * - ``scan_in``
+     - 18
+     - south
+     - M5
+     - x = 15.372 to 296.844
+   * - ``scan_out``
+     - 18
+     - south
+     - M5
+     - x = 83.436 to 381.516
+
+The tile's 121 signal pins all lie on its long edge at y = 0 on M5, which faces the
+spine. In the lower row the mirror puts that edge at the tile's top. Key, write data
+and read-back bits sit over the column of their compare stage, from x = 10.4 to
+81.5 um, the hit outputs at x = 79.7 to 80.5 um, and ``clk`` at x = 45.216 um.
+
+Bumps and supply pins
+=====================
+
+The block has one supply pair. Bumps form a checkerboard at a 50 um pitch, centred at
+(25 + 50 i, 25 + 50 j) um for i = 0 to 7 and j = 0 to 3, with VDD where i + j is
+even and VSS where it is odd, which gives 16 bumps of each net. The supply pins of
+``castlebar_lpm`` are the M9 straps under each bump, as 2 x 20 um shapes centred on
+the bump's row, 40 for VDD and 40 for VSS. A bump must land on every supply pin
+within its 20 um square, because the IR figures below were computed with the current
+entering there.
+
+The tile's supply pins are its M6 straps, ten for VDD and ten for VSS, each running
+from x = 1.08 to 90.342 um. The top joins them from its M7 straps.
+
+.. list-table:: Power and IR drop at the power-virus load
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Limit
+     - VDD
+     - VSS
+   * - flat static drop of the slice, fed at the bumps (run F02)
+     - 2.5%
+     - 0.455%
+     - 0.484%
+   * - tile alone, worst of its eight placements (run F03)
+     - 2.5%
+     - 0.51%
+     - 0.54%
+
+The limit of the requirements, 3% at 1.2 times the virus power, is held as 2.5% at
+the measured power because static drop is linear in current. The block draws
+96.2 mW over the virus window at TT (run P08), with every tile at its own run's
+6.626 mW and the SRAMs at 4 mW (``fakeram_256x64``) and 6 mW
+(``fakeregfile_128x64``).
+
+Routing layers
+==============
+
+The tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the
+block's power grid, M8 horizontal and M9 vertical, with stacked vias at every
+crossing. The block's abstract closes every layer from M1 to M9 over the whole die,
+so no wire of the chip may cross it.
+
+Each tile leaves four horizontal M6 bands free for the top's key and result buses.
+They are M6 routing blockages in the tile and open in its abstract. Each band holds
+97 M6 tracks at the 64 nm pitch, 388 of the tile's 1,143, which is 33.9% of its
+height.
+
+.. list-table:: M6 bands of lpm_tile (run T09)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Band
+     - Tile y (um)
+     - Top y, upper row / lower row (um)
+   * - 0
+     - 6.852 to 13.060
+     - 133.482 to 139.690 / 61.190 to 67.398
+   * - 1
+     - 24.605 to 30.813
+     - 151.235 to 157.443 / 43.437 to 49.645
+   * - 2
+     - 42.357 to 48.565
+     - 168.987 to 175.195 / 25.685 to 31.893
+   * - 3
+     - 60.110 to 66.318
+     - 186.740 to 192.948 / 7.932 to 14.140
+
+.. image:: images/lpm_tile.png
+   :alt: the routed tile with M6 alone over its cells, four empty bands between the straps
+   :width: 720
+
+The picture shows the routed tile of run T09 with M6 alone drawn over its cells. It
+is made by ``make handoff-picture``. The four reserved bands are the strips without
+M6 between the straps.
+
+The present top routes its key and result buses in the spine, so the bands over the
+tiles are still almost empty. Over the lower row the top's wires to the south pins
+use them, mostly over ``u_tile6``, below which the register port sits. The top's M7 is taken over the tiles by
+its vertical supply straps (about 440 of the 1,429 M7 tracks over each tile) and by
+a few signal wires.
+
+.. list-table:: Top wiring over each tile (run P06)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Tile
+     - M6 band tracks used, of 388
+     - M7 tracks with signal wires
+     - M7 tracks left free, of 1,429
+   * - ``u_tile0`` to ``u_tile3``
+     - 0
+     - 0
+     - 985 to 993
+   * - ``u_tile4``
+     - 4
+     - 12
+     - 975
+   * - ``u_tile5``
+     - 2
+     - 10
+     - 983
+   * - ``u_tile6``
+     - 122
+     - 169
+     - 816
+   * - ``u_tile7``
+     - 6
+     - 13
+     - 975
+
+Clocks
+======
+
+``clk`` is the core clock at 0.889 ns and ``reg_clk`` the register port's clock at
+5.0 ns, asynchronous to ``clk``. In mode ``shift`` both run at 10.0 ns. The insertion
+delays below are the clock tree paths of the Liberty views at a 20 ps transition on
+the clock port, from the port to the registers.
+
+.. list-table:: Insertion delay at the clock ports, min to max (ps, run H01)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port
+     - SS
+     - TT
+     - FF
+   * - ``castlebar_lpm`` ``clk``
+     - 366.0 to 443.5
+     - 266.5 to 320.9
+     - 208.8 to 250.3
+   * - ``castlebar_lpm`` ``reg_clk``
+     - 158.8 to 172.7
+     - 115.7 to 125.8
+     - 89.4 to 97.7
+   * - ``lpm_tile`` ``clk``
+     - 179.4 to 228.8
+     - 129.9 to 165.0
+     - 100.5 to 127.5
+
+The top's tree drives each tile's ``clk`` pin early by the tile's insertion delay, so
+the mean register arrivals of a tile and of the top differ by at most 7.6 ps at SS
+(run F01, limit 40 ps). Clock skew is 40.4 ps at the top's registers (run P08) and
+48.3 ps across the slice (run F01), against 100 ps.
+
+Port budgets
+============
+
+Every port delay counts from the mean clock arrival at the registers of its level,
+which the constraints take from the sign-off command's SDC helper. The integrator's
+timer must therefore load that helper, or replace each ``at_mean_arrival`` by the
+clock and reference pin that it returns. All inputs are driven by
+``BUFx4_ASAP7_75t_L``. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both
+clocks in both modes.
+
+.. list-table:: Port budgets of castlebar_lpm
+   :header-rows: 1
+   :widths: 30 14 14 18 24
+
+   * - Ports
+     - Mode
+     - Clock
+     - Outside delay, max / min
+     - Load
+   * - ``key_valid``, ``key_tag``, ``key_addr``
+     - both
+     - ``clk``
+     - 0.355 / 0 ns
+     - driver only
+   * - ``res_*``
+     - both
+     - ``clk``
+     - 0.400 / 0 ns
+     - 10 fF
+   * - ``rp_req``, ``rp_we``, ``rp_addr``, ``rp_wdata``
+     - both
+     - ``reg_clk``
+     - 2.0 / 0 ns
+     - driver only
+   * - ``rp_ack``, ``rp_rdata``
+     - both
+     - ``reg_clk``
+     - 2.0 / 0 ns
+     - 4 fF
+   * - ``scan_en``, ``scan_in`` (bits 0 to 16)
+     - ``func`` / ``shift``
+     - ``clk``
+     - 0.355 / 2.0 ns, min 0
+     - driver only
+   * - ``scan_out`` (bits 0 to 16)
+     - ``func`` / ``shift``
+     - ``clk``
+     - 0.400 / 2.0 ns, min 0
+     - 4 fF
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - ``func`` / ``shift``
+     - ``reg_clk``
+     - as the other scan bits
+     - 4 fF on the output
+
+In mode ``shift`` the clock periods are 10.0 ns, so the same delays leave far more
+room. ``rst_n`` and ``reg_rst_n`` reach only the clearing flops of their reset
+synchronizers, bounded by the shorter clock period and without a hold check.
+
+.. list-table:: Port budgets of lpm_tile inside the top
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Outside delay, max / min
+     - Load
+     - Left inside
+   * - every input, scan inputs in ``func`` too
+     - 0.45 / 0 ns
+     - driver only
+     - 0.412 ns to the edge register
+   * - every output, ``scan_out`` in ``func`` too
+     - 0.62 / 0 ns
+     - 35 fF
+     - 0.24 ns from the output flop's clock
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``shift``
+     - 2.0 / 0 ns
+     - 35 fF
+     - not a budget that binds
+
+The tile's budgets belong to the block and are met inside it. Flat timing of the
+whole slice (run F01) gives setup +58.8 ps at SS and hold +10.2 ps at FF across the
+tile edges.
+
+Resets
+======
+
+Each clock domain has its own asynchronous, active-low reset, ``rst_n`` for ``clk``
+and ``reg_rst_n`` for ``reg_clk``. Each is released by its own synchronizer at the
+fourth or fifth rising edge of its clock after the input rises, so the clocks must
+run while a reset is released. The tiles leave reset one ``clk`` cycle after the top.
+
+The two resets may be released in either order, and the outcome does not depend on
+the order. Keys are accepted from the sixth ``clk`` edge after ``rst_n`` rises. The
+register port leaves its handshake hold only while ``reg_clk`` runs, and takes a
+request at most 16 ``reg_clk`` edges after the later of the two resets rises. What
+each reset alone does to lookups, entries and accesses in flight is given in the
+interface specification, section "Resets".
+
+Scan
+====
+
+Every flop except those of the two reset synchronizers is a scan flop, and every
+chain holds the flops of one clock domain. The clock gates take ``scan_en`` as their
+test enable, so every gated flop shifts.
+
+.. list-table:: Scan chains (run F04)
+   :header-rows: 1
+   :widths: 28 28 16 28
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - tile t, chain 0 (t = 0 to 7)
+     - ``scan_in[2t]``, ``scan_out[2t]``
+     - ``clk``
+     - 2,650
+   * - tile t, chain 1
+     - ``scan_in[2t+1]``, ``scan_out[2t+1]``
+     - ``clk``
+     - 2,290
+   * - top, core
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``clk``
+     - 1,602
+   * - top, register port
+     - ``scan_in[17]``, ``scan_out[17]``
+     - ``reg_clk``
+     - 88
+
+Shift is entered with both clocks stopped, by setting ``scan_en`` to 1, and both
+clocks then run at up to 100 MHz. ``scan_en`` changes only while both clocks are
+stopped, and it is set back to 0 to leave shift. Every chain gives its input bit
+back at its output after as many shifts as it holds flops, without inversion. The
+scan shift simulation of run F04 passes a pattern of 3,226 bits through all 18
+chains at 10.0 ns.
+
+Corners and derates
+===================
+
+.. list-table:: Corners of the views
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - View
+     - Corner
+     - Use
+   * - ``_slow``
+     - SS, 0.63 V, 100 C
+     - setup
+   * - ``_fast``
+     - FF, 0.77 V, 0 C
+     - hold
+   * - ``_typical``
+     - TT, 0.70 V, 25 C
+     - power and IR drop
+
+The constraints set 5% on-chip variation derates, early and late, on cells and nets.
+The SRAMs have typical views only, which are used at every corner, so their cells
+carry 10% derates (0.90 early, 1.10 late). Every timing figure through an SRAM is
+therefore an estimate on a typical-only model.
+
+The kit's clock gates (``ICGx*``) pass the clock in their Liberty only under a
+condition on their enables. With ``scan_en`` held at 1 in mode ``shift``, OpenSTA
+then leaves every gated flop untimed. An integrator's session must read the
+sequential libraries without that condition, as the timing check below does.
+
+Timing check of the views
+=========================
+
+``make handoff-check`` loads the top's hand-off netlist, with every tile timed by its
+Liberty view, its SPEF and the constraints of each mode into a fresh OpenSTA session
+for each corner and mode. It fails unless its worst slacks equal the top's sign-off
+report within 1 ps.
+
+.. list-table:: Worst slacks of the hand-off views against sign-off (ps, runs H01 and P08)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Check
+     - Hand-off views
+     - Sign-off
+     - Difference
+   * - setup, ``func``, SS
+     - +110.19
+     - +110.19
+     - 0.00
+   * - hold, ``func``, SS
+     - +20.93
+     - +20.93
+     - 0.00
+   * - setup, ``func``, FF
+     - +294.72
+     - +294.85
+     - -0.13
+   * - hold, ``func``, FF
+     - +5.43
+     - +5.43
+     - 0.00
+   * - setup, ``shift``, SS
+     - +7,586.66
+     - +7,586.66
+     - 0.00
+   * - hold, ``shift``, SS
+     - +20.93
+     - +20.93
+     - 0.00
+   * - setup, ``shift``, FF
+     - +7,776.40
+     - +7,776.27
+     - +0.13
+   * - hold, ``shift``, FF
+     - +5.43
+     - +5.43
+     - 0.00
+
+The same check fails with the SPEF of the layout flow's views, by 5.5 ps on setup and
+1.7 ps on hold at SS (run H01).
+
+What the integrator must keep
+=============================
+
+- No wire, cell or fill of the chip inside the block's outline, on any layer from M1
+  to M9.
+- Bumps at the sites above, each landing on the block's M9 supply pins within its
+  20 um square. Another bump pattern needs a new IR analysis.
+- M8 and M9 over the block for its own power grid only.
+- The tiles' M6 bands and the free M7 tracks over the tiles for the block's own
+  wiring. They are closed in the block's abstract.
+- Both clocks running while the resets are released, and ``scan_en`` changed only
+  with both clocks stopped.
+- Room outside the west and east edges for M4 wires to the key and result pins, and
+  outside the south edge for M5 wires to the register port and scan pins.
+
+Not checked
+===========
+
+The block's abstract was not opened on the tiles' M6 bands or the free M7 tracks, so
+the chip cannot use them. The timing models of the top were not compared with the
+block's own timing. The tile's Liberty views rest on the router's extraction, and a
+later run of the tile's views should use the extraction of the hand-off SPEF. The
+views were not read into any tool of a chip flow other than OpenSTA.
