@@ -4,16 +4,20 @@ H01: hand-off views of both levels and the integrator's timing check
 Inputs: the main build's routed top of run P06 with its sign-off report of run P08,
 and the routed tile of run T09 with its sign-off report of run T10. ``make handoff
 HANDOFF_RUN=H01`` and ``make handoff-check`` ran at commit 1c9fb63 in a build folder
-whose layouts, views and reports point at those files.
+whose layouts, views and reports point at those files. ``HANDOFF_TOP_REPORT`` was the
+report of run P08. The report of run P06 in the top's ``signoff_full`` folder was read
+on the earlier GDS, so the collection fails against it.
 
 ``make handoff`` collected 24 files, twelve a level, and wrote the manifest. Every
 file that a sign-off report lists matched its recorded checksum::
 
-   lpm_tile/lpm_tile.gds          25332270  6ac001ac8a615e1f  as signed off (castlebar_lpm)
-   lpm_tile/lpm_tile_slow.lib       333997  3a8ac6fc192df2b4  as signed off (castlebar_lpm)
-   castlebar_lpm/castlebar_lpm.gds 51015382  77b4df663b57955b  as signed off (castlebar_lpm)
-   castlebar_lpm/castlebar_lpm_func.sdc 225  da2559481a8ee1b3  as signed off (castlebar_lpm)
+   lpm_tile/lpm_tile.gds                          25332270  6ac001ac8a615e1f  as signed off (castlebar_lpm)
+   lpm_tile/lpm_tile_slow.lib                       333997  3a8ac6fc192df2b4  as signed off (castlebar_lpm)
+   castlebar_lpm/castlebar_lpm.gds                51015382  77b4df663b57955b  as signed off (castlebar_lpm)
+   castlebar_lpm/castlebar_lpm_func.sdc                225  da2559481a8ee1b3  as signed off (castlebar_lpm)
    PASS 24 views in build/handoff, run H01, commit 1c9fb6320593
+
+Both reports give SIGNOFF PASS, which the manifest now records beside each match.
 
 The GDS in the top's views folder was not taken. It was copied from an earlier final
 database than the one that sign-off read, and the two files differ in 1,386 bytes,

@@ -54,11 +54,13 @@ def main():
             print(f"FAIL missing sign-off report {report}")
             return 1
         with open(report) as handle:
-            inputs = json.load(handle).get("inputs", {})
-        if not inputs:
-            print(f"FAIL no input checksums in {report}")
+            content = json.load(handle)
+        inputs = content.get("inputs", {})
+        if not inputs or "verdict" not in content:
+            print(f"FAIL no verdict or input checksums in {report}")
             return 1
-        signed[level] = inputs
+        signed[level] = (content["verdict"], inputs)
+        print(f"sign-off of {level}: {content['verdict']} ({report})")
 
     if os.path.isdir(args.out):
         shutil.rmtree(args.out)
@@ -69,15 +71,16 @@ def main():
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copyfile(path, target)
         checksum = sha256(target)
-        status = "not in sign-off inputs"
-        for report_level, inputs in signed.items():
+        matched = []
+        for report_level, (verdict, inputs) in signed.items():
             for recorded, value in inputs.items():
                 if os.path.normpath(path).endswith(os.path.normpath(recorded)):
                     if value == checksum:
-                        status = f"as signed off ({report_level})"
+                        matched.append(f"{report_level} {verdict}")
                     else:
                         failures.append(f"{path} differs from the file that {report_level} sign-off read")
-                        status = f"differs from sign-off ({report_level})"
+                        matched.append(f"{report_level} differs")
+        status = "read by sign-off of " + ", ".join(matched) if matched else "not in sign-off inputs"
         rows.append([os.path.join(level, name), level, kind,
                      str(os.path.getsize(target)), checksum, path, args.run, args.commit, status])
 
