@@ -10,9 +10,10 @@ bumps placed over it. Function, ports and the register map are given in the
 Castlebar-LPM specification and the Castlebar-LPM interface specification. These
 notes give what an integrator needs beyond them.
 
-Every figure below comes from run H01, which collected the views of the present
-layouts (the top of run P06, signed off in run P08, and the tile of run T09, signed
-off in run T10) and read them back as an integrator would. Figures drawn from a
+Every figure below comes from run H01 unless another run is named. H01 collected the
+views of the present layouts (the routed top of run P06, signed off in run P08, and
+the routed tile of run T09, signed off in run T10) and read them back as an
+integrator would. Figures drawn from a
 layout, such as pin positions, tracks, insertion delays and slacks, will be renewed
 by the closing run. Sizes, the bump pattern, budgets, chains and corners are fixed by
 the specification.
@@ -38,7 +39,7 @@ figures of these notes.
      - Made from
    * - GDS
      - ``lpm_tile.gds``, ``castlebar_lpm.gds``
-     - the GDS that sign-off read; the top's holds the tiles' layout
+     - the GDS that sign-off read, the top's with the tiles' layout merged
    * - LEF
      - ``lpm_tile.lef``, ``castlebar_lpm.lef``
      - abstracts of the routed levels
@@ -59,8 +60,9 @@ ASAP7 has one set of extraction rules, so the three SPEF files of a level hold t
 same extraction. It is made from the DEF in OpenROAD, with each via's resistance from
 the platform's RC settings, and equals the extraction of sign-off. The router's own
 extraction, which the layout flow's views use, read the top's setup slack 5.5 ps lower
-at SS and its hold slack 0.4 ps higher at FF than sign-off (run H01). The tile's Liberty views are those that the top was signed off
-with, and they rest on the router's extraction.
+at SS and its hold slack 0.4 ps higher at FF than sign-off (run H01). The tile's
+Liberty views are those that the top was signed off with, and they rest on the
+router's extraction.
 
 The top's Liberty views are written from its functional constraints without the
 driving cells, because a driving cell on a clock port would be counted into every arc.

@@ -3,7 +3,8 @@ H01: hand-off views of both levels and the integrator's timing check
 
 Inputs: the main build's routed top of run P06 with its sign-off report of run P08,
 and the routed tile of run T09 with its sign-off report of run T10. ``make handoff
-HANDOFF_RUN=H01`` and ``make handoff-check`` ran at commit 1c9fb63 in a build folder
+HANDOFF_RUN=H01`` and ``make handoff-check`` ran at commit 1c9fb63, and again at
+commit e4f70c8 with the verdicts in the manifest, in a build folder
 whose layouts, views and reports point at those files. ``HANDOFF_TOP_REPORT`` was the
 report of run P08. The report of run P06 in the top's ``signoff_full`` folder was read
 on the earlier GDS, so the collection fails against it.
@@ -110,7 +111,14 @@ Result
      - 5.43
      - 5.43
 
-The final check passes, with every figure within 0.13 ps. The column of the views'
+The final check passes, with every figure within 0.13 ps, at both commits::
+
+   setup_slack_func_SS_ns           110.19     110.19    +0.00
+   setup_slack_func_FF_ns           294.72     294.85    -0.13
+   hold_slack_func_FF_ns              5.43       5.43    +0.00
+   setup_slack_shift_FF_ns         7776.40    7776.27    +0.13
+   PASS 8 figures within 1 ps of sign-off
+ The column of the views'
 SPEF was taken with the condition-free libraries. The check was seen to fail on that
 SPEF, and the collection on a missing view (``FAIL missing view``).
 
