@@ -111,15 +111,16 @@ Result
      - 5.43
      - 5.43
 
-The final check passes, with every figure within 0.13 ps, at both commits::
+The final check passes at both commits, with every figure within 0.13 ps. At commit
+e4f70c8 it printed, in ps::
 
    setup_slack_func_SS_ns           110.19     110.19    +0.00
    setup_slack_func_FF_ns           294.72     294.85    -0.13
    hold_slack_func_FF_ns              5.43       5.43    +0.00
    setup_slack_shift_FF_ns         7776.40    7776.27    +0.13
    PASS 8 figures within 1 ps of sign-off
- The column of the views'
-SPEF was taken with the condition-free libraries. The check was seen to fail on that
+
+The column of the views' SPEF was taken with the condition-free libraries. The check was seen to fail on that
 SPEF, and the collection on a missing view (``FAIL missing view``).
 
 Not checked: the top's Liberty views against the top's own timing, and any use of the
