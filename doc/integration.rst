@@ -58,7 +58,7 @@ figures of these notes.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the
 same extraction. It is made from the DEF in OpenROAD, with each via's resistance from
-the platform's RC settings, and equals the extraction of sign-off. The router's own
+the platform's RC settings, and equals the extraction of sign-off. The router's
 extraction, which the layout flow's views use, read the top's setup slack 5.5 ps lower
 at SS and its hold slack 0.4 ps higher at FF than sign-off (run H01). The tile's
 Liberty views are those that the top was signed off with, and they rest on the
@@ -117,7 +117,8 @@ Pins
 
 Keys, ``clk`` and ``rst_n`` enter on the west edge, results leave on the east edge,
 and the register port, its clock and reset, and scan are on the south edge. The
-north edge has no pins. Each signal pin is a minimum-width shape on the die edge.
+north edge has no pins. Each signal pin is a shape 0.024 um wide, the layer's minimum
+width, and 0.084 um deep from the die edge.
 
 .. list-table:: Signal pins of castlebar_lpm (run P06)
    :header-rows: 1
@@ -241,7 +242,7 @@ The block has one supply pair. Bumps form a checkerboard at a 50 um pitch, centr
 (25 + 50 i, 25 + 50 j) um for i = 0 to 7 and j = 0 to 3, with VDD where i + j is
 even and VSS where it is odd, which gives 16 bumps of each net. The supply pins of
 ``castlebar_lpm`` are the M9 straps under each bump, as 2 x 20 um shapes centred on
-the bump's row, 40 for VDD and 40 for VSS. A bump must land on every supply pin
+the bump's row, 40 for VDD and 40 for VSS. A bump must land on all supply pins
 within its 20 um square, because the IR figures below were computed with the current
 entering there.
 
@@ -267,16 +268,16 @@ from x = 1.08 to 90.342 um. The top joins them from its M7 straps.
 
 The limit of the requirements, 3% at 1.2 times the virus power, is held as 2.5% at
 the measured power because static drop is linear in current. The block draws
-96.2 mW over the virus window at TT (run P08), with every tile at its own run's
-6.626 mW and the SRAMs at 4 mW (``fakeram_256x64``) and 6 mW
+96.2 mW over the virus window at TT (run P08), with each tile at 6.626 mW from
+the tile's sign-off run and the SRAMs at 4 mW (``fakeram_256x64``) and 6 mW
 (``fakeregfile_128x64``).
 
 Routing layers
 ==============
 
 The tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the
-block's power grid, M8 horizontal and M9 vertical, with stacked vias at every
-crossing. The block's abstract closes every layer from M1 to M9 over the whole die,
+block's power grid, M8 horizontal and M9 vertical, with stacked vias at each
+crossing. The block's abstract closes all layers from M1 to M9 over the whole die,
 so no wire of the chip may cross it.
 
 Each tile leaves four horizontal M6 bands free for the top's key and result buses.
@@ -384,7 +385,7 @@ the mean register arrivals of a tile and of the top differ by at most 7.6 ps at 
 Port budgets
 ============
 
-Every port delay counts from the mean clock arrival at the registers of its level,
+A port delay counts from the mean clock arrival at the registers of its level,
 which the constraints take from the sign-off command's SDC helper. The integrator's
 timer must therefore load that helper, or replace each ``at_mean_arrival`` by the
 clock and reference pin that it returns. All inputs are driven by
@@ -448,11 +449,11 @@ synchronizers, bounded by the shorter clock period and without a hold check.
      - Outside delay, max / min
      - Load
      - Left inside
-   * - every input, scan inputs in ``func`` too
+   * - all inputs, scan inputs in ``func`` too
      - 0.45 / 0 ns
      - driver only
      - 0.412 ns to the edge register
-   * - every output, ``scan_out`` in ``func`` too
+   * - all outputs, ``scan_out`` in ``func`` too
      - 0.62 / 0 ns
      - 35 fF
      - 0.24 ns from the output flop's clock
@@ -468,8 +469,8 @@ tile edges.
 Resets
 ======
 
-Each clock domain has its own asynchronous, active-low reset, ``rst_n`` for ``clk``
-and ``reg_rst_n`` for ``reg_clk``. Each is released by its own synchronizer at the
+Each clock domain has an asynchronous, active-low reset, ``rst_n`` for ``clk``
+and ``reg_rst_n`` for ``reg_clk``. Each is released by the synchronizer of its domain at the
 fourth or fifth rising edge of its clock after the input rises, so the clocks must
 run while a reset is released. The tiles leave reset one ``clk`` cycle after the top.
 
@@ -483,9 +484,9 @@ interface specification, section "Resets".
 Scan
 ====
 
-Every flop except those of the two reset synchronizers is a scan flop, and every
+All flops except those of the two reset synchronizers are scan flops, and each
 chain holds the flops of one clock domain. The clock gates take ``scan_en`` as their
-test enable, so every gated flop shifts.
+test enable, so gated flops shift as well.
 
 .. list-table:: Scan chains (run F04)
    :header-rows: 1
@@ -514,7 +515,7 @@ test enable, so every gated flop shifts.
 
 Shift is entered with both clocks stopped, by setting ``scan_en`` to 1, and both
 clocks then run at up to 100 MHz. ``scan_en`` changes only while both clocks are
-stopped, and it is set back to 0 to leave shift. Every chain gives its input bit
+stopped, and it is set back to 0 to leave shift. Each chain gives its input bit
 back at its output after as many shifts as it holds flops, without inversion. The
 scan shift simulation of run F04 passes a pattern of 3,226 bits through all 18
 chains at 10.0 ns.
@@ -540,19 +541,19 @@ Corners and derates
      - power and IR drop
 
 The constraints set 5% on-chip variation derates, early and late, on cells and nets.
-The SRAMs have typical views only, which are used at every corner, so their cells
-carry 10% derates (0.90 early, 1.10 late). Every timing figure through an SRAM is
+The SRAMs have typical views only, which are used at all corners, so their cells
+carry 10% derates (0.90 early, 1.10 late). Timing figures through an SRAM are
 therefore an estimate on a typical-only model.
 
 The kit's clock gates (``ICGx*``) pass the clock in their Liberty only under a
 condition on their enables. With ``scan_en`` held at 1 in mode ``shift``, OpenSTA
-then leaves every gated flop untimed. An integrator's session must read the
+then leaves the gated flops untimed. An integrator's session must read the
 sequential libraries without that condition, as the timing check below does.
 
 Timing check of the views
 =========================
 
-``make handoff-check`` loads the top's hand-off netlist, with every tile timed by its
+``make handoff-check`` loads the top's hand-off netlist, with each tile timed by its
 Liberty view, its SPEF and the constraints of each mode into a fresh OpenSTA session
 for each corner and mode. It fails unless its worst slacks equal the top's sign-off
 report within 1 ps.
@@ -608,8 +609,8 @@ What the integrator must keep
   to M9.
 - Bumps at the sites above, each landing on the block's M9 supply pins within its
   20 um square. Another bump pattern needs a new IR analysis.
-- M8 and M9 over the block for its own power grid only.
-- The tiles' M6 bands and the free M7 tracks over the tiles for the block's own
+- M8 and M9 over the block for its power grid only.
+- The tiles' M6 bands and the free M7 tracks over the tiles for the block's
   wiring. They are closed in the block's abstract.
 - Both clocks running while the resets are released, and ``scan_en`` changed only
   with both clocks stopped.
@@ -621,6 +622,6 @@ Not checked
 
 The block's abstract was not opened on the tiles' M6 bands or the free M7 tracks, so
 the chip cannot use them. The timing models of the top were not compared with the
-block's own timing. The tile's Liberty views rest on the router's extraction, and a
+block's timing. The tile's Liberty views rest on the router's extraction, and a
 later run of the tile's views should use the extraction of the hand-off SPEF. The
 views were not read into any tool of a chip flow other than OpenSTA.
