@@ -239,12 +239,12 @@ Bumps and supply pins
 =====================
 
 The block has one supply pair. Bumps form a checkerboard at a 50 um pitch, centred at
-(25 + 50 i, 25 + 50 j) um for i = 0 to 7 and j = 0 to 3, with VDD where i + j is
-even and VSS where it is odd, which gives 16 bumps of each net. The supply pins of
+(25 + 50 i, 25 + 50 j) um for i = 0 to 7 and j = 0 to 3, with VDD where i + j is even
+and VSS where it is odd, which gives 16 bumps of each net. The supply pins of
 ``castlebar_lpm`` are the pieces of the M9 straps under the bumps, each 2 um wide and
-20 um tall and centred on its bump's y, 40 for VDD and 40 for VSS. A bump must land on all supply pins
-within its 20 um square, because the IR figures below were computed with the current
-entering there.
+20 um tall and centred on its bump's y, 40 for VDD and 40 for VSS. A bump must land on
+all supply pins within its 20 um square, because the IR figures below were computed
+with the current entering there.
 
 The tile's supply pins are its M6 straps, ten for VDD and ten for VSS, each running
 from x = 1.08 to 90.342 um. The top joins them from its M7 straps.
