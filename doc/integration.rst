@@ -314,10 +314,10 @@ is made by ``make handoff-picture``. The four reserved bands are the strips with
 M6 between the straps.
 
 The present top routes its key and result buses in the spine, so the bands over the
-tiles are still almost empty. Over the lower row the top's wires to the south pins
-use them, mostly over ``u_tile6``, below which the register port sits. The top's M7 is taken over the tiles by
-its vertical supply straps (about 440 of the 1,429 M7 tracks over each tile) and by
-a few signal wires.
+tiles are still almost empty. Over the lower row the top's wires to the south pins use
+them, mostly over ``u_tile6``, below which the register port sits. The top's M7 is
+taken over the tiles by its vertical supply straps (about 440 of the 1,429 M7 tracks
+over each tile) and by a few signal wires.
 
 .. list-table:: Top wiring over each tile (run P06)
    :header-rows: 1
@@ -469,9 +469,9 @@ tile edges.
 Resets
 ======
 
-Each clock domain has an asynchronous, active-low reset, ``rst_n`` for ``clk``
-and ``reg_rst_n`` for ``reg_clk``. Each is released by the synchronizer of its domain at the
-fourth or fifth rising edge of its clock after the input rises, so the clocks must
+Each clock domain has an asynchronous, active-low reset, ``rst_n`` for ``clk`` and
+``reg_rst_n`` for ``reg_clk``. Each is released by the synchronizer of its domain at
+the fourth or fifth rising edge of its clock after the input rises, so the clocks must
 run while a reset is released. The tiles leave reset one ``clk`` cycle after the top.
 
 The two resets may be released in either order, and the outcome does not depend on

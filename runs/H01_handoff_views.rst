@@ -120,8 +120,9 @@ e4f70c8 it printed, in ps::
    setup_slack_shift_FF_ns         7776.40    7776.27    +0.13
    PASS 8 figures within 1 ps of sign-off
 
-The column of the views' SPEF was taken with the condition-free libraries. The check was seen to fail on that
-SPEF, and the collection on a missing view (``FAIL missing view``).
+The column of the views' SPEF was taken with the condition-free libraries. The check
+was seen to fail on that SPEF, and the collection on a missing view (``FAIL missing
+view``).
 
 Not checked: the top's Liberty views against the top's own timing, and any use of the
 views in a chip flow other than OpenSTA. The tile's Liberty views were written by the
