@@ -109,16 +109,33 @@ $(TILE_BUILD)/eco.stamp: $(TILE_BUILD)/5_2_route.odb FORCE
 $(TILE_BUILD)/final.stamp: $(TILE_BUILD)/5_3_eco.odb FORCE
 	$(call content_stamp,$< $(TILE_BUILD)/eco.stamp $(TILE_CONFIG),)
 
+# parasitics of a routed level, from its DEF
+# The router's own extraction gives every via no resistance and reads up to
+# 1.6 fF apart from sign-off's on some nets, so that the top's setup slack read
+# 5.5 ps under sign-off's. The views' parasitics are therefore extracted in
+# OpenROAD, with each via's resistance from the platform's RC settings. The kit
+# has one set of extraction rules, so one file serves every corner.
+EXTRACT_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_LEF)/asap7sc7p5t_28_SRAM_1x_220121a.lef
+EXTRACT_THREADS := 4
+define extract_spef
+	EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(abspath $(3)) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -threads $(EXTRACT_THREADS) -exit flow/scripts/extract.tcl \
+	  > $(3:.spef=_extract.log) 2>&1 || { tail -20 $(3:.spef=_extract.log); exit 1; }
+endef
+
 # hand-off views of the routed tile
 # Each corner's Liberty and SPEF are written in a session of their own, so no
 # corner's figures leak into another's view. The constraints are read from a
 # copy without the driving cells, which would otherwise be counted into every
 # arc of the view. The abstract shows the reserved M6 bands free.
 $(TILE_VIEWS)/lpm_tile.lef: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/final.gds flow/scripts/write_views.tcl \
+  flow/scripts/extract.tcl flow/scripts/via_resistance.tcl \
   $(TILE_SDC_FILES)
 	rm -rf $(@D)
 	mkdir -p $(@D) $(TILE_BUILD)/view_constraints
 	$(foreach sdc,$(TILE_SDC_FILES),grep -v set_driving_cell $(sdc) > $(TILE_BUILD)/view_constraints/$(notdir $(sdc));)
+	$(call extract_spef,$(TILE_BUILD)/final.def,$(EXTRACT_LEFS),$(@D)/lpm_tile.spef)
 	$(call write_view,$<,slow,$(SLOW_LIBS),0)
 	$(call write_view,$<,fast,$(FAST_LIBS),0)
 	$(call write_view,$<,typical,$(TYPICAL_LIBS),1)
@@ -182,7 +199,7 @@ doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 SIGNOFF_FLAGS ?=
 SIGNOFF_TOP_JOBS ?= 10
 SIGNOFF_BESIDE := tile-figures top-figures tile-layout-check flat-timing scan-shift signoff-equivalence
-SIGNOFF_AFTER := targets flat-ir ir-maps tile-ir power-runs
+SIGNOFF_AFTER := targets flat-ir ir-maps tile-ir power-runs handoff handoff-check
 define signoff_run
 	signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/$(1)/signoff_full $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/$(1)/signoff_full.log 2>&1; echo $$? > $(BUILD)/signoff_$(1).status

@@ -19,51 +19,18 @@ handoff: $(HANDOFF)/manifest.tsv
 slice-views: $(SLICE_VIEWS)/castlebar_lpm.lef
 handoff-picture: doc/images/lpm_tile.png
 
-# parasitics of both routed levels
-# The router's own extraction differs from sign-off's, and with its SPEF the
-# top's setup slack at SS read 5.5 ps under sign-off's. The hand-off SPEF is
-# therefore extracted from the DEF in OpenROAD, with the vias' resistance from
-# the platform's RC settings. The kit has one set of extraction rules, so every
-# corner's file holds the same extraction.
-HANDOFF_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(ASAP7_LEF)/asap7sc7p5t_28_SRAM_1x_220121a.lef
-HANDOFF_TOP_LEFS = $(HANDOFF_LEFS) $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_128x64.lef $(TILE_VIEWS)/lpm_tile.lef
-HANDOFF_PARASITICS := $(BUILD)/handoff_parasitics
-define handoff_extract
-	EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(abspath $(3)) FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/extract.tcl \
-	  > $(3:.spef=.log) 2>&1 || { tail -20 $(3:.spef=.log); exit 1; }
-endef
-
-$(HANDOFF_PARASITICS)/lpm_tile.stamp: FORCE
-	$(call content_stamp,$(TILE_BUILD)/final.def scripts/handoff/extract.tcl scripts/handoff/via_resistance.tcl,)
-
-$(HANDOFF_PARASITICS)/castlebar_lpm.stamp: FORCE
-	$(call content_stamp,$(TOP_BUILD)/final.def $(TILE_VIEWS)/lpm_tile.lef scripts/handoff/extract.tcl \
-	  scripts/handoff/via_resistance.tcl,)
-
-$(HANDOFF_PARASITICS)/lpm_tile_slow.spef: $(HANDOFF_PARASITICS)/lpm_tile.stamp
-	$(call handoff_extract,$(TILE_BUILD)/final.def,$(HANDOFF_LEFS),$@)
-	cp $@ $(@D)/lpm_tile_fast.spef
-	cp $@ $(@D)/lpm_tile_typical.spef
-
-$(HANDOFF_PARASITICS)/castlebar_lpm_slow.spef: $(HANDOFF_PARASITICS)/castlebar_lpm.stamp
-	$(call handoff_extract,$(TOP_BUILD)/final.def,$(HANDOFF_TOP_LEFS),$@)
-	cp $@ $(@D)/castlebar_lpm_fast.spef
-	cp $@ $(@D)/castlebar_lpm_typical.spef
-
 # abstract and timing views of the routed top, one session a corner
 $(SLICE_VIEWS)/inputs.stamp: FORCE
-	$(call content_stamp,$(TOP_BUILD)/6_final.odb $(foreach corner,$(TOP_CORNERS),$(TILE_VIEWS)/lpm_tile_$(corner).lib) \
+	$(call content_stamp,$(TOP_BUILD)/6_final.odb $(TOP_VIEWS)/castlebar_lpm_slow.spef $(foreach corner,$(TOP_CORNERS),$(TILE_VIEWS)/lpm_tile_$(corner).lib) \
 	  $(TOP_MODE_SDC) scripts/handoff/top_views.tcl,)
 
-$(SLICE_VIEWS)/castlebar_lpm.lef: $(SLICE_VIEWS)/inputs.stamp $(HANDOFF_PARASITICS)/castlebar_lpm_slow.spef
+$(SLICE_VIEWS)/castlebar_lpm.lef: $(SLICE_VIEWS)/inputs.stamp
 	rm -rf $(SLICE_VIEWS)/constraints $(SLICE_VIEWS)/*.lib $(SLICE_VIEWS)/*.lef
 	mkdir -p $(SLICE_VIEWS)/constraints
 	$(foreach sdc,$(TOP_MODE_SDC),grep -v set_driving_cell $(sdc) > $(SLICE_VIEWS)/constraints/$(notdir $(sdc));)
 	$(foreach corner,$(TOP_CORNERS),\
 	  VIEW_CORNER=$(corner) VIEW_DIR=$(abspath $(SLICE_VIEWS)) VIEW_ODB=$(TOP_BUILD)/6_final.odb \
-	  VIEW_SPEF=$(HANDOFF_PARASITICS)/castlebar_lpm_$(corner).spef VIEW_SDC=$(SLICE_VIEWS)/constraints/castlebar_lpm_func.sdc \
+	  VIEW_SPEF=$(TOP_VIEWS)/castlebar_lpm_$(corner).spef VIEW_SDC=$(SLICE_VIEWS)/constraints/castlebar_lpm_func.sdc \
 	  VIEW_LIBS="$(call CORNER_LIBS,$(CORNER_TAG_$(corner))) $(HANDOFF_SRAM_LIBS) $(TILE_VIEWS)/lpm_tile_$(corner).lib" \
 	  VIEW_LEF=$(if $(filter typical,$(corner)),1,0) \
 	  $(PNR) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff/top_views.tcl \
@@ -76,15 +43,15 @@ HANDOFF_VIEWS = \
   lpm_tile:gds:$(TILE_BUILD)/final.gds=lpm_tile.gds lpm_tile:lef:$(TILE_VIEWS)/lpm_tile.lef \
   $(foreach corner,$(TILE_CORNERS),lpm_tile:liberty:$(TILE_VIEWS)/lpm_tile_$(corner).lib) \
   lpm_tile:netlist:$(TILE_VIEWS)/lpm_tile.v \
-  $(foreach corner,$(TILE_CORNERS),lpm_tile:spef:$(HANDOFF_PARASITICS)/lpm_tile_$(corner).spef) \
+  $(foreach corner,$(TILE_CORNERS),lpm_tile:spef:$(TILE_VIEWS)/lpm_tile_$(corner).spef) \
   $(foreach sdc,$(TILE_MODE_SDC),lpm_tile:sdc:$(sdc)) \
   castlebar_lpm:gds:$(TOP_BUILD)/final.gds=castlebar_lpm.gds castlebar_lpm:lef:$(SLICE_VIEWS)/castlebar_lpm.lef \
   $(foreach corner,$(TOP_CORNERS),castlebar_lpm:liberty:$(SLICE_VIEWS)/castlebar_lpm_$(corner).lib) \
   castlebar_lpm:netlist:$(TOP_VIEWS)/castlebar_lpm.v \
-  $(foreach corner,$(TOP_CORNERS),castlebar_lpm:spef:$(HANDOFF_PARASITICS)/castlebar_lpm_$(corner).spef) \
+  $(foreach corner,$(TOP_CORNERS),castlebar_lpm:spef:$(TOP_VIEWS)/castlebar_lpm_$(corner).spef) \
   $(foreach sdc,$(TOP_MODE_SDC),castlebar_lpm:sdc:$(sdc))
 
-$(HANDOFF)/manifest.tsv: slice-views $(HANDOFF_PARASITICS)/lpm_tile_slow.spef FORCE
+$(HANDOFF)/manifest.tsv: slice-views FORCE
 	python3 scripts/handoff/collect.py --out $(HANDOFF) --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" \
 	  --signoff lpm_tile=$(HANDOFF_TILE_REPORT) --signoff castlebar_lpm=$(HANDOFF_TOP_REPORT) $(HANDOFF_VIEWS)
 	python3 scripts/handoff/integration_figures.py --views $(HANDOFF) --top-def $(TOP_BUILD)/final.def \
@@ -129,7 +96,7 @@ doc/images/lpm_tile.png: scripts/handoff/tile_picture.tcl FORCE
 	@test -s $(TILE_BUILD)/final.def || { echo "FAIL missing input $(TILE_BUILD)/final.def"; exit 1; }
 	mkdir -p $(HANDOFF_PICTURE)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_BUILD)/final.def PICTURE=$(abspath $(HANDOFF_PICTURE))/lpm_tile_m6.png \
-	  PICTURE_WIDTH=900 LEF_FILES="$(HANDOFF_LEFS)" \
+	  PICTURE_WIDTH=900 LEF_FILES="$(EXTRACT_LEFS)" \
 	  openroad -no_init -no_splash -gui scripts/handoff/tile_picture.tcl > $(HANDOFF_PICTURE)/picture.log 2>&1 \
 	  || { tail -5 $(HANDOFF_PICTURE)/picture.log; exit 1; }
 	convert $(HANDOFF_PICTURE)/lpm_tile_m6.png -strip -resize 720x -colors 16 PNG8:$@

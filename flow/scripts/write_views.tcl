@@ -8,12 +8,8 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics of the routed tile
-set platform $::env(FLOW_HOME)/platforms/asap7
-source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $view_dir/lpm_tile_$corner.spef
+# parasitics of the routed tile, extracted beforehand
+file copy -force $::env(VIEW_SPEF) $view_dir/lpm_tile_$corner.spef
 read_spef $view_dir/lpm_tile_$corner.spef
 
 write_timing_model -library_name lpm_tile_$corner -cell_name lpm_tile $view_dir/lpm_tile_$corner.lib
