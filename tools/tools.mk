@@ -210,6 +210,7 @@ $(TILE_FINAL_EQCHECK)/pass: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/synth.stamp 
 define write_view
 	VIEW_ODB=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(3)" VIEW_LEF=$(4) VIEW_DIR=$(abspath $(@D)) \
 	  VIEW_SDC=$(abspath $(TILE_BUILD))/view_constraints/$(notdir $(TILE_SDC)) FLOW_HOME=$(FLOW_HOME) \
+	  VIEW_SPEF=$(abspath $(@D))/lpm_tile.spef \
 	  $(PNR_SCRIPT) flow/scripts/write_views.tcl > $(TILE_BUILD)/view_$(2).log 2>&1 \
 	  || { tail -20 $(TILE_BUILD)/view_$(2).log; exit 1; }
 endef

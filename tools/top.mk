@@ -163,10 +163,14 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds: $(TOP_BUILD)/6_final.odb
 
 # hand-off views of the routed top: GDS, netlist, constraints and the
 # extracted parasitics of each corner, one session a corner
+TOP_EXTRACT_LEFS = $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_128x64.lef $(TILE_VIEWS)/lpm_tile.lef
 $(TOP_VIEWS)/castlebar_lpm.v: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/final.gds flow/scripts/top_figures.tcl \
-  flow/scripts/top_clock_report.tcl $(TOP_MODE_SDC)
+  flow/scripts/top_clock_report.tcl flow/scripts/extract.tcl flow/scripts/via_resistance.tcl $(TOP_MODE_SDC)
 	rm -rf $(@D)
 	mkdir -p $(@D)
+	$(call extract_spef,$(TOP_BUILD)/final.def,$(EXTRACT_LEFS) $(TOP_EXTRACT_LEFS),$(@D)/castlebar_lpm_slow.spef)
+	cp $(@D)/castlebar_lpm_slow.spef $(@D)/castlebar_lpm_fast.spef
+	cp $(@D)/castlebar_lpm_slow.spef $(@D)/castlebar_lpm_typical.spef
 	$(foreach corner,$(TOP_CORNERS),$(foreach mode,func shift,$(call top_figures,$<,$(corner),$(mode),$\
 	  $(@D)/castlebar_lpm_$(corner).spef,$(TOP_BUILD)/reports/figures_$(mode)_$(corner).rpt)))
 	cp $(TOP_BUILD)/final.gds $(@D)/castlebar_lpm.gds
