@@ -291,10 +291,20 @@ produced that figure. Runs with a record of their own are linked below the table
      - -
      - -
      - VDD 0.576%, VSS 0.591% (tile 0.615%, 0.650%)
+   * - H01
+     - both
+     - hand-off views
+     - +110.2
+     - 0
+     - +5.4
+     - -
+     - -
+     - -
+     - views within 0.13 ps of sign-off
 
 Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
 ``T10_tile_signoff.rst`` (T10, M01),
 ``P03_top_route.rst`` (P02 to P04), ``P05_top_clock.rst``, ``P06_top_signoff.rst``,
 ``P07_top_signoff.rst`` (P07, P08),
-``F01_slice_analyses.rst`` (F01 to F05), ``F06_flow_merge.rst``, ``E01_final_equivalence.rst``, ``F09_ir_banks.rst``.
+``F01_slice_analyses.rst`` (F01 to F05), ``F06_flow_merge.rst``, ``E01_final_equivalence.rst``, ``F09_ir_banks.rst``, ``H01_handoff_views.rst``.
