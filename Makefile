@@ -31,7 +31,8 @@ TILE_KEEP_NETS := *key_isolated*
 TILE_FLOORPLAN_SCRIPTS := flow/scripts/lpm_tile_pins.tcl flow/scripts/lpm_tile_pdn.tcl \
   flow/scripts/lpm_tile_post_floorplan.tcl flow/scripts/scan_swap.tcl
 TILE_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/lpm_tile_place_report.tcl
-TILE_CTS_SCRIPTS := flow/scripts/lpm_tile_pre_cts.tcl flow/scripts/lpm_tile_post_cts.tcl
+TILE_CTS_SCRIPTS := flow/scripts/lpm_tile_pre_cts.tcl flow/scripts/lpm_tile_post_cts.tcl \
+  flow/scripts/scan_restitch.tcl
 TILE_GRT_SCRIPTS := flow/scripts/lpm_tile_grt_report.tcl
 TILE_ECO_SCRIPTS := flow/scripts/lpm_tile_eco.tcl
 TILE_CORNERS := slow fast typical

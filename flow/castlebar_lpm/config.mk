@@ -64,6 +64,9 @@ export MAX_ROUTING_LAYER = M7
 # little looser than the tile's for repair and hold buffers.
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+# The chains are reordered by clock leaf after the clock tree, and each
+# synchronizer's second stage stays right behind its first.
+export SCAN_PAIRED_FLOPS = *first_stage*
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_report.tcl
 
 # The placement report, shared with the tile, writes to this folder.

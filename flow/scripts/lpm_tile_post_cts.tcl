@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Port budgets count from the mean clock arrival, which the constraints find
 # only once the tree exists, so they are read again before timing repair.
 set ::clock_tree_built 1

@@ -110,6 +110,8 @@ global_connect
 estimate_parasitics -placement
 repair_clock_tree -max_skew 40
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Port budgets count from the mean clock arrival, which the constraints find
 # only once the tree exists, so they are read again before timing repair.
 set ::clock_tree_built 1
