@@ -13,7 +13,7 @@ TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_geometry.tcl flow/scripts/top_scan_swa
   flow/scripts/top_bumps.tcl flow/scripts/top_pins.tcl
 TOP_PLACE_SCRIPTS := flow/scripts/top_scan_stitch.tcl flow/scripts/top_place_report.tcl \
   flow/scripts/lpm_tile_place_report.tcl
-TOP_CTS_SCRIPTS := flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl
+TOP_CTS_SCRIPTS := flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/scan_restitch.tcl
 TOP_GRT_SCRIPTS := flow/scripts/top_grt_report.tcl
 TOP_ECO_SCRIPTS := flow/scripts/top_eco.tcl
 TOP_CORNERS := slow fast typical
