@@ -1,7 +1,7 @@
 # The chains stitched after global placement run by location only, so neighbours
 # often sit on different clock leaves and their skew shows up as hold misses on
 # the hops. Once the tree exists each chain is reordered here by leaf: the flops
-# of one leaf follow each other, and the leaves follow the chain's old course.
+# of one leaf follow each other, walked by location.
 # Every chain keeps its flops, its first and last flop and so its ports. Flops
 # that match SCAN_PAIRED_FLOPS keep their successor right behind them.
 set block [ord::get_db_block]
@@ -36,7 +36,11 @@ proc scan_successor {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      if {[[$inst getMaster] isBlock]} {
+        if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+          lappend found [list block $inst]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
       } elseif {[is_buffer $inst]} {
         set output [[$inst findITerm Y] getNet]
@@ -99,6 +103,43 @@ proc release_net {block net} {
   }
 }
 
+# The nearest-neighbour path of a leaf is shortened by reversing any stretch
+# whose reversal saves wire (2-opt), from a fixed entry and with a free end.
+proc untangle {path entry_x entry_y places} {
+  set points [list [list $entry_x $entry_y]]
+  foreach unit $path {
+    lappend points [dict get $places $unit]
+  }
+  set count [llength $points]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set i 1} {$i < $count - 1} {incr i} {
+      lassign [lindex $points [expr {$i - 1}]] ax ay
+      lassign [lindex $points $i] bx by
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $points $j] cx cy
+        set before [expr {abs($ax - $bx) + abs($ay - $by)}]
+        set after [expr {abs($ax - $cx) + abs($ay - $cy)}]
+        if {$j + 1 < $count} {
+          lassign [lindex $points [expr {$j + 1}]] dx dy
+          incr before [expr {abs($cx - $dx) + abs($cy - $dy)}]
+          incr after [expr {abs($bx - $dx) + abs($by - $dy)}]
+        }
+        if {$after < $before} {
+          set points [concat [lrange $points 0 [expr {$i - 1}]] [lreverse [lrange $points $i $j]] \
+            [lrange $points [expr {$j + 1}] end]]
+          set path [concat [lrange $path 0 [expr {$i - 2}]] [lreverse [lrange $path [expr {$i - 1}] [expr {$j - 1}]]] \
+            [lrange $path $j end]]
+          set improved 1
+          lassign [lindex $points $i] bx by
+        }
+      }
+    }
+  }
+  return $path
+}
+
 set chains {}
 foreach port [$block getBTerms] {
   if {[regexp {^scan_in\[([0-9]+)\]$} [$port getName] -> chain]} {
@@ -116,7 +157,7 @@ foreach chain [lsort -integer $chains] {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   while 1 {
     lassign [scan_successor $net] kind object
-    if {$kind eq "port"} {
+    if {$kind eq "port" || $kind eq "block"} {
       break
     }
     lappend order $object
@@ -125,7 +166,11 @@ foreach chain [lsort -integer $chains] {
       utl::error FLW 1012 "scan chain $chain runs past 3,000 flops"
     }
   }
-  if {[$object getName] ne "scan_out\[$chain\]"} {
+  if {$kind eq "block" && [llength $order] == 0} {
+    utl::info FLW 1019 "scan chain $chain runs through [$object getName] and is left as it is"
+    continue
+  }
+  if {$kind ne "port" || [$object getName] ne "scan_out\[$chain\]"} {
     utl::error FLW 1013 "scan_in\[$chain\] reaches [$object getName]"
   }
   set first [lindex $order 0]
@@ -164,38 +209,67 @@ foreach chain [lsort -integer $chains] {
     }
   }
   set leaves [dict create]
-  set rank 0
+  set places [dict create]
   foreach unit [lrange $units 1 end-1] {
-    incr rank
-    set leaf [[[lindex $unit 0] findITerm CLK] getNet]
-    dict lappend leaves [$leaf getName] [list $rank $unit]
+    set head [lindex $unit 0]
+    dict lappend leaves [[[$head findITerm CLK] getNet] getName] $unit
+    dict set places $unit [$head getLocation]
   }
-  set first_leaf [[[lindex $units 0 end] findITerm CLK] getNet]
   set last_leaf [[[lindex $units end 0] findITerm CLK] getNet]
 
-  # The leaves follow their mean place on the old chain, which runs by
-  # location and ends at the scan output. The leaves of the first and the
-  # last unit open and close the walk.
-  set groups {}
-  dict for {leaf members} $leaves {
-    set sum 0
-    foreach member $members {
-      incr sum [lindex $member 0]
-    }
-    set mean [expr {double($sum) / [llength $members]}]
-    if {$first_leaf ne $last_leaf && $leaf eq [$first_leaf getName]} {
-      set mean -1.0
-    } elseif {$first_leaf ne $last_leaf && $leaf eq [$last_leaf getName]} {
-      set mean [expr {double([llength $units])}]
-    }
-    lappend groups [list $mean [lsort -integer -index 0 $members]]
-  }
-  set groups [lsort -real -index 0 $groups]
+  # The walk finishes one leaf before it takes the next, and goes each time to
+  # the nearest flop left. The leaf of the last flop comes last, so the chain
+  # still ends next to its scan output.
   set new_order [lindex $units 0]
-  foreach group $groups {
-    foreach member [lindex $group 1] {
-      lappend new_order {*}[lindex $member 1]
+  lassign [[lindex $new_order end] getLocation] here_x here_y
+  set entry_x $here_x
+  set entry_y $here_y
+  set leaf [[[lindex $new_order end] findITerm CLK] getNet]
+  set leaf [$leaf getName]
+  while {[dict size $leaves] > 0} {
+    if {![dict exists $leaves $leaf]} {
+      set best ""
+      dict for {name members} $leaves {
+        if {$name eq [$last_leaf getName] && [dict size $leaves] > 1} {
+          continue
+        }
+        foreach unit $members {
+          lassign [dict get $places $unit] x y
+          set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set leaf $name
+          }
+        }
+      }
     }
+    set members [dict get $leaves $leaf]
+    dict unset leaves $leaf
+    set path {}
+    while {[llength $members] > 0} {
+      set best ""
+      set index 0
+      foreach unit $members {
+        lassign [dict get $places $unit] x y
+        set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set pick $index
+        }
+        incr index
+      }
+      set unit [lindex $members $pick]
+      set members [lreplace $members $pick $pick]
+      lappend path $unit
+      lassign [dict get $places $unit] here_x here_y
+    }
+    set path [untangle $path $entry_x $entry_y $places]
+    foreach unit $path {
+      lappend new_order {*}$unit
+    }
+    lassign [[lindex $new_order end] getLocation] here_x here_y
+    set entry_x $here_x
+    set entry_y $here_y
   }
   if {[llength $units] > 1} {
     lappend new_order {*}[lindex $units end]
