@@ -25,12 +25,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
 # The outline is 1.25 times as wide as tall. The synthesized cells take
-# 2,602 um2, the scan flops 361 um2 more, and the clock tree, repair and taps
-# brought a routed tile of this netlist to 3,281 um2. At 52% that needs a core
-# of 6,310 um2, 71.05 um tall, rounded up to 263 rows. The die width is then
-# snapped to the manufacturing grid.
-export DIE_AREA = 0 0 91.463 73.17
-export CORE_AREA = 1.08 1.08 90.383 72.09
+# 2,602 um2 and the scan flops 361 um2 more. With the scan chains reordered
+# by clock leaf, the clock tree, repair and taps bring a routed tile of this
+# netlist to 3,211 um2. At 52% that needs a core of 6,175 um2, 70.29 um tall,
+# which rounds up to 261 rows. At 261 rows one global-route edge near the
+# middle of the tile stayed a track over capacity, so the core has 262 rows.
+# The die width is then snapped to the manufacturing grid.
+export DIE_AREA = 0 0 91.125 72.9
+export CORE_AREA = 1.08 1.08 90.045 71.82
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/lpm_tile_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/lpm_tile_post_floorplan.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/lpm_tile_pdn.tcl
