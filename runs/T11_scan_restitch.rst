@@ -136,12 +136,24 @@ shift. The hold buffers saved do not pay for the longer scan wires: a leaf's flo
 spread over about 27 um, so the chain's hops grow from 1.4 to 3.3 um on average and
 the tile's wire by 10%. Shift power stays within 0.4% at both levels.
 
+The sign-off command's slack and electrical checks pass at both levels (``signoff
+run ... --only slack,electrical``)::
+
+   lpm_tile       PASS slack 30 of 30, electrical 13 of 13
+                  setup_slack_ns=0.05969 hold_slack_ns=0.014906
+   castlebar_lpm  PASS slack 42 of 42, electrical 13 of 13
+                  setup_slack_ns=0.11463 hold_slack_ns=0.009184
+
+Against T10 and P08 (+54.2 / +10.1 ps and +110.2 / +5.4 ps) both setup and hold
+slack improved.
+
 The scan shift simulation passes on the routed netlists of both levels (``make
 scan-shift``): the tile's chains hold 2,604 and 2,336 flops, the top's own 1,602 and
 88, and every chain of the slice shifts its pattern through in 3,180 shifts at
 10 ns.
 
-Not checked: the whole sign-off of either level, flat timing and flat IR of the
+Not checked: the whole sign-off of either level (and so DRC, LVS, IR and the
+levels check), flat timing and flat IR of the
 slice, the per-alignment tile IR, the equivalence check and mutants. The tile's
 layout check fails on placed utilization (49.1% over 6,291 um2 of rows, against a
 band of 36% to 49%), because the band assumes that the clock tree and repair add at
