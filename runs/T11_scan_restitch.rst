@@ -152,6 +152,12 @@ scan-shift``): the tile's chains hold 2,604 and 2,336 flops, the top's own 1,602
 88, and every chain of the slice shifts its pattern through in 3,180 shifts at
 10 ns.
 
+In the routed top each of the five synchronizers' second stages follows its first
+stage on chain 17. The reorder's guards were seen to fail: on its first trial at the
+top it stopped (FLW-1011) where SRAM input pins were taken for scan inputs, and with
+every register-port flop declared paired it stops (FLW-1015) because chain 17 would
+end on a paired flop.
+
 Not checked: the whole sign-off of either level (and so DRC, LVS, IR and the
 levels check), flat timing and flat IR of the
 slice, the per-alignment tile IR, the equivalence check and mutants. The tile's
