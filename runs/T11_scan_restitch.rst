@@ -8,7 +8,7 @@ are those of the databases behind T10 and P08.
 Cause. The chains were stitched by location after global placement, before the clock
 tree existed. Along the tile's two chains 4,165 of the 4,938 hops joined flops on
 different clock leaves, and the skew between leaves, with the 10 ps hold margin at FF,
-made most such hops a hold repair. Of the tile's 1,251 hold buffers 998 drove a scan
+left 938 hops behind hold buffers. Of the tile's 1,251 hold buffers 998 drove a scan
 input, and at the top 561 of 1,479. One of the tile's worst hops, which just meets
 the margin with no buffer, shows the skew between two leaves::
 
@@ -37,9 +37,9 @@ before the ECO are port paths: ``scan_in[0]`` into the first flop of chain 0
 
 Outline. With fewer hold buffers the routed tile on the outline of T09 reached only
 50.7% utilization (3,211 um2 of cells and taps). The plan's sizing rule gives a core
-of 6,175 um2 and 261 rows, but at 261 rows one global-route edge stayed a track over capacity
-(the tightest gcells lay at 40, 58 um), so the tile has 262 rows and a die of 91.125 x 72.9 um
-(6,643 um2). The top's geometry script takes the tile from its abstract, and the
+of 6,175 um2 and 261 rows, but at 261 rows one global-route edge stayed a track
+over capacity (the tightest gcells lay at 40, 58 um), so the tile has 262 rows and
+a die of 91.125 x 72.9 um (6,643 um2). The top's geometry script takes the tile from its abstract, and the
 channels between tiles are 2.19 um.
 
 .. list-table:: Tile, after routing
@@ -124,17 +124,17 @@ on a scan hop when the buffers behind it reach a scan input. Slack is read at FF
 the extracted wires of the final database, in each mode's sign-off constraints
 (``scan_en`` held at 0 in ``func``). The wire length is the routed length of every
 signal net in the final database. Shift power is the power report at TT on the
-extracted wires in the ``shift`` constraints, with every scan flop output and scan
-input toggling 0.5 times a cycle and every other input held. At the top it leaves
+extracted wires in the ``shift`` constraints, with every flop output and scan input
+toggling 0.5 times a cycle and every other input held. At the top it leaves
 out the tiles and SRAMs.
 
 Of the tile's 655 hold buffers, 221 came from the ECO, which found one endpoint
 under its 10 ps margin (the ``scan_in[0]`` path) and took the worst hold slack to
 +15.1 ps. A trial on the outline of T09, with the same walk but without 2-opt, kept
 the ECO idle and ended with 397 hold buffers, 107,333 um of wire and 1,459.9 uW in
-shift. The hold buffers saved do not pay for the longer scan wires: a leaf's flops
-spread over about 27 um, so the chain's hops grow from 1.4 to 3.3 um on average and
-the tile's wire by 10%. Shift power stays within 0.4% at both levels.
+shift. In wire length the hold buffers saved do not pay for the longer scan hops.
+The flops of one leaf spread over a half-perimeter of about 27 um, so the hops grow
+from 1.4 to 3.3 um on average and the tile's wire by 10%. Shift power stays within 0.4% at both levels.
 
 The sign-off command's slack and electrical checks pass at both levels (``signoff
 run ... --only slack,electrical``)::
@@ -158,9 +158,9 @@ top it stopped (FLW-1011) where SRAM input pins were taken for scan inputs, and 
 every register-port flop declared paired it stops (FLW-1015) because chain 17 would
 end on a paired flop.
 
-Not checked: the whole sign-off of either level (and so DRC, LVS, IR and the
-levels check), flat timing and flat IR of the
-slice, the per-alignment tile IR, the equivalence check and mutants. The tile's
+Not checked: the whole sign-off of either level (and so DRC, LVS, IR and the levels
+check), flat timing and flat IR of the slice, the per-alignment tile IR, the
+equivalence check and mutants. The tile's
 layout check fails on placed utilization (49.1% over 6,291 um2 of rows, against a
 band of 36% to 49%), because the band assumes that the clock tree and repair add at
 least 3 points after placement, and T11 adds 2.3.
