@@ -158,9 +158,12 @@ top it stopped (FLW-1011) where SRAM input pins were taken for scan inputs, and 
 every register-port flop declared paired it stops (FLW-1015) because chain 17 would
 end on a paired flop.
 
+On the new outline the placed tile is still proven equal to the RTL (``make
+tile-equivalence``), and its early sign-off passes (``make tile-early``).
+
 Not checked: the whole sign-off of either level (and so DRC, LVS, IR and the levels
 check), flat timing and flat IR of the slice, the per-alignment tile IR, the
-equivalence check and mutants. The tile's
+equivalence of the routed netlists, whose chains the reorder changed, and mutants. The tile's
 layout check fails on placed utilization (49.1% over 6,291 um2 of rows, against a
 band of 36% to 49%), because the band assumes that the clock tree and repair add at
 least 3 points after placement, and T11 adds 2.3.
