@@ -301,10 +301,30 @@ produced that figure. Runs with a record of their own are linked below the table
      - -
      - -
      - views within 0.13 ps of sign-off
+   * - T11
+     - tile
+     - routed, views, sign-off slack
+     - +59.7
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 3,207.8
+     - chains by clock leaf, 262 rows, 51.4%
+   * - P09
+     - top
+     - routed, views, sign-off slack
+     - +114.6
+     - 0
+     - +9.2
+     - 4 (free tracks)
+     - 0
+     - 1,433.3
+     - chains by clock leaf, 1,067 hold buffers
 
 Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
 ``T10_tile_signoff.rst`` (T10, M01),
 ``P03_top_route.rst`` (P02 to P04), ``P05_top_clock.rst``, ``P06_top_signoff.rst``,
 ``P07_top_signoff.rst`` (P07, P08),
-``F01_slice_analyses.rst`` (F01 to F05), ``F06_flow_merge.rst``, ``E01_final_equivalence.rst``, ``F09_ir_banks.rst``, ``H01_handoff_views.rst``.
+``F01_slice_analyses.rst`` (F01 to F05), ``F06_flow_merge.rst``, ``E01_final_equivalence.rst``, ``F09_ir_banks.rst``, ``H01_handoff_views.rst``, ``T11_scan_restitch.rst`` (T11, P09).

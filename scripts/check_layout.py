@@ -13,8 +13,9 @@ usage = """usage: openroad -python -exit scripts/check_layout.py LEVEL LAYOUT SE
   LEF       further abstracts, beside the kit's and the settings' ADDITIONAL_LEFS"""
 
 # targets by level
-# The tile is sized for 52% after routing. The clock tree and timing repair add 3 to 16
-# points after placement, so a placed tile outside 36% to 49% misses the final figure.
+# The tile is sized for 52% after routing. The clock tree and timing repair add 2 to 16
+# points after placement (2.3 in run T11), so a placed tile outside 36% to 50% misses
+# the final figure.
 levels = {
     "lpm_tile": {
         "final_utilization": 52.0,
@@ -34,7 +35,7 @@ levels = {
         "tiles": True,
     },
 }
-growth_points = (3.0, 16.0)
+growth_points = (2.0, 16.0)
 chain_limit = 3000
 synchronizer_first_stage = re.compile(r"sync\.first_stage")
 reset_synchronizer = re.compile(r"reset_sync\.")
