@@ -14,7 +14,7 @@ TILE_MODE_SDC := constraints/lpm_tile_func.sdc constraints/lpm_tile_shift.sdc co
 # The rules below read other stages' results without naming them as
 # prerequisites, so that no hand-off step starts a layout run. A missing
 # input fails the step.
-.PHONY: handoff handoff-check slice-views handoff-picture
+.PHONY: handoff handoff-check slice-views handoff-picture abstract-test
 handoff: $(HANDOFF)/manifest.tsv
 slice-views: $(SLICE_VIEWS)/castlebar_lpm.lef
 handoff-picture: doc/images/lpm_tile.png
@@ -22,10 +22,10 @@ handoff-picture: doc/images/lpm_tile.png
 # abstract and timing views of the routed top, one session a corner
 $(SLICE_VIEWS)/inputs.stamp: FORCE
 	$(call content_stamp,$(TOP_BUILD)/6_final.odb $(TOP_VIEWS)/castlebar_lpm_slow.spef $(foreach corner,$(TOP_CORNERS),$(TILE_VIEWS)/lpm_tile_$(corner).lib) \
-	  $(TOP_MODE_SDC) scripts/handoff/top_views.tcl,)
+	  $(TOP_MODE_SDC) scripts/handoff/top_views.tcl $(wildcard scripts/handoff/*abstract*.py),)
 
 $(SLICE_VIEWS)/castlebar_lpm.lef: $(SLICE_VIEWS)/inputs.stamp
-	rm -rf $(SLICE_VIEWS)/constraints $(SLICE_VIEWS)/*.lib $(SLICE_VIEWS)/*.lef
+	rm -rf $(SLICE_VIEWS)/constraints $(SLICE_VIEWS)/*.lib $(SLICE_VIEWS)/*.lef $(SLICE_VIEWS)/castlebar_lpm_shapes.txt
 	mkdir -p $(SLICE_VIEWS)/constraints
 	$(foreach sdc,$(TOP_MODE_SDC),grep -v set_driving_cell $(sdc) > $(SLICE_VIEWS)/constraints/$(notdir $(sdc));)
 	$(foreach corner,$(TOP_CORNERS),\
@@ -35,6 +35,15 @@ $(SLICE_VIEWS)/castlebar_lpm.lef: $(SLICE_VIEWS)/inputs.stamp
 	  VIEW_LEF=$(if $(filter typical,$(corner)),1,0) \
 	  $(PNR) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff/top_views.tcl \
 	  > $(SLICE_VIEWS)/view_$(corner).log 2>&1 || { tail -20 $(SLICE_VIEWS)/view_$(corner).log; exit 1; };)
+	python3 scripts/handoff/open_abstract.py --closed $(SLICE_VIEWS)/castlebar_lpm_closed.lef \
+	  --shapes $(SLICE_VIEWS)/castlebar_lpm_shapes.txt --out $@
+	python3 scripts/handoff/check_abstract.py --lef $@ --shapes $(SLICE_VIEWS)/castlebar_lpm_shapes.txt \
+	  > $(SLICE_VIEWS)/abstract_check.rpt || { tail -20 $(SLICE_VIEWS)/abstract_check.rpt; exit 1; }
+	grep -E '^(abstract tile|PASS)' $(SLICE_VIEWS)/abstract_check.rpt
+
+# the abstract's check caught on an abstract opened without one top wire
+abstract-test:
+	bash tests/open_abstract/run.sh
 
 # one folder with every view of both levels and its manifest
 # The layouts are the GDS files that sign-off read, and each view that a
