@@ -9,6 +9,7 @@ HANDOFF_THREADS := 4
 HANDOFF_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 SLICE_VIEWS := $(TOP_BUILD)/slice_views
+LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 TILE_MODE_SDC := constraints/lpm_tile_func.sdc constraints/lpm_tile_shift.sdc constraints/lpm_tile_common.sdc
 
 # The rules below read other stages' results without naming them as
@@ -22,7 +23,7 @@ handoff-picture: doc/images/lpm_tile.png
 # abstract and timing views of the routed top, one session a corner
 $(SLICE_VIEWS)/inputs.stamp: FORCE
 	$(call content_stamp,$(TOP_BUILD)/6_final.odb $(TOP_VIEWS)/castlebar_lpm_slow.spef $(foreach corner,$(TOP_CORNERS),$(TILE_VIEWS)/lpm_tile_$(corner).lib) \
-	  $(TOP_MODE_SDC) scripts/handoff/top_views.tcl $(wildcard scripts/handoff/*abstract*.py),)
+	  $(TOP_MODE_SDC) $(TOP_BUILD)/final.gds scripts/handoff/top_views.tcl $(wildcard scripts/handoff/*abstract*.py),)
 
 $(SLICE_VIEWS)/castlebar_lpm.lef: $(SLICE_VIEWS)/inputs.stamp
 	rm -rf $(SLICE_VIEWS)/constraints $(SLICE_VIEWS)/*.lib $(SLICE_VIEWS)/*.lef $(SLICE_VIEWS)/castlebar_lpm_shapes.txt
@@ -38,7 +39,7 @@ $(SLICE_VIEWS)/castlebar_lpm.lef: $(SLICE_VIEWS)/inputs.stamp
 	python3 scripts/handoff/open_abstract.py --closed $(SLICE_VIEWS)/castlebar_lpm_closed.lef \
 	  --shapes $(SLICE_VIEWS)/castlebar_lpm_shapes.txt --out $@
 	python3 scripts/handoff/check_abstract.py --lef $@ --shapes $(SLICE_VIEWS)/castlebar_lpm_shapes.txt \
-	  > $(SLICE_VIEWS)/abstract_check.rpt || { tail -20 $(SLICE_VIEWS)/abstract_check.rpt; exit 1; }
+	  --gds $(TOP_BUILD)/final.gds --layer-map $(LAYER_MAP) > $(SLICE_VIEWS)/abstract_check.rpt || { tail -20 $(SLICE_VIEWS)/abstract_check.rpt; exit 1; }
 	grep -E '^(abstract tile|PASS)' $(SLICE_VIEWS)/abstract_check.rpt
 
 # the abstract's check caught on an abstract opened without one top wire

@@ -19,6 +19,7 @@ class Shapes:
         self.layers = {}
         self.tracks = {}
         self.tiles = collections.OrderedDict()
+        self.masters = set()
         self.tile_obstructions = collections.defaultdict(list)
         self.tile_pins = collections.defaultdict(list)
         self.top = collections.defaultdict(list)
@@ -54,7 +55,8 @@ class Shapes:
             elif kind == "tracks":
                 self.tracks[fields[1]] = (fields[2], [int(value) for value in fields[3:]])
             elif kind == "tile":
-                self.tiles[fields[1]] = (fields[2], db.Box(*map(int, fields[3:7])))
+                self.masters.add(fields[2])
+                self.tiles[fields[1]] = (fields[3], db.Box(*map(int, fields[4:8])))
             elif kind in ("tile_obs", "tile_pin"):
                 target = self.tile_obstructions if kind == "tile_obs" else self.tile_pins
                 target[(fields[1], fields[2])].append(db.Box(*map(int, fields[3:7])))

@@ -45,14 +45,58 @@ def read_lef(path, units):
     return pins, closed
 
 
+def layout_layers(path, names):
+    """GDS layer and datatype of each named layer, from the layer map of a KLayout technology file."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(error)
+    found = {}
+    for name, layer, datatype in re.findall(r"'(\w+) : (\d+)/(\d+)'", text):
+        if name in names:
+            found.setdefault(name, (int(layer), int(datatype)))
+    missing = set(names) - set(found)
+    if missing:
+        fail(f"no GDS layer for {' '.join(sorted(missing))} in {path}")
+    return found
+
+
+def layout_shapes(path, layer_map, shapes):
+    """The top's own shapes of each layer in the GDS, without the tiles, in the shapes file's units."""
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        fail(error)
+    top = layout.top_cell()
+    skipped = [layout.cell_by_name(name) for name in shapes.masters if layout.has_cell(name)]
+    if len(skipped) != len(shapes.masters):
+        fail(f"no cell of {' '.join(sorted(shapes.masters))} in {path}")
+    scale = 1 / (shapes.units * layout.dbu)
+    found = {}
+    for name, (layer, datatype) in layer_map.items():
+        index = layout.find_layer(layer, datatype)
+        region = db.Region()
+        region.merged_semantics = False
+        if index is not None:
+            iterator = top.begin_shapes_rec(index)
+            iterator.unselect_cells(skipped)
+            region.insert(iterator)
+        found[name] = (region, scale)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--shapes", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--layer-map", required=True)
     args = parser.parse_args()
 
     shapes = Shapes(args.shapes)
     pins, closed = read_lef(args.lef, shapes.units)
+    layout = layout_shapes(args.gds, layout_layers(args.layer_map, shapes.layers), shapes)
     faults = []
     die = db.Region(shapes.die)
 
@@ -104,6 +148,18 @@ def main():
               f"open_um2 {opened.area() / shapes.units ** 2:.1f}")
         if uncovered.count() > 5:
             faults.append(f"{layer} {uncovered.count()} top shapes in all are not closed around")
+
+        # the same in the GDS, which the query of the database did not read
+        drawn, scale = layout[layer]
+        drawn_uncovered = drawn.sized(round(spacing * scale)).overlapping(
+            opened.transformed(db.ICplxTrans(scale)))
+        for polygon in list(drawn_uncovered.each())[:5]:
+            box = polygon.bbox().transformed(db.ICplxTrans(1 / scale))
+            faults.append(f"{layer} shape of the GDS grown by {shapes.um(spacing)} um to {shapes.at(box)} "
+                          f"overlaps the open area")
+        print(f"abstract {layer} gds_shapes {drawn.count()} uncovered {drawn_uncovered.count()}")
+        if not drawn.count():
+            faults.append(f"no top shapes on {layer} in {args.gds}")
 
         # tracks over each tile that a wire of minimum width can use from edge to edge
         axis, tracks = shapes.tracks[layer]

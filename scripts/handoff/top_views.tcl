@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set transform [$inst getTransform]
   set bbox [$inst getBBox]
-  puts $out "tile $name [$inst getOrient] [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]"
+  puts $out "tile $name [$master getName] [$inst getOrient] [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]"
   foreach box [$master getObstructions] {
     set layer [[$box getTechLayer] getName]
     if {$layer ni $open_layers} {

@@ -6,15 +6,18 @@ here=tests/open_abstract
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# a 20 x 10 um top with one tile, one M6 band and the track grids at 64 nm
+# a 20 x 10 um top with one tile, one M6 band and the track grids at 64 nm, and its GDS
 {
   cat $here/shapes.txt
   echo "tracks M6 y $(seq -s ' ' 32 64 9984)"
   echo "tracks M7 x $(seq -s ' ' 32 64 19968)"
 } > "$work/shapes.txt"
 
+python3 $here/layout.py "$work/shapes.txt" "$work/layout.gds"
+
 check() {
-  python3 scripts/handoff/check_abstract.py --lef "$1" --shapes "$work/shapes.txt" > "$2" 2>&1
+  python3 scripts/handoff/check_abstract.py --lef "$1" --shapes "$work/shapes.txt" --gds "$work/layout.gds" \
+    --layer-map $here/layer_map.lyt > "$2" 2>&1
 }
 
 # good abstract
@@ -31,15 +34,20 @@ grep -v "^signal result_bus " "$work/shapes.txt" > "$work/without_wire.txt"
 python3 scripts/handoff/open_abstract.py --closed $here/closed.lef --shapes "$work/without_wire.txt" \
   --out "$work/uncovered_wire.lef" > "$work/open_bad.log"
 sed '/^  PIN key/,/^  END key/d' "$work/good.lef" > "$work/lost_pin.lef"
-for case in "uncovered_wire:M7 signal shape of result_bus" "lost_pin:pin key M4"; do
-  name=${case%%:*}
-  fault=${case#*:}
-  if check "$work/$name.lef" "$work/$name.log" || ! grep -q "^FAIL $fault" "$work/$name.log"; then
+for name in uncovered_wire lost_pin; do
+  if check "$work/$name.lef" "$work/$name.log"; then
     cat "$work/$name.log"
-    echo "open_abstract test FAIL: $name was not caught"
+    echo "open_abstract test FAIL: $name passed"
     exit 1
   fi
   grep "^FAIL" "$work/$name.log"
+done
+for fault in "uncovered_wire:M7 signal shape of result_bus" \
+  "uncovered_wire:M7 shape of the GDS grown by 0.032 um to (7.968, 2.968)" "lost_pin:pin key M4"; do
+  if ! grep -qF "FAIL ${fault#*:}" "$work/${fault%%:*}.log"; then
+    echo "open_abstract test FAIL: ${fault%%:*} did not report ${fault#*:}"
+    exit 1
+  fi
 done
 
 echo "open_abstract test PASS"
