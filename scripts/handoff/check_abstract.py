@@ -62,7 +62,7 @@ def layout_layers(path, names):
 
 
 def layout_shapes(path, layer_map, shapes):
-    """The top's own shapes of each layer in the GDS, without the tiles, in the shapes file's units."""
+    """Shapes of each layer in the GDS, the top's own and the tiles', with the scale to the shapes file's units."""
     layout = db.Layout()
     try:
         layout.read(path)
@@ -76,13 +76,19 @@ def layout_shapes(path, layer_map, shapes):
     found = {}
     for name, (layer, datatype) in layer_map.items():
         index = layout.find_layer(layer, datatype)
-        region = db.Region()
-        region.merged_semantics = False
+        own = db.Region()
+        own.merged_semantics = False
+        tiles = db.Region()
+        tiles.merged_semantics = False
         if index is not None:
             iterator = top.begin_shapes_rec(index)
             iterator.unselect_cells(skipped)
-            region.insert(iterator)
-        found[name] = (region, scale)
+            own.insert(iterator)
+            iterator = top.begin_shapes_rec(index)
+            iterator.unselect_all_cells()
+            iterator.select_cells(skipped)
+            tiles.insert(iterator)
+        found[name] = (own, tiles, scale)
     return found
 
 
@@ -149,15 +155,16 @@ def main():
         if uncovered.count() > 5:
             faults.append(f"{layer} {uncovered.count()} top shapes in all are not closed around")
 
-        # the same in the GDS, which the query of the database did not read
-        drawn, scale = layout[layer]
-        drawn_uncovered = drawn.sized(round(spacing * scale)).overlapping(
-            opened.transformed(db.ICplxTrans(scale)))
-        for polygon in list(drawn_uncovered.each())[:5]:
-            box = polygon.bbox().transformed(db.ICplxTrans(1 / scale))
-            faults.append(f"{layer} shape of the GDS grown by {shapes.um(spacing)} um to {shapes.at(box)} "
-                          f"overlaps the open area")
-        print(f"abstract {layer} gds_shapes {drawn.count()} uncovered {drawn_uncovered.count()}")
+        # the same in the GDS, for the top and for the tiles inside it
+        drawn, tile_drawn, scale = layout[layer]
+        opened_drawn = opened.transformed(db.ICplxTrans(scale))
+        for owner, region in (("top", drawn), ("tile", tile_drawn)):
+            drawn_uncovered = region.sized(round(spacing * scale)).overlapping(opened_drawn)
+            for polygon in list(drawn_uncovered.each())[:5]:
+                box = polygon.bbox().transformed(db.ICplxTrans(1 / scale))
+                faults.append(f"{layer} {owner} shape of the GDS grown by {shapes.um(spacing)} um to {shapes.at(box)} "
+                              f"overlaps the open area")
+            print(f"abstract {layer} gds_{owner}_shapes {region.count()} uncovered {drawn_uncovered.count()}")
         if not drawn.count():
             faults.append(f"no top shapes on {layer} in {args.gds}")
 

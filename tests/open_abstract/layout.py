@@ -8,8 +8,10 @@ top = layout.create_cell("castlebar_lpm")
 tile = layout.create_cell("lpm_tile")
 layers = {"M6": layout.layer(60, 0), "M7": layout.layer(70, 0)}
 
-# a tile shape in the band, which belongs to the tile and is skipped
-tile.shapes(layers["M6"]).insert(db.Box(4000, 9600, 12000, 9728))
+# the tile's own strap, and with a third argument a tile wire in its band
+tile.shapes(layers["M6"]).insert(db.Box(0, 2000, 40000, 3152))
+if len(sys.argv) > 3:
+    tile.shapes(layers["M6"]).insert(db.Box(4000, 9600, 12000, 9728))
 
 for line in open(sys.argv[1]):
     fields = line.split()
