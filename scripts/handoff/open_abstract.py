@@ -63,9 +63,10 @@ def main():
             opened += shapes.reserved(layer, name)
         opened = (opened - shapes.keep_out(layer)).merged()
         closed = db.Region(shapes.die) - opened
-        result.extend(obstruction_lines(closed, shapes.units))
+        rects = obstruction_lines(closed, shapes.units)
+        result.extend(rects)
         done.add(layer)
-        print(f"{layer} open_um2 {opened.area() / shapes.units ** 2:.1f} obstruction_rects {closed.count()}")
+        print(f"{layer} open_um2 {opened.area() / shapes.units ** 2:.1f} obstruction_rects {len(rects)}")
     missing = set(shapes.layers) - done
     if missing:
         fail(f"no obstruction on {' '.join(sorted(missing))} in {args.closed}")
