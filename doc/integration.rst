@@ -277,8 +277,20 @@ Routing layers
 
 The tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the
 block's power grid, M8 horizontal and M9 vertical, with stacked vias at each
-crossing. The block's abstract closes all layers from M1 to M9 over the whole die,
-so no wire of the chip may cross it.
+crossing.
+
+The block's abstract closes M1 to M5, M8 and M9 over the whole die. M6 is open
+inside the tiles' bands and M7 over the tiles, except where the top has shapes of
+its own on that layer (signal wires, vias and supply straps). Each such shape is
+closed with the layer's minimum spacing of 32 nm around it. M6 and M7 stay closed
+over the spine, the channels between the tiles and the strips between the tiles and
+the die edges, and M6 stays closed over the tiles between the bands. Like the
+earlier, fully closed abstract, it has no obstructions on the cut layers. The
+abstract is written by ``make slice-views``, which fails unless every top shape on M6
+and M7, both in the routed database and in the GDS, lies inside an obstruction with
+that spacing around it, no tile shape of the GDS comes within that spacing of an open
+area, every pin of the layout is kept, and no layer is open outside the areas above
+(run H02).
 
 Each tile leaves four horizontal M6 bands free for the top's key and result buses.
 They are M6 routing blockages in the tile and open in its abstract. Each band holds
@@ -319,34 +331,63 @@ them, mostly over ``u_tile6``, below which the register port sits. The top's M7 
 taken over the tiles by its vertical supply straps (about 440 of the 1,429 M7 tracks
 over each tile) and by a few signal wires.
 
-.. list-table:: Top wiring over each tile (run P06)
+The table below gives the top's wiring over each tile in the layout (run P06) and the
+tracks that the abstract leaves open (run H02). In the layout a track counts as used
+where a top shape covers its centre line. In the abstract a track counts as open only
+where a wire of the minimum width of 32 nm fits along the whole width of the tile (M6)
+or its whole height (M7) outside every obstruction. In every tile two of the 388 band
+tracks lie within half a wire width of a band edge, so the abstract opens 386 band
+tracks less those that the top uses. On M7 the track beside each edge of a strap or
+wire lies within the spacing, so the abstract opens about 80 tracks a tile fewer than
+the layout leaves free. The M7 grid fits 1,428 whole tracks over ``u_tile3`` and
+``u_tile7`` and 1,429 over the other tiles. In all, the abstract opens 18,145 um2 of
+M6 and 35,067 um2 of M7.
+
+.. list-table:: Top wiring over each tile (run P06) and tracks open in the abstract (run H02)
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 18 16 18 16 16
 
    * - Tile
      - M6 band tracks used, of 388
      - M7 tracks with signal wires
      - M7 tracks left free, of 1,429
+     - M6 band tracks open in the abstract
+     - M7 tracks open in the abstract
    * - ``u_tile0`` to ``u_tile3``
      - 0
      - 0
      - 985 to 993
+     - 386
+     - 907 to 915
    * - ``u_tile4``
      - 4
      - 12
      - 975
+     - 382
+     - 897
    * - ``u_tile5``
      - 2
      - 10
      - 983
+     - 384
+     - 905
    * - ``u_tile6``
      - 122
      - 169
      - 816
+     - 264
+     - 738
    * - ``u_tile7``
      - 6
      - 13
      - 975
+     - 380
+     - 895
+
+The open areas end at the tiles' edges. M6 and M7 are closed over the channels, the
+spine and the strips between the tiles and the die edges (0.2 um wide at the north
+edge), and M5 and M8 are closed over the whole die. A wire of the chip therefore
+cannot reach an open area from outside the block until those strips are opened too.
 
 Clocks
 ======
@@ -605,13 +646,14 @@ The same check fails with the SPEF of the layout flow's views, by 5.5 ps on setu
 What the integrator must keep
 =============================
 
-- No wire, cell or fill of the chip inside the block's outline, on any layer from M1
-  to M9.
+- No wire, cell or fill of the chip inside the block's outline on M1 to M5, M8 and
+  M9, nor on M6 and M7 outside the areas that the block's abstract leaves open.
 - Bumps at the sites above, each landing on the block's M9 supply pins within its
   20 um square. Another bump pattern needs a new IR analysis.
 - M8 and M9 over the block for its power grid only.
-- The tiles' M6 bands and the free M7 tracks over the tiles for the block's
-  wiring. They are closed in the block's abstract.
+- The spacing rules of M6 and M7 between a chip wire in an open area and the
+  abstract's obstructions, which stand for the top's wires and straps there and keep
+  only their minimum spacing around them.
 - Both clocks running while the resets are released, and ``scan_en`` changed only
   with both clocks stopped.
 - Room outside the west and east edges for M4 wires to the key and result pins, and
@@ -620,8 +662,14 @@ What the integrator must keep
 Not checked
 ===========
 
-The block's abstract was not opened on the tiles' M6 bands or the free M7 tracks, so
-the chip cannot use them. The timing models of the top were not compared with the
-block's timing. The tile's Liberty views rest on the router's extraction, and a
-later run of the tile's views should use the extraction of the hand-off SPEF. The
-views were not read into any tool of a chip flow other than OpenSTA.
+The open abstract was read back by OpenROAD, but no chip router has routed through
+its open areas, which a chip wire cannot yet reach from outside the block. Its
+obstructions are grown by the layers' minimum spacing of 32 nm only, not by the
+end-of-line spacing of 40 nm that the technology LEF gives for M6 and M7. It has no
+obstructions on the cut layers, so a chip via in an open area is kept from the top's
+vias only by the metal obstructions around them.
+
+The timing models of the top were not compared with the block's timing. The tile's
+Liberty views rest on the router's extraction, and a later run of the tile's views
+should use the extraction of the hand-off SPEF. Apart from the abstract read back in
+OpenROAD, the views were not read into any tool of a chip flow other than OpenSTA.
