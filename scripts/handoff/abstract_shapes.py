@@ -90,6 +90,24 @@ class Shapes:
         area -= self.region(self.tile_pins[(name, layer)]).sized(self.layers[layer]["spacing"])
         return area
 
+    def reach(self, layer):
+        """Strips that join the tiles' open areas to the die's edges: each M6 band across the
+        channels to the west and east edges, and each tile's M7 to the nearer north or south edge."""
+        area = db.Region()
+        middle = (self.die.bottom + self.die.top) // 2
+        for name, (orient, bbox) in self.tiles.items():
+            if layer == "M6":
+                for polygon in self.reserved(layer, name).each():
+                    box = polygon.bbox()
+                    area.insert(db.Box(self.die.left, box.bottom, self.die.right, box.top))
+            elif bbox.center().y > middle:
+                area.insert(db.Box(bbox.left, bbox.top, bbox.right, self.die.top))
+            else:
+                area.insert(db.Box(bbox.left, self.die.bottom, bbox.right, bbox.bottom))
+        for name, (orient, bbox) in self.tiles.items():
+            area -= db.Region(bbox) - self.reserved(layer, name)
+        return area.merged()
+
     def keep_out(self, layer):
         """Every top shape of a layer grown by the layer's minimum spacing."""
         spacing = self.layers[layer]["spacing"]

@@ -131,6 +131,7 @@ def main():
         allowed = db.Region()
         for name in shapes.tiles:
             allowed += shapes.reserved(layer, name)
+        allowed += shapes.reach(layer)
         stray = opened - allowed
         if not stray.is_empty():
             box = stray.bbox()

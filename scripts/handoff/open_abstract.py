@@ -57,10 +57,11 @@ def main():
             result.extend(body)
             continue
 
-        # open area: reserved parts of every tile less the top's shapes and their spacing
+        # open area: the tiles' reserved parts and the strips to the die edges, less the top's shapes
         opened = db.Region()
         for name in shapes.tiles:
             opened += shapes.reserved(layer, name)
+        opened += shapes.reach(layer)
         opened = (opened - shapes.keep_out(layer)).merged()
         closed = db.Region(shapes.die) - opened
         rects = obstruction_lines(closed, shapes.units)
