@@ -169,7 +169,9 @@ specification, and the last column names the bench run or check that covers it.
      - Settled in the specification. An access is complete only once the slice
        samples ``rp_req`` low with ``rp_ack`` high, and a request held after the
        reset is a new access.
-     - none yet: no bench run asserts ``reg_rst_n`` while ``rp_ack`` is 1 (open)
+     - ``test=reg_reset`` (``reg_rst_n`` asserted while ``rp_ack`` is 1 after a write
+       and after a read, with ``rp_req`` held through the reset and dropped during it,
+       lookups running)
    * - F4
      - Under a register-port reset lookups keep running. A ``COUNTER`` write to
        counter 7 that was done but not acknowledged is done again after the reset

@@ -251,6 +251,13 @@ edge t + 10. An update sampled at edge t writes the field at edge t + 1 when
 control field reads the valid bit in bit 0 and zeros above it. Field 3 and entries
 at or above ``ENTRIES`` read 0, ignore writes and never match.
 
+For a key sampled at edge t, compare stage s registers at edge t + s, so the tile
+uses the entry fields as section "Entry writes and lookups" states with K2 at edge
+t. When ``rst_n`` is sampled 0 at edge t, every valid bit is cleared at edge t + 1,
+an update sampled at edge t is dropped, and no result is given for a key sampled at
+edges t - 9 to t + 1. From edge t + 1 until the reset ends, ``hit_valid``,
+``hit_found`` and ``hit_index`` are 0. Values and masks are kept.
+
 Lookups
 =======
 
@@ -569,9 +576,14 @@ values. A ``COUNTER`` write done twice discards the hits counted between the two
 executions, and a clear of an ECC count done twice discards the errors counted
 between them. Only a register-port reset lets lookups run between the two.
 
-A register-port reset clears ``rp_ack`` even when it is 1. If the requester has not
-yet dropped ``rp_req`` at that point, the access is not complete by rule 4 of the
-register port protocol, and a held ``rp_req`` repeats it after the reset.
+A register-port reset clears ``rp_ack`` even when it is 1, at the latest at the third
+``reg_clk`` edge after ``reg_rst_n`` falls. If the requester has not yet dropped
+``rp_req`` at that point, the access is not complete by rule 4 of the register port
+protocol, and a held ``rp_req`` repeats it after the reset. The repeated access is
+acknowledged as a first access after the reset, and a repeated read returns its data
+with the new ``rp_ack``. A request dropped while the reset is still asserted is not
+repeated, and the access has taken effect once, because ``rp_ack`` rose only after it
+was done.
 
 First access after a reset
 --------------------------

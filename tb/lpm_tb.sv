@@ -17,6 +17,7 @@ module lpm_tb;
   localparam int KEYS_DROPPED = 4;
   localparam int ACK_AFTER_TAKE = 12;
   localparam int TAKE_AFTER_RESET = 16;
+  localparam int ACK_CLEARED = 3;
 
   localparam int VIRUS_LOOKUPS = 2000;
   localparam int VIRUS_LIMIT_CYCLES = 50000;
@@ -345,6 +346,8 @@ module lpm_tb;
     int          kind;
     logic [15:0] address;
     logic [31:0] data;
+    int          hold;
+    bit          again;
   } rp_request_t;
 
   rp_request_t rp_requests [$];
@@ -356,6 +359,10 @@ module lpm_tb;
   int          rp_timeout = 3000;
   int          rp_last_wait = 0;
   logic [31:0] rp_result = '0;
+  int          rp_hold = 0;
+  bit          rp_again = 1'b0;
+  int          rp_repeats = 0;
+  longint      rp_repeat_cycle = 0;
 
   initial begin
     rp_request_t request;
@@ -385,6 +392,23 @@ module lpm_tb;
       end while (rp_ack !== 1'b1);
       rp_result = rp_rdata;
       rp_last_wait = int'(reg_cycle - start);
+      if (request.kind == RP_EXPECT && rp_result !== request.data) begin
+        fail($sformatf("read of 0x%04h gave 0x%08h, expected 0x%08h", request.address, rp_result, request.data));
+      end
+
+      // a requester may keep rp_req after rp_ack; a register-port reset meanwhile clears rp_ack,
+      // and a request still held after it is a new access
+      repeat (request.hold) @(negedge reg_clk);
+      if (request.hold > 0 && rp_ack !== 1'b1 && request.again) begin
+        start = reg_cycle;
+        do begin
+          @(negedge reg_clk);
+          if (reg_cycle - start > rp_timeout) fail($sformatf("held request to 0x%04h not repeated", request.address));
+        end while (rp_ack !== 1'b1);
+        rp_result = rp_rdata;
+        rp_repeats++;
+        rp_repeat_cycle = reg_cycle;
+      end
 
       if (xcheck_wide && request.kind != RP_WRITE && $isunknown(rp_result)) begin
         fail($sformatf("read of 0x%04h returned unknown bits 0x%08h", request.address, rp_result));
@@ -439,6 +463,8 @@ module lpm_tb;
     request.kind = kind;
     request.address = address;
     request.data = data;
+    request.hold = rp_hold;
+    request.again = rp_again;
     ticket = rp_issued;
     rp_issued++;
     rp_requests.push_back(request);
@@ -463,8 +489,8 @@ module lpm_tb;
   endtask
 
   // raised in the first reg_clk cycle after the later reset input rises
-  task automatic first_access();
-    expect_reg(16'h0000, ID_VALUE);
+  task automatic first_access(input logic [15:0] address = 16'h0000, input logic [31:0] expected = ID_VALUE);
+    expect_reg(address, expected);
     if (rp_last_wait > 1 + TAKE_AFTER_RESET + ACK_AFTER_TAKE) begin
       fail($sformatf("first access after a reset took %0d reg_clk cycles, over %0d", rp_last_wait,
                      1 + TAKE_AFTER_RESET + ACK_AFTER_TAKE));
@@ -770,6 +796,9 @@ module lpm_tb;
 
   always @(negedge reg_clk) begin
     if (monitor_armed && $isunknown(rp_ack)) fail("rp_ack is unknown after reset");
+    if (monitor_armed && reg_reset_age >= ACK_CLEARED && rp_ack !== 1'b0) begin
+      fail($sformatf("rp_ack still 1 at reg_clk edge %0d after reg_rst_n fell", reg_reset_age));
+    end
   end
 
   // resets
@@ -1139,6 +1168,7 @@ module lpm_tb;
       race_case(round == 0, '{3, -1, 2, 3});
       race_case(round == 0, '{2, 3, 256, 3, 2});
       race_case(round == 0, '{0, 3, -2, 2, -1, 2});
+      race_case(round == 0, '{-1, 3, 2, 3, 2});
     end
   endtask
 
@@ -1509,11 +1539,54 @@ module lpm_tb;
       end
     join
 
+    // a register-port reset in the acknowledge phase of a write and of a read, rp_req held through it
+    wait_cycles(30);
+    ack_phase_reset(1'b1, 1'b1, entry_address(7, 63, 2), 32'h0);
+    expect_reg(entry_address(7, 63, 2), 32'h0);
+    ack_phase_reset(1'b0, 1'b1, 16'h3000 + 16'd301, value);
+
+    // the same with rp_req dropped while the reset is held, then an access in the first cycle after it
+    ack_phase_reset(1'b1, 1'b0, entry_address(7, 63, 2), 32'h1);
+    first_access(entry_address(7, 63, 2), 32'h1);
+    ack_phase_reset(1'b0, 1'b0, entry_address(0, 5, 1), 32'hFF00_0000);
+    first_access();
+
     wait_cycles(200);
     drain();
     check_counter(301);
     check_counter(300);
     check_table_state();
+  endtask
+
+  // The reset rises one reg_clk edge after rp_ack and lasts ten. A request held eight cycles
+  // past rp_ack is still up when the reset clears rp_ack, and one held five is dropped during it.
+  task automatic ack_phase_reset(input bit write, input bit held, input logic [15:0] address, input logic [31:0] data);
+    int     repeats;
+    longint release_cycle;
+    repeats = rp_repeats;
+    rp_hold = held ? 8 : 5;
+    rp_again = held;
+    fork
+      begin
+        if (write) write_reg(address, data);
+        else expect_reg(address, data);
+      end
+      begin
+        @(posedge rp_ack);
+        reg_reset_assert();
+        repeat (9) @(posedge reg_clk);
+        reg_reset_release();
+        release_cycle = reg_cycle;
+      end
+    join
+    rp_hold = 0;
+    rp_again = 1'b0;
+    if (held && rp_repeats != repeats + 1) fail($sformatf("request to 0x%04h held through a reset was not repeated", address));
+    if (held && rp_repeat_cycle - release_cycle > 1 + TAKE_AFTER_RESET + ACK_AFTER_TAKE) begin
+      fail($sformatf("held request acknowledged %0d reg_clk cycles after the reset, over %0d",
+                     rp_repeat_cycle - release_cycle, 1 + TAKE_AFTER_RESET + ACK_AFTER_TAKE));
+    end
+    if (!held && rp_repeats != repeats) fail($sformatf("request to 0x%04h dropped in a reset was repeated", address));
   endtask
 
   // +test=both_resets
@@ -1670,11 +1743,12 @@ module lpm_tb;
     for (int entry = 0; entry < tile_entries; entry++) push_spaced_key(entry_code[entry]);
     drain();
 
-    // tiles made valid from the last to the first, so each answers in turn for every entry; each group
-    // starts at another place in each tile, and that entry is looked up while alone in its group
-    for (int tile = TILES - 1; tile >= 0; tile--) begin
-      for (int group = 0; group < groups; group++) begin
-        for (int place = 0; place < 8; place++) begin
+    // Every entry of every tile is in turn the only valid entry of its group. Tiles are made valid
+    // from the last to the first, so each hit comes from the lowest valid tile and shows at the
+    // result, and a core reset clears the valid bits before the next place in the group.
+    for (int place = 0; place < 8; place++) begin
+      for (int tile = TILES - 1; tile >= 0; tile--) begin
+        for (int group = 0; group < groups; group++) begin
           entry = 8 * group + (tile + group + place) % 8;
           write_reg(entry_address(tile, entry, 2), 32'h1);
           push_gap();
@@ -1682,12 +1756,16 @@ module lpm_tb;
           push_spaced_key(entry_code[entry] ^ (32'h1 << ignored_bit(entry)));
           push_spaced_key(entry_code[entry] ^ (32'h1 << ((ignored_bit(entry) + 1 + $urandom_range(30)) % 32)));
         end
+        push_spaced_key(32'hFFFF_FFFF);
+        push_spaced_key(32'h0000_0000);
       end
-      push_spaced_key(32'hFFFF_FFFF);
-      push_spaced_key(32'h0000_0000);
+      drain();
+      core_reset(4);
+      wait_cycles(12);
     end
 
     // every tile valid: the lower half flipped bit by bit, the upper half follows below
+    for (int entry = 0; entry < tile_entries; entry++) write_reg(all_tiles_address(entry, 2), 32'h1);
     for (int entry = 0; entry < tile_entries; entry++) begin
       for (int bit_index = 0; bit_index < 16; bit_index++) push_spaced_key(entry_code[entry] ^ (32'h1 << bit_index));
     end
