@@ -43,6 +43,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains after placement"
 
+# the tile's own ports, which the top's bench may not reach: hit_valid alone changes no output of the top
+[[extra_bench]]
+top = "lpm_tile_tb"
+files = ["tb/lpm_tile_monitor.sv", "tb/lpm_tile_tb.sv"]
+plusargs = ["+test=ports"]
+timescale = "1ns/1ps"
+
 # SRAM models for the top's bench, which runs the tile in place
 [[macro]]
 name = "fakeram_256x64"
