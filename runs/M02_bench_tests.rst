@@ -114,9 +114,8 @@ Not checked
 The tile bench is an extra bench, so it counts for coverage and mutants but not for
 the bench check or a release, and it does not run in gate-level simulation. The
 register-port reset during acknowledge is tested at one phase, one edge after
-``rp_ack`` rises; other phases rest on the same logic. Whole sign-off runs and gate-level
-simulation were not part of this run. ``make sim`` and ``make sim-xcheck`` passed, and
-the four-state simulator also passed ``test=reg_reset`` with ``+xcheck`` and the tile
-bench. The survivor analyses for the
-match reset value and the counter write-back are trial builds and reasoning, not a
-proof.
+``rp_ack`` rises, and other phases rest on the same logic. Whole sign-off runs and
+gate-level simulation were not part of this run. ``make sim`` and ``make sim-xcheck``
+passed, and the four-state simulator also passed ``test=reg_reset`` with ``+xcheck``
+and the tile bench. The survivor analyses for the match reset value and the counter
+write-back are trial builds and reasoning, not a proof.
