@@ -8,7 +8,7 @@ ANALYSIS_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile
 # The analyses read other stages' results without naming them as prerequisites,
 # so that no analysis starts a layout run. Each script fails on a missing input.
 .PHONY: analysis analysis-estimate flat-timing flat-timing-estimate flat-ir flat-ir-estimate tile-ir sram-power \
-  top-estimate
+  top-estimate virus-power
 
 analysis: flat-timing flat-ir tile-ir
 analysis-estimate: flat-timing-estimate flat-ir-estimate tile-ir
@@ -100,11 +100,13 @@ IR_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEF)
   $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_128x64.lef
 
 # one view: folder, view, power tables, instances allowed without a figure
+# The tile's table is passed apart, so that its names load only tile cells.
 define drop
 	python3 scripts/ir/flatten_def.py --top-def $(IR_TOP_DEF) --tile-def $(IR_TILE_DEF) \
 	  $(foreach lef,$(IR_LEFS),--lef $(lef)) --view $(2) --out $(1)/$(2).def > $(1)/$(2).log 2>&1 \
 	  || { cat $(1)/$(2).log; exit 1; }; \
-	IR_VIEW=$(2) IR_DEF=$(1)/$(2).def IR_REPORT=$(abspath $(1))/$(2).rpt IR_POWER="$(3)" IR_UNMATCHED_LIMIT=$(4) \
+	IR_VIEW=$(2) IR_DEF=$(1)/$(2).def IR_REPORT=$(abspath $(1))/$(2).rpt IR_POWER="$(filter-out $(IR_TILE_POWER),$(3))" \
+	  IR_TILE_POWER="$(filter $(IR_TILE_POWER),$(3))" IR_UNMATCHED_LIMIT=$(4) \
 	  IR_LIBS="$(TYPICAL_LIBS)" IR_LEFS="$(IR_LEFS)" IR_LAYER_RC=flow/scripts/top_layer_rc.tcl \
 	  IR_SUPPLY_V=$(IR_SUPPLY_V) IR_LIMIT_PCT=$(IR_LIMIT_PCT) FLOW_HOME=$(FLOW_HOME) \
 	  $(ANALYSIS_RUN) scripts/ir/ir.tcl >> $(1)/$(2).log 2>&1; \
@@ -138,3 +140,15 @@ tile-ir:
 	cat $(ANALYSIS)/ir_tiles/*.rpt 2>/dev/null | grep drop_pct | sort -k4 -g -r \
 	  | awk '!seen[$$2]++ {print "worst alignment:", $$0}' | tee $(ANALYSIS)/ir_tiles/worst.rpt; \
 	exit $$fail
+
+# virus power account
+# One table of the slice's power in the virus window, from the sign-off runs
+# and the SRAM access count, against which every analysis's load is compared.
+# It reads the IR analyses' logs, so flat-ir and tile-ir come first.
+VIRUS_TILE_SIGNOFF ?= $(TILE_BUILD)/signoff_full
+VIRUS_TOP_SIGNOFF ?= $(TOP_BUILD)/signoff_full
+virus-power: $(IR_SRAM_POWER)
+	python3 scripts/power_runs/virus_power.py --tile-signoff $(VIRUS_TILE_SIGNOFF) --top-signoff $(VIRUS_TOP_SIGNOFF) \
+	  --limits signoff/castlebar_lpm.limits.toml --sram $(IR_SRAM_POWER) --sram-log $(SRAM_POWER)/virus.log \
+	  --flat-ir $(ANALYSIS)/ir_flat --tile-ir $(ANALYSIS)/ir_tiles --period-ns $(SIM_PERIOD_NS) \
+	  --out $(ANALYSIS)/virus_power.rpt

@@ -9,7 +9,8 @@ proc fail {message} {
   exit 1
 }
 
-foreach file [concat $::env(IR_LIBS) $::env(IR_LEFS) $::env(IR_DEF) $::env(IR_POWER)] {
+set tile_tables [expr {[info exists ::env(IR_TILE_POWER)] ? $::env(IR_TILE_POWER) : {}}]
+foreach file [concat $::env(IR_LIBS) $::env(IR_LEFS) $::env(IR_DEF) $::env(IR_POWER) $tile_tables] {
   if {![file readable $file] || [file size $file] == 0} {
     fail "missing input $file"
   }
@@ -37,14 +38,18 @@ source $::env(IR_LAYER_RC)
 
 # instance power
 # Each table lists instance, cell and at the end watts. A tile's names stand
-# without the tile instance, so one table serves all eight copies. Where some
-# instances may go without a figure, as in an estimate on a newer layout than
-# the measured power, each draws the mean of its cell in the tables, or of all
-# cells where its own is missing.
+# without the tile instance, so one table serves all eight copies. Its names
+# are kept apart from the top's, because both levels have cells of the same
+# name (fillers, buffers), and a top figure must never load a tile cell.
+# Where some instances may go without a figure, as in an estimate on a newer
+# layout than the measured power, each draws the mean of its cell in the
+# tables, or of all cells where its own is missing.
 set power [dict create]
+set tile_power [dict create]
 set cell_sum [dict create]
 set cell_count [dict create]
-foreach table $::env(IR_POWER) {
+foreach table [concat $::env(IR_POWER) $tile_tables] {
+  set scope [expr {$table in $tile_tables ? "tile_power" : "power"}]
   set input [open $table]
   while {[gets $input line] >= 0} {
     set fields [split $line "\t"]
@@ -53,7 +58,7 @@ foreach table $::env(IR_POWER) {
       continue
     }
     set cell [lindex $fields 1]
-    dict set power [string map {\\ {}} [lindex $fields 0]] $watts
+    dict set $scope [string map {\\ {}} [lindex $fields 0]] $watts
     if {![string match *_ASAP7_* $cell]} {
       continue
     }
@@ -67,16 +72,17 @@ foreach table $::env(IR_POWER) {
   close $input
 }
 set total 0.0
+set tile_total 0.0
 set loaded 0
 set unmatched 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   set master [[$inst getMaster] getName]
-  regsub {^u_tile[0-7]/} $name {} local
+  set in_tile [regsub {^u_tile[0-7]/} $name {} local]
   if {[dict exists $power $name]} {
     set watts [dict get $power $name]
-  } elseif {[dict exists $power $local]} {
-    set watts [dict get $power $local]
+  } elseif {$in_tile && [dict exists $tile_power $local]} {
+    set watts [dict get $tile_power $local]
   } elseif {[[$inst getMaster] getType] ni {CORE BLOCK}} {
     continue
   } else {
@@ -90,11 +96,16 @@ foreach inst [$block getInsts] {
   if {$watts > 0} {
     set_pdnsim_inst_power -inst [$inst getName] -power $watts
     set total [expr {$total + $watts}]
+    if {$in_tile} {
+      set tile_total [expr {$tile_total + $watts}]
+    }
     incr loaded
   }
 }
 puts [format "power: %.3f mW on %d instances, %d of them at a mean" [expr {$total * 1e3}] \
   $loaded $unmatched]
+puts [format "power: %.3f mW in the tiles, %.3f mW in the top" [expr {$tile_total * 1e3}] \
+  [expr {($total - $tile_total) * 1e3}]]
 if {$unmatched > $::env(IR_UNMATCHED_LIMIT)} {
   fail "$unmatched instances of $view have no power figure"
 }
