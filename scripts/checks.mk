@@ -20,13 +20,15 @@ CHECKS_TOP_DEF = $(call checks_latest,$(TOP_BUILD))
 CHECKS_TILE_NETLIST := $(CHECKS_BUILD)/netlists/lpm_tile.v
 CHECKS_TOP_NETLIST := $(CHECKS_BUILD)/netlists/castlebar_lpm.v
 
-.PHONY: CHECKS_FORCE checks scan-shift scan-shift-tile scan-shift-top scan-shift-cut power-runs
+.PHONY: CHECKS_FORCE checks scan-shift scan-shift-tile scan-shift-top scan-shift-cut power-runs power-windows \
+  power-windows-test
 
-checks: scan-shift power-runs
+checks: scan-shift power-runs power-windows
 scan-shift: scan-shift-tile scan-shift-top
 scan-shift-tile: $(CHECKS_BUILD)/scan_tile/pass
 scan-shift-top: $(CHECKS_BUILD)/scan_top/pass
 power-runs: $(CHECKS_BUILD)/power/pass
+power-windows: $(CHECKS_BUILD)/power_windows/pass
 
 # cell models for simulation
 # Functions come from the kit's typical Liberty. The clock gates have no
@@ -103,5 +105,23 @@ $(CHECKS_BUILD)/power/pass: $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_RUNS_
 	  python3 scripts/power_runs/power_runs.py $(@D) $(CHECKS_TILE_NETLIST) $(CHECKS_BUILD)/netlists/lpm_tile.def \
 	  $(CHECKS_CELLS)
 	touch $@
+
+# power of every bench run over its busiest window, at the tile, the top and the slice
+# The whole slice runs on its netlists, and each cell's energy per pin toggle
+# comes from the sign-off power tables of the virus window.
+POWER_WINDOWS_FILES := scripts/power_runs/power_windows.py scripts/power_runs/window_table.py \
+  scripts/power_runs/saif_main.cpp
+POWER_TOP_TABLE ?= $(TOP_BUILD)/signoff_full/power/instances.tsv
+POWER_TILE_TABLE ?= $(TILE_BUILD)/signoff_full/power/instances.tsv
+$(CHECKS_BUILD)/power_windows/pass: $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_WINDOWS_FILES) \
+  designs/castlebar_lpm.json $(wildcard tb/*.sv tb/macros/*.sv)
+	rm -f $@
+	POWER_THREADS=$(CHECKS_THREADS) python3 scripts/power_runs/power_windows.py $(@D) $(CHECKS_TOP_NETLIST) \
+	  $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_TOP_TABLE) $(POWER_TILE_TABLE)
+	touch $@
+
+# the judge of that table on good and bad tables
+power-windows-test:
+	bash tests/power_windows/run.sh
 
 CHECKS_FORCE:

@@ -9,6 +9,7 @@ steps=(
   tile-equivalence
   tile-layout-check
   layout-check-test
+  power-windows-test
   tile-early
   top-early
   ci-signoff-tile
