@@ -3,6 +3,9 @@
 #include <memory>
 #include <string>
 
+#include <sys/wait.h>
+#include <unistd.h>
+
 #include "Vbench.h"
 #include "verilated.h"
 #include "verilated_saif_c.h"
@@ -28,6 +31,12 @@ int main(int argc, char** argv) {
   const double to_ns = plusarg_ns(context.get(), "saif_to_ns", -1.0);
   const uint64_t to_ps = to_ns < 0 ? UINT64_MAX : static_cast<uint64_t>(to_ns * 1000.0);
 
+  // With a segment length, each segment from saif_from_ns on goes to a file of its own,
+  // named by its number. A SAIF file can't be opened twice in one run, so a child
+  // process opens each one and simulates its segment alone, while the run waits.
+  const uint64_t segment_ps = static_cast<uint64_t>(plusarg_ns(context.get(), "saif_segment_ns", 0.0) * 1000.0);
+  int segment = 0;
+
   VerilatedSaifC saif;
   bool tracing = false;
   uint64_t opened_ps = 0;
@@ -35,7 +44,36 @@ int main(int argc, char** argv) {
   while (!context->gotFinish()) {
     bench->eval();
     const uint64_t now = context->time();
-    if (!saif_file.empty() && !tracing && closed_ps == 0 && now >= from_ps) {
+    if (segment_ps && !saif_file.empty() && now >= from_ps + segment * segment_ps) {
+      const uint64_t end_ps = from_ps + (segment + 1) * segment_ps;
+      char suffix[16];
+      std::snprintf(suffix, sizeof suffix, ".%04d", segment);
+      std::fflush(stdout);
+      const pid_t child = fork();
+      if (child == 0) {
+        if (!std::freopen("/dev/null", "w", stdout)) _exit(1);
+        bench->trace(&saif, 99);
+        saif.open((saif_file + suffix).c_str());
+        uint64_t time_ps = now;
+        saif.dump(time_ps);
+        while (!context->gotFinish() && time_ps < end_ps && bench->eventsPending()) {
+          context->time(bench->nextTimeSlot());
+          bench->eval();
+          time_ps = context->time();
+          saif.dump(time_ps);
+        }
+        saif.close();
+        _exit(0);
+      }
+      int status = 1;
+      if (child < 0 || waitpid(child, &status, 0) != child || !WIFEXITED(status) || WEXITSTATUS(status) != 0) {
+        std::printf("SAIF segment %d failed\n", segment);
+        return 1;
+      }
+      std::printf("SAIF segment %d %llu %llu ps\n", segment, (unsigned long long)now, (unsigned long long)end_ps);
+      segment++;
+    }
+    if (!segment_ps && !saif_file.empty() && !tracing && closed_ps == 0 && now >= from_ps) {
       bench->trace(&saif, 99);
       saif.open(saif_file.c_str());
       tracing = true;
@@ -54,6 +92,7 @@ int main(int argc, char** argv) {
     saif.close();
     closed_ps = context->time();
   }
+  if (segment_ps) std::printf("SAIF end %llu ps\n", (unsigned long long)context->time());
   bench->final();
   if (!saif_file.empty()) std::printf("SAIF window %llu %llu ps\n", (unsigned long long)opened_ps,
                                       (unsigned long long)closed_ps);
