@@ -51,6 +51,9 @@ def judge(rows, workload):
         at_level = [row for row in rows if row["level"] == level]
         virus = [row for row in at_level if row["run"] == workload]
         others = [row for row in at_level if row["run"] != workload]
+        if not at_level:
+            lines.append(f"FAIL {level}: not measured, the table has no row at this level")
+            continue
         if len(virus) != 1 or not others:
             lines.append(f"FAIL {level}: the table holds {len(virus)} virus rows and {len(others)} other runs")
             continue
