@@ -110,8 +110,9 @@ Not checked
 -----------
 
 The slice level is not measured, so the check fails and stands in ``signoff/pending``.
-It needs all eight tiles as netlists, and that bench, traced, is 1.9 GB of C++, which
-was started and stopped unbuilt. For the same reason the tile level covers
+It needs all eight tiles as netlists, and that bench, traced, is 1.9 GB of C++ (1.6 GB
+with the cells' inner signals left out of the trace). Both were converted and stopped
+before compiling. For the same reason the tile level covers
 ``u_tile0`` only. The model was compared with exact power at the tile only. At the
 top's cells its error is unknown, and the margin of 1.14 times leaves little room for
 it. The first 301.9 ns of each run (reset, before the first quarter) are not
