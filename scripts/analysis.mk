@@ -8,7 +8,7 @@ ANALYSIS_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile
 # The analyses read other stages' results without naming them as prerequisites,
 # so that no analysis starts a layout run. Each script fails on a missing input.
 .PHONY: analysis analysis-estimate flat-timing flat-timing-estimate flat-ir flat-ir-estimate tile-ir sram-power \
-  top-estimate
+  top-estimate virus-power
 
 analysis: flat-timing flat-ir tile-ir
 analysis-estimate: flat-timing-estimate flat-ir-estimate tile-ir
@@ -112,7 +112,8 @@ endef
 # drop of one view under one load: folder, view, case, power tables, instances allowed without a figure
 define drop
 	IR_VIEW=$(2) IR_CASE=$(3) IR_DEF=$(1)/$(2).def IR_BLOCKS=$(1)/$(2)_blocks.tsv \
-	  IR_REPORT=$(abspath $(1))/$(2)_$(3).rpt IR_POWER="$(4)" IR_UNMATCHED_LIMIT=$(5) \
+	  IR_REPORT=$(abspath $(1))/$(2)_$(3).rpt IR_POWER="$(filter-out $(IR_TILE_POWER),$(4))" \
+	  IR_TILE_POWER="$(filter $(IR_TILE_POWER),$(4))" IR_UNMATCHED_LIMIT=$(5) \
 	  IR_LIBS="$(TYPICAL_LIBS)" IR_LEFS="$(IR_LEFS)" IR_LAYER_RC=flow/scripts/top_layer_rc.tcl \
 	  IR_SUPPLY_V=$(IR_SUPPLY_V) IR_SCALE=$(IR_SCALE) IR_REFERENCE_SCALE=$(IR_REFERENCE_SCALE) \
 	  IR_LIMIT_PCT=$(IR_LIMIT_PCT) FLOW_HOME=$(FLOW_HOME) \
@@ -168,3 +169,15 @@ $(IR_MAPS): doc/images/ir_flat_%.png: scripts/ir/ir_map.py $(ANALYSIS)/ir_flat/f
 	python3 scripts/ir/ir_map.py --rail $* --supply $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) \
 	  --blocks $(ANALYSIS)/ir_flat/flat_blocks.tsv --out $@ \
 	  $(foreach case,bank0 bank1,$(ANALYSIS)/ir_flat/flat_$(case)_$*_x$(IR_SCALE).csv)
+
+# virus power account
+# One table of the slice's power in the virus window, from the sign-off runs
+# and the SRAM access count, against which every analysis's load is compared.
+# It reads the IR analyses' logs, so flat-ir and tile-ir come first.
+VIRUS_TILE_SIGNOFF ?= $(TILE_BUILD)/signoff_full
+VIRUS_TOP_SIGNOFF ?= $(TOP_BUILD)/signoff_full
+virus-power: $(IR_SRAM_POWER)
+	python3 scripts/power_runs/virus_power.py --tile-signoff $(VIRUS_TILE_SIGNOFF) --top-signoff $(VIRUS_TOP_SIGNOFF) \
+	  --limits signoff/castlebar_lpm.limits.toml --sram $(IR_SRAM_POWER) --sram-log $(SRAM_POWER)/virus.log \
+	  --flat-ir $(ANALYSIS)/ir_flat --tile-ir $(ANALYSIS)/ir_tiles --period-ns $(SIM_PERIOD_NS) \
+	  --out $(ANALYSIS)/virus_power.rpt
