@@ -199,7 +199,8 @@ doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 # content stamps at once. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TOP_JOBS ?= 10
-SIGNOFF_BESIDE := tile-figures top-figures tile-layout-check flat-timing scan-shift signoff-equivalence
+SIGNOFF_BESIDE := tile-figures top-figures tile-layout-check flat-timing scan-shift signoff-equivalence \
+  readme-picture handoff-picture
 SIGNOFF_AFTER := targets flat-ir ir-maps tile-ir virus-power power-runs power-windows handoff handoff-check
 define signoff_run
 	signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/$(1)/signoff_full $(SIGNOFF_FLAGS) \
