@@ -107,20 +107,20 @@ $(CHECKS_BUILD)/power/pass: $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_RUNS_
 	touch $@
 
 # power of every bench run over its busiest window, at the tile, the top and the slice
-# The top runs as its netlist with the tile's netlist in the measured tiles,
-# and each cell's energy per pin toggle comes from the sign-off power tables
-# of the virus window.
+# The bench is built once for each tile, with that tile as a netlist and the
+# others as RTL, because with all eight as netlists it is 1.9 GB of C++. Each
+# cell's energy per pin toggle comes from the sign-off power tables of the
+# virus window, and each SRAM's power from its accesses.
 POWER_WINDOWS_FILES := scripts/power_runs/power_windows.py scripts/power_runs/window_table.py \
-  scripts/power_runs/saif_main.cpp
-# Only u_tile0 runs as a netlist, because with all eight traced the bench is
-# 1.9 GB of C++. The slice is then not judged, and the check fails.
-POWER_NETLIST_TILES ?= u_tile0
+  scripts/power_runs/saif_main.cpp scripts/ir/sram_access_probe.sv scripts/ir/sram_power.py
+POWER_WINDOWS_THREADS := 8
+POWER_NETLIST_TILES ?= u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 POWER_TOP_TABLE ?= $(TOP_BUILD)/signoff_full/power/instances.tsv
 POWER_TILE_TABLE ?= $(TILE_BUILD)/signoff_full/power/instances.tsv
 $(CHECKS_BUILD)/power_windows/pass: $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_WINDOWS_FILES) \
-  designs/castlebar_lpm.json $(wildcard tb/*.sv tb/macros/*.sv)
+  designs/castlebar_lpm.json $(wildcard rtl/*.sv tb/*.sv tb/macros/*.sv)
 	rm -f $@
-	POWER_THREADS=$(CHECKS_THREADS) POWER_NETLIST_TILES="$(POWER_NETLIST_TILES)" \
+	POWER_THREADS=$(POWER_WINDOWS_THREADS) POWER_NETLIST_TILES="$(POWER_NETLIST_TILES)" \
 	  python3 scripts/power_runs/power_windows.py $(@D) $(CHECKS_TOP_NETLIST) \
 	  $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_TOP_TABLE) $(POWER_TILE_TABLE)
 	touch $@
