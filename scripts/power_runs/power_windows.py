@@ -216,7 +216,7 @@ def bench_run(build, label, plusargs, period_ns, segment_ns, phase_ns=0.0):
 
 
 def sram_energy(accesses, opened, ends, period_ns):
-    """Energy of the SRAMs in each segment, in mW ns, at the specification's power per access a cycle."""
+    """Energy of the SRAMs in each segment, in W ns like the cells', at the specification's power per access a cycle."""
     energy = numpy.zeros(len(ends))
     edges = numpy.array(ends) / 1000.0
     for line in accesses:
@@ -227,7 +227,7 @@ def sram_energy(accesses, opened, ends, period_ns):
         when = float(fields[2])
         number = int(numpy.searchsorted(edges, when, side="right"))
         if when >= opened / 1000.0 and number < len(ends):
-            energy[number] += ACCESS_MW[SRAM_MACROS[macro]] * period_ns
+            energy[number] += ACCESS_MW[SRAM_MACROS[macro]] * 1e-3 * period_ns
     return energy
 
 
