@@ -428,7 +428,7 @@ tree, repair and taps. The height is rounded up to whole rows of 0.27 um.
 
    * - Figure
      - Estimate
-     - Measured (run T09)
+     - Measured (run S01)
    * - cells after synthesis
      - 26,000
      - 14,542
@@ -440,27 +440,29 @@ tree, repair and taps. The height is rounded up to whole rows of 0.27 um.
      - 2,963 um2
    * - growth from tree, repair and taps
      - 10%
-     - 10.8%
+     - 9.2%
    * - final cell and tap area
      - 3,740 um2
-     - 3,281 um2
+     - 3,235 um2
    * - core area at 52%
      - 7,190 um2
-     - 6,338 um2 (263 rows)
+     - 6,291 um2 (262 rows)
    * - core width x height
      - 95 x 76 um
-     - 89.26 x 71.01 um
+     - 88.94 x 70.74 um
    * - die width x height
      - 97 x 78 um
-     - 91.46 x 73.17 um
+     - 91.125 x 72.9 um
    * - utilization after routing
      - 52%
-     - 51.7%
+     - 51.4%
 
-The estimate takes 0.36 um2 for each scan flop and 0.075 um2 for an average gate. The
-tile has fewer cells than the estimate because the compare of a whole entry maps to
-a few complex gates per nibble. With 64 entries a placed tile has 17,282 cells, under
-the estimate of 26,000, so ``ENTRIES`` stays 64 (section "Size").
+The estimate takes 0.36 um2 for each scan flop and 0.075 um2 for an average gate. On
+the measured area the rule asks for 6,220 um2 of core and 261.3 rows, so the tile has
+262 rows and is 51.4% full after routing. The tile has fewer cells than the estimate
+because the compare of a whole entry maps to a few complex gates per nibble. With 64
+entries a routed tile has 16,694 cells, under the estimate of 26,000, so ``ENTRIES``
+stays 64 (section "Size").
 
 The tile's entries stack along its height, and the eight compare stages run along
 its width in eight columns, stage 1 at the west. The key shift register runs along
@@ -476,8 +478,8 @@ ports and the clock fit with ease on an edge of about 95 um.
 The tile routes on M1 to M6. One third of its M6 tracks is left free in horizontal
 bands, drawn as M6 routing blockages in the tile and as free space in its abstract.
 The top's key and result buses (about 125 bits) run along the tile rows in those
-bands. The tile of run T09 has 1,143 M6 tracks, and four bands of
-equal height hold 388 of them.
+bands. The tile of run S01 has 1,139 M6 tracks, and four bands of equal height hold
+384 of them (33.7%).
 
 Top
 ---
@@ -506,13 +508,15 @@ Keys, ``clk`` and ``rst_n`` enter on the west edge and results leave on the east
 The register port, ``reg_clk``, ``reg_rst_n`` and scan are on the south edge.
 
 The die is 400 x 200 um, so that it holds eight by four bump sites at the 50 um pitch
-(section "Power grid and IR drop"). The tile columns are 93.744 um apart (the tile
-width rounded up to the 0.432 um macro grid), which leaves channels of 2.28 um, and
-the spare width lies at both sides. The channels hold no rows, since the top's wires
+(section "Power grid and IR drop"). The tile columns are 93.312 um apart, which is the
+tile width plus the least channel of 2.16 um, rounded up to the 0.432 um macro grid.
+That leaves channels of 2.187 um, and the spare width lies at both sides (14.256 um
+at the west, 14.683 um at the east). The channels hold no rows, since the top's wires
 cross the tile rows on M7 and in the tiles' M6 bands. The lower row stands 1.08 um
-above the die edge, so that the south pins keep their slots, and the spine between
-the rows is 52.4 um tall, set by the 42.0 um next-hop SRAMs rather than by its logic
-(about 10,000 cells). The figures are those of run P06.
+above the die edge, so that the south pins keep their slots, and the upper row ends
+0.2 um below the north edge. The spine between the rows is what the die height leaves,
+52.92 um. It must hold the 42.0 um next-hop SRAMs with 4 um to spare, while its logic
+(11,188 placed cells) fills 8.6% of its rows. The figures are those of run S01.
 
 The top routes signals on M1 to M7, and M8 and M9 carry power only.
 
@@ -638,10 +642,12 @@ Test
 
 The design has full scan. All flops except those of the reset synchronizers are
 ASAP7 SDFH scan flops (inverting QN). The flops are swapped after the floorplan, and
-the chains are stitched by location after global placement. Clock gates are
+the chains are stitched by location after global placement. After the clock tree
+each chain keeps its ends and is walked again one clock leaf at a time, so that fewer
+hops need hold buffers. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind ``lpm_clock_gate``, with SE driven from ``scan_en``.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains (run S01)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -650,7 +656,7 @@ the chains are stitched by location after global placement. Clock gates are
      - Flops
    * - tile t, chain k (k = 0, 1)
      - ``scan_in[2t+k]``, ``scan_out[2t+k]``
-     - 2,650 (k = 0) and 2,290 (k = 1) of the tile's 4,940
+     - 2,604 (k = 0) and 2,336 (k = 1) of the tile's 4,940
    * - top, ``clk``
      - ``scan_in[16]``, ``scan_out[16]``
      - the top's own 1,602 ``clk`` flops
@@ -737,3 +743,44 @@ frozen. It stays 64 if a tile of 64 entries places at or under the estimate of 2
 cells. Otherwise the value whose placed tile is nearest that estimate is taken. The
 register ``ENTRIES`` reports it. An entry number at or above ``ENTRIES`` ignores
 writes, reads 0 and never matches, so software places no route there.
+
+The requirements estimate the slice at about 218,000 placed cells, about 26,000 in
+each tile and 10,000 for the top's own logic. Run S01 placed far fewer at
+``ENTRIES`` = 64, the largest value, so ``ENTRIES`` stays 64. The counts below are
+the standard cells of the routed layouts without taps and fill, and leave out the
+four SRAMs.
+
+.. list-table:: Placed cells at ENTRIES = 64
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Estimate
+     - Placed (run S01)
+   * - each tile
+     - 26,000
+     - 16,694
+   * - eight tiles
+     - 208,000
+     - 133,552
+   * - top's own logic
+     - 10,000
+     - 11,188
+   * - slice
+     - 218,000
+     - 144,740
+
+The tile is smaller than the estimate because its flops are the bulk and the logic
+beside them is small. After synthesis the tile has 14,542 cells, and its 4,940 flops
+take 55% of the 2,602 um2 of cell area. Of the flops, 4,160 hold the entries' values,
+masks and valid bits and 512 the match bits. The compare of one entry in one stage
+maps to a few complex gates per nibble, and the netlist holds 1,835 ``OA332`` and
+1,813 ``NOR2`` cells, about seven for each of the 512 entry stages. The flops are
+loaded through 265 clock gates instead of a multiplexer per flop. The routed tile
+has 2,152 cells more than the synthesized one, among them 655 hold buffers. The top's
+own logic is over its estimate. The routed top has 6,186 cells more than the 5,002
+standard cells of its synthesis, among them 832 hold buffers, the clock tree and
+repair buffers.
+
+The slice is therefore planned at about 16,700 placed cells a tile, 11,200 for the
+top's own logic and 145,000 in all.
