@@ -10,13 +10,11 @@ bumps placed over it. Function, ports and the register map are given in the
 Castlebar-LPM specification and the Castlebar-LPM interface specification. These
 notes give what an integrator needs beyond them.
 
-Every figure below comes from run H01 unless another run is named. H01 collected the
-views of the present layouts (the routed top of run P06, signed off in run P08, and
-the routed tile of run T09, signed off in run T10) and read them back as an
-integrator would. Figures drawn from a
-layout, such as pin positions, tracks, insertion delays and slacks, will be renewed
-by the closing run. Sizes, the bump pattern, budgets, chains and corners are fixed by
-the specification.
+Every figure below comes from the closing run S01. S01 built both levels from a
+clean checkout of commit 1674cc6 with ``make signoff``, ran the whole sign-off of the
+tile and of the top, the project's own analyses and checks, and then collected the
+hand-off views and read them back as an integrator would. Sizes, the bump pattern,
+budgets and corners are fixed by the specification.
 
 Hand-off views
 ==============
@@ -24,8 +22,8 @@ Hand-off views
 ``make handoff`` collects the views of both levels into ``build/handoff`` and writes
 ``build/handoff/manifest.tsv``. The manifest lists each file with its level, kind,
 size, SHA-256 checksum, source, run and commit. The run name is taken from the make
-variable ``HANDOFF_RUN`` and is ``unrecorded`` unless given, and the commit comes from
-git, marked ``+modified`` when tracked files differ from it. The target fails on any
+variable ``HANDOFF_RUN`` and is ``unrecorded`` unless given (``S01`` here), and the
+commit comes from git, marked ``+modified`` when tracked files differ from it. The target fails on any
 missing view, and on any view whose checksum differs from the one that a sign-off
 report recorded for it. ``integration_figures.rpt`` in the same folder holds the
 figures of these notes.
@@ -57,12 +55,10 @@ figures of these notes.
      - the constraints of each mode, which source the common file beside them
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the
-same extraction. It is made from the DEF in OpenROAD, with each via's resistance from
-the platform's RC settings, and equals the extraction of sign-off. The router's
-extraction, which the layout flow's views use, read the top's setup slack 5.5 ps lower
-at SS and its hold slack 0.4 ps higher at FF than sign-off (run H01). The tile's
-Liberty views are those that the top was signed off with, and they rest on the
-router's extraction.
+same extraction. It is made from the routed DEF in OpenROAD, with each via's
+resistance from the platform's RC settings. The layout flow's views and the hand-off
+use the same files, so the tile's Liberty views, with which the top was laid out and
+signed off, are timed on that extraction as well.
 
 The top's Liberty views are written from its functional constraints without the
 driving cells, because a driving cell on a clock port would be counted into every arc.
@@ -73,10 +69,10 @@ Outline and placement
 =====================
 
 The block's origin is the lower-left corner of its die, and the die is
-(0, 0) to (400, 200) um. The tile is 91.463 x 73.17 um. Instances are given at their
+(0, 0) to (400, 200) um. The tile is 91.125 x 72.9 um. Instances are given at their
 origin in the top's coordinates.
 
-.. list-table:: Hard instances of castlebar_lpm (run P06)
+.. list-table:: Hard instances of castlebar_lpm
    :header-rows: 1
    :widths: 26 26 28 20
 
@@ -86,19 +82,19 @@ origin in the top's coordinates.
      - Orientation
    * - ``u_tile0`` to ``u_tile3``
      - ``lpm_tile``
-     - (13.824 + 93.744 c, 126.630)
+     - (14.256 + 93.312 c, 126.900)
      - R0, ports south
    * - ``u_tile4`` to ``u_tile7``
      - ``lpm_tile``
-     - (13.824 + 93.744 c, 1.080)
+     - (14.256 + 93.312 c, 1.080)
      - MX, ports north
    * - ``u_nh_ram0.u_ram``
      - ``fakeram_256x64``
-     - (192.240, 80.352)
+     - (191.808, 80.352)
      - MY
    * - ``u_nh_ram1.u_ram``
      - ``fakeram_256x64``
-     - (285.984, 80.352)
+     - (285.120, 80.352)
      - R0
    * - ``u_cnt_ram0.u_ram``
      - ``fakeregfile_128x64``
@@ -110,7 +106,9 @@ origin in the top's coordinates.
      - R0
 
 Column c runs from 0 at the west to 3 at the east, and holds ``u_tile<c>`` and
-``u_tile<c+4>``.
+``u_tile<c+4>``. The channels between the columns are 2.187 um wide. The lower row
+stands 1.08 um above the south edge and the upper row ends 0.2 um below the north
+edge.
 
 Pins
 ====
@@ -120,7 +118,7 @@ and the register port, its clock and reset, and scan are on the south edge. The
 north edge has no pins. Each signal pin is a shape 0.024 um wide, the layer's minimum
 width, and 0.084 um deep from the die edge.
 
-.. list-table:: Signal pins of castlebar_lpm (run P06)
+.. list-table:: Signal pins of castlebar_lpm
    :header-rows: 1
    :widths: 22 10 10 12 46
 
@@ -133,57 +131,57 @@ width, and 0.084 um deep from the die edge.
      - 1
      - west
      - M4
-     - y = 96.492
+     - y = 96.108
    * - ``rst_n``
      - 1
      - west
      - M4
-     - y = 77.964
+     - y = 87.372
    * - ``key_valid``
      - 1
      - west
      - M4
-     - y = 79.692
+     - y = 80.652
    * - ``key_tag``
      - 12
      - west
      - M4
-     - y = 80.460 to 82.284
+     - y = 78.732 to 82.092
    * - ``key_addr``
      - 32
      - west
      - M4
-     - y = 78.060 to 81.708
+     - y = 77.868 to 81.516
    * - ``res_valid``
      - 1
      - east
      - M4
-     - y = 84.204
+     - y = 81.516
    * - ``res_tag``
      - 12
      - east
      - M4
-     - y = 79.596 to 83.340
+     - y = 80.652 to 83.340
    * - ``res_hit``
      - 1
      - east
      - M4
-     - y = 121.356
+     - y = 84.684
    * - ``res_index``
      - 9
      - east
      - M4
-     - y = 120.396 to 121.644
+     - y = 122.124 to 123.276
    * - ``res_nexthop``
      - 56
      - east
      - M4
-     - y = 84.300 to 100.332
+     - y = 82.092 to 102.060
    * - ``reg_clk``
      - 1
      - south
      - M5
-     - x = 268.812
+     - x = 268.716
    * - ``reg_rst_n``
      - 1
      - south
@@ -193,47 +191,47 @@ width, and 0.084 um deep from the die edge.
      - 1 each
      - south
      - M5
-     - x = 268.524, 265.356
+     - x = 270.636, 267.756
    * - ``rp_addr``
      - 16
      - south
      - M5
-     - x = 270.732 to 273.324
+     - x = 269.676 to 272.748
    * - ``rp_wdata``
      - 32
      - south
      - M5
-     - x = 265.452 to 268.428
+     - x = 267.852 to 272.172
    * - ``rp_ack``
      - 1
      - south
      - M5
-     - x = 273.420
+     - x = 270.732
    * - ``rp_rdata``
      - 32
      - south
      - M5
-     - x = 268.620 to 272.748
+     - x = 220.140 to 223.116
    * - ``scan_en``
      - 1
      - south
      - M5
-     - x = 226.476
+     - x = 247.980
    * - ``scan_in``
      - 18
      - south
      - M5
-     - x = 15.372 to 296.844
+     - x = 15.756 to 295.980
    * - ``scan_out``
      - 18
      - south
      - M5
-     - x = 83.436 to 381.516
+     - x = 83.628 to 380.172
 
 The tile's 121 signal pins all lie on its long edge at y = 0 on M5, which faces the
 spine. In the lower row the mirror puts that edge at the tile's top. Key, write data
 and read-back bits sit over the column of their compare stage, from x = 10.4 to
-81.5 um, the hit outputs at x = 79.7 to 80.5 um, and ``clk`` at x = 45.216 um.
+81.2 um, the hit outputs at x = 79.4 to 80.4 um, and ``clk`` at x = 50.976 um.
 
 Bumps and supply pins
 =====================
@@ -247,7 +245,7 @@ all supply pins within its 20 um square, because the IR figures below were compu
 with the current entering there.
 
 The tile's supply pins are its M6 straps, ten for VDD and ten for VSS, each running
-from x = 1.08 to 90.342 um. The top joins them from its M7 straps.
+from x = 1.08 to 90.018 um. The top joins them from its M7 straps.
 
 .. list-table:: Power and IR drop at the power-virus load
    :header-rows: 1
@@ -279,25 +277,12 @@ The tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the
 block's power grid, M8 horizontal and M9 vertical, with stacked vias at each
 crossing.
 
-The block's abstract closes M1 to M5, M8 and M9 over the whole die. M6 is open
-inside the tiles' bands and M7 over the tiles, except where the top has shapes of
-its own on that layer (signal wires, vias and supply straps). Each such shape is
-closed with the layer's minimum spacing of 32 nm around it. M6 and M7 stay closed
-over the spine, the channels between the tiles and the strips between the tiles and
-the die edges, and M6 stays closed over the tiles between the bands. Like the
-earlier, fully closed abstract, it has no obstructions on the cut layers. The
-abstract is written by ``make slice-views``, which fails unless every top shape on M6
-and M7, both in the routed database and in the GDS, lies inside an obstruction with
-that spacing around it, no tile shape of the GDS comes within that spacing of an open
-area, every pin of the layout is kept, and no layer is open outside the areas above
-(run H02).
-
 Each tile leaves four horizontal M6 bands free for the top's key and result buses.
 They are M6 routing blockages in the tile and open in its abstract. Each band holds
-97 M6 tracks at the 64 nm pitch, 388 of the tile's 1,143, which is 33.9% of its
+96 M6 tracks at the 64 nm pitch, 384 of the tile's 1,139, which is 33.7% of its
 height.
 
-.. list-table:: M6 bands of lpm_tile (run T09)
+.. list-table:: M6 bands of lpm_tile
    :header-rows: 1
    :widths: 20 40 40
 
@@ -305,89 +290,94 @@ height.
      - Tile y (um)
      - Top y, upper row / lower row (um)
    * - 0
-     - 6.852 to 13.060
-     - 133.482 to 139.690 / 61.190 to 67.398
+     - 6.850 to 12.995
+     - 133.750 to 139.895 / 60.985 to 67.130
    * - 1
-     - 24.605 to 30.813
-     - 151.235 to 157.443 / 43.437 to 49.645
+     - 24.535 to 30.680
+     - 151.435 to 157.580 / 43.300 to 49.445
    * - 2
-     - 42.357 to 48.565
-     - 168.987 to 175.195 / 25.685 to 31.893
+     - 42.220 to 48.364
+     - 169.120 to 175.264 / 25.616 to 31.760
    * - 3
-     - 60.110 to 66.318
-     - 186.740 to 192.948 / 7.932 to 14.140
+     - 59.905 to 66.050
+     - 186.805 to 192.950 / 7.930 to 14.075
 
 .. image:: images/lpm_tile.png
    :alt: the routed tile with M6 alone over its cells, four empty bands between the straps
    :width: 720
 
-The picture shows the routed tile of run T09 with M6 alone drawn over its cells. It
-is made by ``make handoff-picture``. The four reserved bands are the strips without
-M6 between the straps.
+The picture shows the routed tile with M6 alone drawn over its cells. It is made by
+``make handoff-picture``. The four reserved bands are the strips without M6 between
+the straps.
+
+The block's abstract leaves M6 open inside the tiles' bands and M7 open over the
+tiles. It also opens strips that join these areas to the die's edges. Each band
+continues on M6 across the channels to the west and east edges, and the M7 over each
+tile continues to the nearer edge, north for the upper row and south for the lower
+row. Inside all of these areas every shape that the top has on the layer (signal
+wires, vias and supply straps) stays closed, with the layer's minimum spacing of
+32 nm around it. M1 to M5, M8 and M9 are closed over the whole die, and so are M6
+and M7 everywhere else (the spine, the channels outside the bands, and M6 over the
+tiles between the bands). The abstract has no obstructions on the cut layers.
+
+The abstract is written by ``make slice-views``. It fails unless every top shape on
+M6 and M7, in the routed database and in the GDS, lies inside an obstruction with
+that spacing around it, no tile shape of the GDS comes within that spacing of an open
+area, every pin of the layout is kept, and no layer is open outside the areas above.
+@@ABSTRACT_CHECK@@
 
 The present top routes its key and result buses in the spine, so the bands over the
 tiles are still almost empty. Over the lower row the top's wires to the south pins use
 them, mostly over ``u_tile6``, below which the register port sits. The top's M7 is
-taken over the tiles by its vertical supply straps (about 440 of the 1,429 M7 tracks
+taken over the tiles by its vertical supply straps (434 to 442 of the 1,424 M7 tracks
 over each tile) and by a few signal wires.
 
-The table below gives the top's wiring over each tile in the layout (run P06) and the
-tracks that the abstract leaves open (run H02). In the layout a track counts as used
-where a top shape covers its centre line. In the abstract a track counts as open only
-where a wire of the minimum width of 32 nm fits along the whole width of the tile (M6)
-or its whole height (M7) outside every obstruction. In every tile two of the 388 band
-tracks lie within half a wire width of a band edge, so the abstract opens 386 band
-tracks less those that the top uses. On M7 the track beside each edge of a strap or
-wire lies within the spacing, so the abstract opens about 80 tracks a tile fewer than
-the layout leaves free. The M7 grid fits 1,428 whole tracks over ``u_tile3`` and
-``u_tile7`` and 1,429 over the other tiles. In all, the abstract opens 18,145 um2 of
-M6 and 35,067 um2 of M7.
+The table below gives the top's wiring over each tile in the layout and the tracks
+that the abstract leaves open. In the layout a track counts as used where a top shape
+covers its centre line. In the abstract a track counts as open only where a wire of
+the minimum width of 32 nm fits along the whole width of the tile (M6) or its whole
+height (M7) outside every obstruction. @@ABSTRACT_TRACKS@@
 
-.. list-table:: Top wiring over each tile (run P06) and tracks open in the abstract (run H02)
+.. list-table:: Top wiring over each tile and tracks open in the abstract
    :header-rows: 1
    :widths: 16 18 16 18 16 16
 
    * - Tile
-     - M6 band tracks used, of 388
+     - M6 band tracks used, of 384
      - M7 tracks with signal wires
-     - M7 tracks left free, of 1,429
+     - M7 tracks left free, of 1,424
      - M6 band tracks open in the abstract
      - M7 tracks open in the abstract
    * - ``u_tile0`` to ``u_tile3``
      - 0
      - 0
-     - 985 to 993
-     - 386
-     - 907 to 915
+     - 982 to 990
+     - @@
+     - @@
    * - ``u_tile4``
-     - 4
-     - 12
-     - 975
-     - 382
-     - 897
+     - 0
+     - 8
+     - 974
+     - @@
+     - @@
    * - ``u_tile5``
-     - 2
-     - 10
-     - 983
-     - 384
-     - 905
+     - 3
+     - 11
+     - 978
+     - @@
+     - @@
    * - ``u_tile6``
-     - 122
-     - 169
-     - 816
-     - 264
-     - 738
+     - 85
+     - 158
+     - 824
+     - @@
+     - @@
    * - ``u_tile7``
-     - 6
-     - 13
-     - 975
-     - 380
-     - 895
-
-The open areas end at the tiles' edges. M6 and M7 are closed over the channels, the
-spine and the strips between the tiles and the die edges (0.2 um wide at the north
-edge), and M5 and M8 are closed over the whole die. A wire of the chip therefore
-cannot reach an open area from outside the block until those strips are opened too.
+     - 9
+     - 16
+     - 974
+     - @@
+     - @@
 
 Clocks
 ======
@@ -397,7 +387,7 @@ Clocks
 delays below are the clock tree paths of the Liberty views at a 20 ps transition on
 the clock port, from the port to the registers.
 
-.. list-table:: Insertion delay at the clock ports, min to max (ps, run H01)
+.. list-table:: Insertion delay at the clock ports, min to max (ps)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -414,14 +404,15 @@ the clock port, from the port to the registers.
      - 115.7 to 125.8
      - 89.4 to 97.7
    * - ``lpm_tile`` ``clk``
-     - 179.4 to 228.8
-     - 129.9 to 165.0
-     - 100.5 to 127.5
+     - 180.0 to 230.5
+     - 132.0 to 165.3
+     - 102.3 to 128.8
 
 The top's tree drives each tile's ``clk`` pin early by the tile's insertion delay, so
-the mean register arrivals of a tile and of the top differ by at most 7.6 ps at SS
-(run F01, limit 40 ps). Clock skew is 40.4 ps at the top's registers (run P08) and
-48.3 ps across the slice (run F01), against 100 ps.
+the mean register arrivals of a tile and of the top differ by at most 20.3 ps at SS
+(``u_tile5``, limit 40 ps) in the flat timing of the slice. Clock skew is 40.5 ps
+at the top's registers, 27.8 ps within a tile and 51.5 ps across the slice at SS,
+against 80 ps within a tile and 100 ps across the slice.
 
 Port budgets
 ============
@@ -504,8 +495,9 @@ synchronizers, bounded by the shorter clock period and without a hold check.
      - not a budget that binds
 
 The tile's budgets belong to the block and are met inside it. Flat timing of the
-whole slice (run F01) gives setup +58.8 ps at SS and hold +10.2 ps at FF across the
-tile edges.
+whole slice gives a worst setup slack of +74.0 ps at SS and a worst hold slack of
++9.2 ps at FF in ``func``. The paths that cross a tile's edge keep at least +85.5 ps
+of setup slack at SS and +34.8 ps of hold slack at FF.
 
 Resets
 ======
@@ -529,7 +521,7 @@ All flops except those of the two reset synchronizers are scan flops, and each
 chain holds the flops of one clock domain. The clock gates take ``scan_en`` as their
 test enable, so gated flops shift as well.
 
-.. list-table:: Scan chains (run F04)
+.. list-table:: Scan chains
    :header-rows: 1
    :widths: 28 28 16 28
 
@@ -540,11 +532,11 @@ test enable, so gated flops shift as well.
    * - tile t, chain 0 (t = 0 to 7)
      - ``scan_in[2t]``, ``scan_out[2t]``
      - ``clk``
-     - 2,650
+     - 2,604
    * - tile t, chain 1
      - ``scan_in[2t+1]``, ``scan_out[2t+1]``
      - ``clk``
-     - 2,290
+     - 2,336
    * - top, core
      - ``scan_in[16]``, ``scan_out[16]``
      - ``clk``
@@ -558,8 +550,8 @@ Shift is entered with both clocks stopped, by setting ``scan_en`` to 1, and both
 clocks then run at up to 100 MHz. ``scan_en`` changes only while both clocks are
 stopped, and it is set back to 0 to leave shift. Each chain gives its input bit
 back at its output after as many shifts as it holds flops, without inversion. The
-scan shift simulation of run F04 passes a pattern of 3,226 bits through all 18
-chains at 10.0 ns.
+scan shift simulation on the routed netlists passes a pattern through all 18 chains
+in 3,180 shifts at 10.0 ns.
 
 Corners and derates
 ===================
@@ -647,13 +639,18 @@ What the integrator must keep
 =============================
 
 - No wire, cell or fill of the chip inside the block's outline on M1 to M5, M8 and
-  M9, nor on M6 and M7 outside the areas that the block's abstract leaves open.
+  M9, nor on M6 and M7 outside the areas that the block's abstract leaves open. Those
+  areas are the tiles' M6 bands, the M7 over the tiles and the strips from them to
+  the die's edges, less the top's own shapes there.
+- The spacing rules of M6 and M7 between a chip wire in an open area and the
+  abstract's obstructions, which stand for the top's wires, vias and straps there and
+  keep only their minimum spacing around them.
+- A chip wire through the block on the open tracks of the table in section "Routing
+  layers", entering a band on M6 from the west or east edge and the M7 over a tile
+  from the north edge (upper row) or the south edge (lower row).
 - Bumps at the sites above, each landing on the block's M9 supply pins within its
   20 um square. Another bump pattern needs a new IR analysis.
 - M8 and M9 over the block for its power grid only.
-- The spacing rules of M6 and M7 between a chip wire in an open area and the
-  abstract's obstructions, which stand for the top's wires and straps there and keep
-  only their minimum spacing around them.
 - Both clocks running while the resets are released, and ``scan_en`` changed only
   with both clocks stopped.
 - Room outside the west and east edges for M4 wires to the key and result pins, and
@@ -662,14 +659,15 @@ What the integrator must keep
 Not checked
 ===========
 
-The open abstract was read back by OpenROAD, but no chip router has routed through
-its open areas, which a chip wire cannot yet reach from outside the block. Its
-obstructions are grown by the layers' minimum spacing of 32 nm only, not by the
-end-of-line spacing of 40 nm that the technology LEF gives for M6 and M7. It has no
-obstructions on the cut layers, so a chip via in an open area is kept from the top's
-vias only by the metal obstructions around them.
+The open abstract was checked only by the project's own script against the routed
+database and the GDS. No tool of a chip flow read it in run S01, and no chip router
+has routed through its open areas or along the strips to the die's edges. The check
+counts the open tracks over each tile, not whether a track stays open all the way to
+the edge. The obstructions are grown by the layers' minimum spacing of 32 nm only,
+not by the end-of-line spacing of 40 nm that the technology LEF gives for M6 and M7.
+The abstract has no obstructions on the cut layers, so a chip via in an open area is
+kept from the top's vias only by the metal obstructions around them.
 
-The timing models of the top were not compared with the block's timing. The tile's
-Liberty views rest on the router's extraction, and a later run of the tile's views
-should use the extraction of the hand-off SPEF. Apart from the abstract read back in
-OpenROAD, the views were not read into any tool of a chip flow other than OpenSTA.
+The timing models of the top were not compared with the block's timing. Apart from
+the hand-off check in OpenSTA, the views were not read into any tool of a chip flow.
+@@NOTCHECKED@@

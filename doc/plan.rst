@@ -516,7 +516,7 @@ cross the tile rows on M7 and in the tiles' M6 bands. The lower row stands 1.08 
 above the die edge, so that the south pins keep their slots, and the upper row ends
 0.2 um below the north edge. The spine between the rows is what the die height leaves,
 52.92 um. It must hold the 42.0 um next-hop SRAMs with 4 um to spare, while its logic
-(11,188 placed cells) fills 8.6% of its rows. The figures are those of run S01.
+(11,194 placed cells) fills 8.6% of its rows. The figures are those of run S01.
 
 The top routes signals on M1 to M7, and M8 and M9 carry power only.
 
@@ -747,8 +747,8 @@ writes, reads 0 and never matches, so software places no route there.
 The requirements estimate the slice at about 218,000 placed cells, about 26,000 in
 each tile and 10,000 for the top's own logic. Run S01 placed far fewer at
 ``ENTRIES`` = 64, the largest value, so ``ENTRIES`` stays 64. The counts below are
-the standard cells of the routed layouts without taps and fill, and leave out the
-four SRAMs.
+the placed cells of the two sign-off reports, standard cells without taps and fill.
+They leave out the four SRAMs, and the top's count leaves out the tiles.
 
 .. list-table:: Placed cells at ENTRIES = 64
    :header-rows: 1
@@ -765,10 +765,10 @@ four SRAMs.
      - 133,552
    * - top's own logic
      - 10,000
-     - 11,188
+     - 11,194
    * - slice
      - 218,000
-     - 144,740
+     - 144,746
 
 The tile is smaller than the estimate because its flops are the bulk and the logic
 beside them is small. After synthesis the tile has 14,542 cells, and its 4,940 flops
@@ -778,7 +778,7 @@ maps to a few complex gates per nibble, and the netlist holds 1,835 ``OA332`` an
 1,813 ``NOR2`` cells, about seven for each of the 512 entry stages. The flops are
 loaded through 265 clock gates instead of a multiplexer per flop. The routed tile
 has 2,152 cells more than the synthesized one, among them 655 hold buffers. The top's
-own logic is over its estimate. The routed top has 6,186 cells more than the 5,002
+own logic is over its estimate. The routed top has 6,192 cells more than the 5,002
 standard cells of its synthesis, among them 832 hold buffers, the clock tree and
 repair buffers.
 
