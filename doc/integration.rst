@@ -247,28 +247,80 @@ with the current entering there.
 The tile's supply pins are its M6 straps, ten for VDD and ten for VSS, each running
 from x = 1.08 to 90.018 um. The top joins them from its M7 straps.
 
-.. list-table:: Power and IR drop at the power-virus load
+.. list-table:: IR drop at the power-virus load
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Figure
+   * - Analysis and load
      - Limit
      - VDD
      - VSS
-   * - flat static drop of the slice, fed at the bumps (run F02)
+   * - flat, the whole slice fed at the bumps, 1.2 times the virus power, worse SRAM bank
+     - 3%
+     - 0.644%
+     - 0.617%
+   * - the same at the virus power
      - 2.5%
-     - 0.455%
-     - 0.484%
-   * - tile alone, worst of its eight placements (run F03)
+     - 0.537%
+     - 0.514%
+   * - tile alone with the top's straps, worst of its eight placements, 1.2 times
+     - 3%
+     - 0.660%
+     - 0.633%
+   * - the same at the virus power
      - 2.5%
-     - 0.51%
-     - 0.54%
+     - 0.550%
+     - 0.527%
+   * - sign-off of the top, fed at the bumps, tiles as blocks
+     - 1.5%
+     - 1.087%
+     - 1.016%
+   * - sign-off of the tile, fed at its M6 supply pins
+     - 1.0%
+     - 0.233%
+     - 0.219%
 
-The limit of the requirements, 3% at 1.2 times the virus power, is held as 2.5% at
-the measured power because static drop is linear in current. The block draws
-96.2 mW over the virus window at TT (run P08), with each tile at 6.626 mW from
-the tile's sign-off run and the SRAMs at 4 mW (``fakeram_256x64``) and 6 mW
-(``fakeregfile_128x64``).
+The limit of the requirements is 3% at 1.2 times the virus power. At the measured
+power it is 2.5%, because static drop is linear in current, and the sign-off limits
+share those 2.5% between the levels. The worst flat drop lies at clock buffers of
+``u_tile7`` (VDD) and ``u_tile3`` (VSS) with the lookups on the SRAM bank 1, and the
+worst tile placements are ``u_tile3`` for VDD and ``u_tile4`` for VSS. The top's
+sign-off drop lies at ``u_cnt_ram1``, because sign-off charges every SRAM of a kind
+with its full power.
+
+.. list-table:: Power over the virus window at TT
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Power (mW)
+     - Source
+   * - each tile
+     - 6.635
+     - tile sign-off
+   * - top's standard cells, clock network included
+     - 4.441
+     - top sign-off
+   * - ``u_nh_ram0`` (read in each cycle)
+     - 3.994
+     - estimate
+   * - ``u_cnt_ram0`` (read and written in each cycle)
+     - 5.992
+     - estimate
+   * - slice, as loaded in the flat analysis
+     - 67.505
+     - account of the items
+   * - slice, as charged by the top's sign-off
+     - 96.169
+     - top sign-off
+
+The virus window runs from 4,710.770 to 6,474.305 ns of the virus run, 1,984 cycles.
+The SRAM figures are estimates from the specification's power per access, at the
+access rates of the window, because the SRAM views are abstract and typical only.
+The bank-1 SRAMs are idle in the virus run, and the flat analysis moves the same
+load to them in its second case. The top's sign-off charges each SRAM its Liberty
+clock power and the specification's full figure for its kind, so its total is
+28.7 mW higher than the account of the items.
 
 Routing layers
 ==============
