@@ -11,10 +11,12 @@ Castlebar-LPM specification and the Castlebar-LPM interface specification. These
 notes give what an integrator needs beyond them.
 
 Every figure below comes from the closing run S01. S01 built both levels from a
-clean checkout of commit 1674cc6 with ``make signoff``, ran the whole sign-off of the
-tile and of the top, the project's own analyses and checks, and then collected the
-hand-off views and read them back as an integrator would. Sizes, the bump pattern,
-budgets and corners are fixed by the specification.
+clean checkout of commit 1674cc6 with ``make signoff``. The whole sign-off passed at
+the tile and at the top. The run then makes the project's own analyses, collects the
+hand-off views and reads them back as an integrator would. The top's abstract and
+Liberty views and the timing check of the hand-off views had not finished when these
+notes were renewed, so their figures are missing (section "Not checked"). Sizes, the
+bump pattern, budgets and corners are fixed by the specification.
 
 Hand-off views
 ==============
@@ -23,9 +25,9 @@ Hand-off views
 ``build/handoff/manifest.tsv``. The manifest lists each file with its level, kind,
 size, SHA-256 checksum, source, run and commit. The run name is taken from the make
 variable ``HANDOFF_RUN`` and is ``unrecorded`` unless given (``S01`` here), and the
-commit comes from git, marked ``+modified`` when tracked files differ from it. The target fails on any
-missing view, and on any view whose checksum differs from the one that a sign-off
-report recorded for it. ``integration_figures.rpt`` in the same folder holds the
+commit comes from git, marked ``+modified`` when tracked files differ from it. The
+target fails on any missing view, and on any view whose checksum differs from the one
+that a sign-off report recorded for it. ``integration_figures.rpt`` in the same folder holds the
 figures of these notes.
 
 .. list-table:: Views of each level
@@ -376,7 +378,9 @@ The abstract is written by ``make slice-views``. It fails unless every top shape
 M6 and M7, in the routed database and in the GDS, lies inside an obstruction with
 that spacing around it, no tile shape of the GDS comes within that spacing of an open
 area, every pin of the layout is kept, and no layer is open outside the areas above.
-@@ABSTRACT_CHECK@@
+For each tile it then counts the tracks on which a wire of the minimum width of 32 nm
+fits along the whole width of the tile (M6) or its whole height (M7) outside every
+obstruction.
 
 The present top routes its key and result buses in the spine, so the bands over the
 tiles are still almost empty. Over the lower row the top's wires to the south pins use
@@ -384,60 +388,50 @@ them, mostly over ``u_tile6``, below which the register port sits. The top's M7 
 taken over the tiles by its vertical supply straps (434 to 442 of the 1,424 M7 tracks
 over each tile) and by a few signal wires.
 
-The table below gives the top's wiring over each tile in the layout and the tracks
-that the abstract leaves open. In the layout a track counts as used where a top shape
-covers its centre line. In the abstract a track counts as open only where a wire of
-the minimum width of 32 nm fits along the whole width of the tile (M6) or its whole
-height (M7) outside every obstruction. @@ABSTRACT_TRACKS@@
+The table below gives the top's wiring over each tile in the routed layout. A track
+counts as used where a top shape covers its centre line. One edge of band 2 in the
+lower row falls on a track of the top's grid, so the lower row has 383 band tracks.
+The abstract can open fewer tracks than the layout leaves free, because a track
+beside the edge of a top shape may lie within the spacing.
 
-.. list-table:: Top wiring over each tile and tracks open in the abstract
+.. list-table:: Top wiring over each tile
    :header-rows: 1
-   :widths: 16 18 16 18 16 16
+   :widths: 25 25 25 25
 
    * - Tile
      - M6 band tracks used, of 384
      - M7 tracks with signal wires
      - M7 tracks left free, of 1,424
-     - M6 band tracks open in the abstract
-     - M7 tracks open in the abstract
    * - ``u_tile0`` to ``u_tile3``
      - 0
      - 0
      - 982 to 990
-     - @@
-     - @@
    * - ``u_tile4``
      - 0
      - 8
      - 974
-     - @@
-     - @@
    * - ``u_tile5``
      - 3
      - 11
      - 978
-     - @@
-     - @@
    * - ``u_tile6``
      - 85
      - 158
      - 824
-     - @@
-     - @@
    * - ``u_tile7``
      - 9
      - 16
      - 974
-     - @@
-     - @@
 
 Clocks
 ======
 
 ``clk`` is the core clock at 0.889 ns and ``reg_clk`` the register port's clock at
-5.0 ns, asynchronous to ``clk``. In mode ``shift`` both run at 10.0 ns. The insertion
-delays below are the clock tree paths of the Liberty views at a 20 ps transition on
-the clock port, from the port to the registers.
+5.0 ns, asynchronous to ``clk``. In mode ``shift`` both run at 10.0 ns. The tile's
+insertion delay below is the clock tree path of its Liberty views at a 20 ps
+transition on the clock port. The top's rows are the clock arrivals at the top's own
+registers in the clock report of the routed top, because the top's Liberty views of
+run S01 are missing.
 
 .. list-table:: Insertion delay at the clock ports, min to max (ps)
    :header-rows: 1
@@ -448,13 +442,13 @@ the clock port, from the port to the registers.
      - TT
      - FF
    * - ``castlebar_lpm`` ``clk``
-     - 366.0 to 443.5
-     - 266.5 to 320.9
-     - 208.8 to 250.3
+     - 399.3 to 439.8
+     - 290.0 to 321.6
+     - 226.1 to 254.1
    * - ``castlebar_lpm`` ``reg_clk``
-     - 158.8 to 172.7
-     - 115.7 to 125.8
-     - 89.4 to 97.7
+     - 208.1 to 213.7
+     - 144.3 to 150.6
+     - 107.7 to 113.8
    * - ``lpm_tile`` ``clk``
      - 180.0 to 230.5
      - 132.0 to 165.3
@@ -638,54 +632,41 @@ sequential libraries without that condition, as the timing check below does.
 Timing check of the views
 =========================
 
-``make handoff-check`` loads the top's hand-off netlist, with each tile timed by its
-Liberty view, its SPEF and the constraints of each mode into a fresh OpenSTA session
-for each corner and mode. It fails unless its worst slacks equal the top's sign-off
-report within 1 ps.
+``make handoff-check`` times the top as an integrator would. For each of SS and FF and
+for each mode it opens a fresh OpenSTA session with the top's hand-off netlist, its
+hand-off SPEF and the constraints of the mode, with every tile timed by its hand-off
+Liberty view and SPEF. It compares the worst setup and hold slacks of these eight
+sessions with the figures of the top's sign-off report, and fails if any differs by
+more than 1 ps or is missing.
 
-.. list-table:: Worst slacks of the hand-off views against sign-off (ps, runs H01 and P08)
+The top's sign-off report of run S01 gives the slacks below. The check's own slacks
+for S01 are missing, because the run had not reached the check when these notes were
+renewed.
+
+.. list-table:: Worst slacks of the top's sign-off (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Check
-     - Hand-off views
-     - Sign-off
-     - Difference
-   * - setup, ``func``, SS
-     - +110.19
-     - +110.19
-     - 0.00
-   * - hold, ``func``, SS
-     - +20.93
-     - +20.93
-     - 0.00
-   * - setup, ``func``, FF
-     - +294.72
-     - +294.85
-     - -0.13
-   * - hold, ``func``, FF
-     - +5.43
-     - +5.43
-     - 0.00
-   * - setup, ``shift``, SS
-     - +7,586.66
-     - +7,586.66
-     - 0.00
-   * - hold, ``shift``, SS
-     - +20.93
-     - +20.93
-     - 0.00
-   * - setup, ``shift``, FF
-     - +7,776.40
-     - +7,776.27
-     - +0.13
-   * - hold, ``shift``, FF
-     - +5.43
-     - +5.43
-     - 0.00
-
-The same check fails with the SPEF of the layout flow's views, by 5.5 ps on setup and
-1.7 ps on hold at SS (run H01).
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - SS
+     - +77.36
+     - +27.15
+   * - ``func``
+     - FF
+     - +301.19
+     - +9.25
+   * - ``shift``
+     - SS
+     - +7,588.21
+     - +27.15
+   * - ``shift``
+     - FF
+     - +7,767.31
+     - +9.25
 
 What the integrator must keep
 =============================
@@ -697,9 +678,9 @@ What the integrator must keep
 - The spacing rules of M6 and M7 between a chip wire in an open area and the
   abstract's obstructions, which stand for the top's wires, vias and straps there and
   keep only their minimum spacing around them.
-- A chip wire through the block on the open tracks of the table in section "Routing
-  layers", entering a band on M6 from the west or east edge and the M7 over a tile
-  from the north edge (upper row) or the south edge (lower row).
+- A chip wire through the block only on tracks that the abstract leaves open,
+  entering a band on M6 from the west or east edge and the M7 over a tile from the
+  north edge (upper row) or the south edge (lower row).
 - Bumps at the sites above, each landing on the block's M9 supply pins within its
   20 um square. Another bump pattern needs a new IR analysis.
 - M8 and M9 over the block for its power grid only.
@@ -711,9 +692,17 @@ What the integrator must keep
 Not checked
 ===========
 
-The open abstract was checked only by the project's own script against the routed
-database and the GDS. No tool of a chip flow read it in run S01, and no chip router
-has routed through its open areas or along the strips to the die's edges. The check
+Run S01 had not written the top's abstract and Liberty views, nor run the check of
+the abstract, ``make handoff`` and ``make handoff-check``, when these notes were
+renewed. The manifest, the open tracks over each tile, the top's insertion delays
+from its Liberty views and the hand-off slacks of run S01 are therefore missing, and
+so is the abstract check's verdict on the strips to the die's edges. The figures
+drawn from the tile's views, the top's DEF and the sign-off reports are those of
+S01.
+
+The open abstract is checked only by the project's own script against the routed
+database and the GDS. No tool of a chip flow has read the abstract with the strips
+to the die's edges, and no chip router has routed through its open areas. The check
 counts the open tracks over each tile, not whether a track stays open all the way to
 the edge. The obstructions are grown by the layers' minimum spacing of 32 nm only,
 not by the end-of-line spacing of 40 nm that the technology LEF gives for M6 and M7.
@@ -722,4 +711,5 @@ kept from the top's vias only by the metal obstructions around them.
 
 The timing models of the top were not compared with the block's timing. Apart from
 the hand-off check in OpenSTA, the views were not read into any tool of a chip flow.
-@@NOTCHECKED@@
+The SRAM power and every timing figure through an SRAM rest on abstract,
+typical-only SRAM views and are estimates.
