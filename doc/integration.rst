@@ -71,8 +71,8 @@ Outline and placement
 =====================
 
 The block's origin is the lower-left corner of its die, and the die is
-(0, 0) to (400, 200) um. The tile is 91.125 x 72.9 um. Instances are given at their
-origin in the top's coordinates.
+(0, 0) to (400, 200) um. The tile is 91.125 x 72.9 um, with 262 rows of standard
+cells. Instances are given at their origin in the top's coordinates.
 
 .. list-table:: Hard instances of castlebar_lpm
    :header-rows: 1
