@@ -13,10 +13,11 @@ notes give what an integrator needs beyond them.
 Every figure below comes from the closing run S01. S01 built both levels from a
 clean checkout of commit 1674cc6 with ``make signoff``. The whole sign-off passed at
 the tile and at the top. The run then makes the project's own analyses, collects the
-hand-off views and reads them back as an integrator would. The top's abstract and
-Liberty views and the timing check of the hand-off views had not finished when these
-notes were renewed, so their figures are missing (section "Not checked"). Sizes, the
-bump pattern, budgets and corners are fixed by the specification.
+hand-off views and reads them back as an integrator would. The top's abstract, its
+Liberty views, the manifest and the timing check of the views were made by
+``make handoff handoff-check HANDOFF_RUN=S01`` on the build of S01. The top's
+insertion delays are taken from its routed clock report, not from its Liberty views.
+Sizes, the bump pattern, budgets and corners are fixed by the specification.
 
 Hand-off views
 ==============
@@ -430,8 +431,8 @@ Clocks
 5.0 ns, asynchronous to ``clk``. In mode ``shift`` both run at 10.0 ns. The tile's
 insertion delay below is the clock tree path of its Liberty views at a 20 ps
 transition on the clock port. The top's rows are the clock arrivals at the top's own
-registers in the clock report of the routed top, because the top's Liberty views of
-run S01 are missing.
+registers in the clock report of the routed top, since the top's Liberty views were
+not read for them.
 
 .. list-table:: Insertion delay at the clock ports, min to max (ps)
    :header-rows: 1
@@ -639,33 +640,48 @@ Liberty view and SPEF. It compares the worst setup and hold slacks of these eigh
 sessions with the figures of the top's sign-off report, and fails if any differs by
 more than 1 ps or is missing.
 
-The top's sign-off report of run S01 gives the slacks below. The check's own slacks
-for S01 are missing, because the run had not reached the check when these notes were
-renewed.
+In run S01 six of the eight figures equal the sign-off's within 0.71 ps, among them
+the worst setup slack (SS) and the worst hold slack (FF) of both modes, which agree to
+0.01 ps. The setup slack at FF is 1.14 ps apart in both modes, over the tolerance,
+so the check fails. Its worst path at FF is the scan output ``scan_out[4]``, whose
+budget counts from the mean clock arrival at the registers. The views' session sees
+each tile as a timing model, so it probably takes that mean over the top's own
+registers alone, while the sign-off also sees the tiles' registers. This cause was
+not confirmed, and the miss is listed as pending.
 
-.. list-table:: Worst slacks of the top's sign-off (ps)
+.. list-table:: Worst slacks from the hand-off views and from sign-off, run S01 (ps)
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 16 12 18 18 18 18
 
    * - Mode
      - Corner
-     - Setup
-     - Hold
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
    * - ``func``
      - SS
      - +77.36
+     - +77.36
+     - +27.15
      - +27.15
    * - ``func``
      - FF
+     - +300.05
      - +301.19
+     - +9.25
      - +9.25
    * - ``shift``
      - SS
+     - +7,588.91
      - +7,588.21
+     - +27.15
      - +27.15
    * - ``shift``
      - FF
+     - +7,768.45
      - +7,767.31
+     - +9.25
      - +9.25
 
 What the integrator must keep
@@ -692,13 +708,14 @@ What the integrator must keep
 Not checked
 ===========
 
-Run S01 had not written the top's abstract and Liberty views, nor run the check of
-the abstract, ``make handoff`` and ``make handoff-check``, when these notes were
-renewed. The manifest, the open tracks over each tile, the top's insertion delays
-from its Liberty views and the hand-off slacks of run S01 are therefore missing, and
-so is the abstract check's verdict on the strips to the die's edges. The figures
-drawn from the tile's views, the top's DEF and the sign-off reports are those of
-S01.
+The hand-off check of run S01 failed on the setup slack at FF, by 1.14 ps (section
+"Timing check of the views"). The top's insertion delays were not read from its
+Liberty views. The manifest marks the commit as modified, because ``make signoff``
+rewrites the committed pictures and ``runs/signoff.csv`` before it collects the views.
+
+In run S01 the abstract's check passed. It leaves 298 to 383 of each tile's M6 band
+tracks open (``u_tile6``, over the register port's wiring, keeps 298) and 746 to 912
+of the 1,424 M7 tracks over each tile (``u_tile6`` again the fewest).
 
 The open abstract is checked only by the project's own script against the routed
 database and the GDS. No tool of a chip flow has read the abstract with the strips

@@ -371,10 +371,20 @@ produced that figure. Runs with a record of their own are linked below the table
      - -
      - -
      - tile 2.73, top 1.10; slice not judged (SRAM unit fault in the first run)
+   * - S01
+     - both
+     - make signoff from a clean checkout
+     - +59.7 / +77.4
+     - 0
+     - +14.9 / +9.2
+     - 0 / 2
+     - 0
+     - 3,207.8 / 1,456.3
+     - SIGNOFF PASS at both levels, commit 1674cc6
 
 Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
 ``T10_tile_signoff.rst`` (T10, M01),
 ``P03_top_route.rst`` (P02 to P04), ``P05_top_clock.rst``, ``P06_top_signoff.rst``,
 ``P07_top_signoff.rst`` (P07, P08),
-``F01_slice_analyses.rst`` (F01 to F05), ``F06_flow_merge.rst``, ``E01_final_equivalence.rst``, ``F09_ir_banks.rst``, ``H01_handoff_views.rst``, ``T11_scan_restitch.rst`` (T11, P09), ``H02_open_abstract.rst``, ``M02_bench_tests.rst``, ``F07_power_accounts.rst``, ``F08_power_windows.rst``, ``F10_slice_windows.rst``.
+``F01_slice_analyses.rst`` (F01 to F05), ``F06_flow_merge.rst``, ``E01_final_equivalence.rst``, ``F09_ir_banks.rst``, ``H01_handoff_views.rst``, ``T11_scan_restitch.rst`` (T11, P09), ``H02_open_abstract.rst``, ``M02_bench_tests.rst``, ``F07_power_accounts.rst``, ``F08_power_windows.rst``, ``F10_slice_windows.rst``, ``S01_closing_run.rst``.
