@@ -10,7 +10,7 @@ at the flow's pinned thread count (8 for the layout, 8 for the tile's sign-off, 
 for the top's). The run built the tile from its RTL to GDS with its ECO stage and its
 views, ran the tile's whole sign-off beside the top's layout run, then the top's whole
 sign-off with the tile's report, with the project's checks beside it and after it.
-It started at 18:28:49 UTC and its top sign-off ended at 19:43:37. «S01END»
+It started at 18:28:49 UTC and its top sign-off ended at 19:43:37.
 
 Both levels give SIGNOFF PASS, and ``runs/signoff.csv`` holds their figures::
 
@@ -154,7 +154,7 @@ scan shift simulation, the equivalence proofs and the pictures.
      - virus 6.558 mW, next 1.325 mW (``test=both_resets``)
      - virus highest
    * - busiest window of every run, tile / top cells / slice
-     - «WINDOWS»
+     - tile 2.73 times, top's cells 1.10 times (F10), slice not judged
      - virus highest at each level
 
 The flat IR's worst spots lie on leaf clock buffers at the centre of ``u_tile7``
@@ -169,7 +169,7 @@ The sign-off DRC ran on 36 of the tile's 80 windows and 160 of the top's 800. Th
 SRAMs' timing and power rest on typical-only and abstract views. The sign-off's own
 check of the top's final netlist against the RTL left 6 of 6,280 compare points to
 20,000 random cycles (bits 56 to 58 and three more of ``u_nexthop.access_word``);
-the equivalence checker proved every point in the same run. «NOTCHECKED»
+the equivalence checker proved every point in the same run.
 
 Release
 -------
