@@ -10,7 +10,15 @@ at the flow's pinned thread count (8 for the layout, 8 for the tile's sign-off, 
 for the top's). The run built the tile from its RTL to GDS with its ECO stage and its
 views, ran the tile's whole sign-off beside the top's layout run, then the top's whole
 sign-off with the tile's report, with the project's checks beside it and after it.
-It started at 18:28:49 UTC and its top sign-off ended at 19:43:37.
+It started at 18:28:49 UTC, its top sign-off ended at 19:43:37, and the whole command
+ended at 21:08:10 (9,561 s). It ended with exit status 2, because the hand-off check
+failed (below); both sign-off runs and every other check passed::
+
+   build/signoff_castlebar_lpm.status:0
+   build/signoff_checks_after.status:2
+   build/signoff_checks_beside.status:0
+   build/signoff_lpm_tile.status:0
+   sign-off did not pass at every level
 
 Both levels give SIGNOFF PASS, and ``runs/signoff.csv`` holds their figures::
 
@@ -107,9 +115,18 @@ hop further inside each clock leaf (T11).
 Project checks
 --------------
 
-Beside the top's sign-off, every check passed (``build/signoff_checks_beside.status``
-0): the figures of both levels, the layout check of the placed tile, flat timing, the
-scan shift simulation, the equivalence proofs and the pictures.
+Beside the top's sign-off, every check passed: the figures of both levels, the layout
+check of the placed tile, flat timing, the scan shift simulation, the equivalence
+proofs and the pictures. After it, the targets, flat IR and its maps, the eight tile
+alignments, the virus power account, the power of every run and its busiest windows,
+and the hand-off views passed. The integrator's timing check of the hand-off views
+failed on the setup slack at FF, 1.14 ps from the sign-off's in both modes (300.05
+against 301.19 ps in ``func``), over its 1 ps tolerance. The worst setup slack (SS)
+and the worst hold slack (FF) agree to 0.01 ps. The path is the scan output
+``scan_out[4]``, whose budget counts from the mean clock arrival at the registers;
+the views' session sees each tile as a timing model, and probably takes that mean
+over the top's own registers alone. This was not confirmed, and the miss stands in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +171,8 @@ scan shift simulation, the equivalence proofs and the pictures.
      - virus 6.558 mW, next 1.325 mW (``test=both_resets``)
      - virus highest
    * - busiest window of every run, tile / top cells / slice
-     - tile 2.73 times, top's cells 1.10 times (F10), slice not judged
+     - virus 6.635 / 4.441 / 67.506 mW, next at most 2.428 (``test=both_resets``) /
+       4.157 / 31.821 mW (``test=reg_reset``), margins 2.73, 1.07 and 2.12 times
      - virus highest at each level
 
 The flat IR's worst spots lie on leaf clock buffers at the centre of ``u_tile7``
