@@ -123,8 +123,8 @@ and the hand-off views passed. The integrator's timing check of the hand-off vie
 failed on the setup slack at FF, 1.14 ps from the sign-off's in both modes (300.05
 against 301.19 ps in ``func``), over its 1 ps tolerance. The worst setup slack (SS)
 and the worst hold slack (FF) agree to 0.01 ps. The path is the scan output
-``scan_out[4]``, whose budget counts from the mean clock arrival at the registers;
-the views' session sees each tile as a timing model, and probably takes that mean
+``scan_out[4]``, whose budget counts from the mean clock arrival at the registers.
+The views' session sees each tile as a timing model, and probably takes that mean
 over the top's own registers alone. This was not confirmed, and the miss stands in
 ``signoff/pending``.
 
