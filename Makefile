@@ -17,6 +17,17 @@ CORNER_LIBS = $(foreach vt,LVT RVT SLVT, \
 SLOW_LIBS = $(call CORNER_LIBS,SS)
 FAST_LIBS = $(call CORNER_LIBS,FF)
 TYPICAL_LIBS = $(call CORNER_LIBS,TT)
+# The kit's clock gates pass the clock only under a condition on their enables,
+# so in shift, with scan_en held at 1, a timer would leave every gated flop
+# untimed. Sessions that time shift as sign-off does read run-time copies of
+# the sequential libraries without that condition: gate_free_copies makes them
+# in folder $(1) from libraries $(2), and gate_free_libs names them.
+GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
+define gate_free_copies
+	mkdir -p $(1)
+	$(foreach lib,$(2),$(if $(findstring _SEQ_,$(lib)),zcat -f $(lib) | sed '/$(GATE_CONDITION)/d' > $(1)/$(notdir $(lib:.gz=));))
+endef
+gate_free_libs = $(foreach lib,$(2),$(if $(findstring _SEQ_,$(lib)),$(1)/$(notdir $(lib:.gz=)),$(lib)))
 CORNER_TAG_slow := SS
 CORNER_TAG_fast := FF
 CORNER_TAG_typical := TT
@@ -35,7 +46,9 @@ TILE_CTS_SCRIPTS := flow/scripts/lpm_tile_pre_cts.tcl flow/scripts/lpm_tile_post
   flow/scripts/scan_restitch.tcl
 TILE_GRT_SCRIPTS := flow/scripts/lpm_tile_grt_report.tcl
 ECO_SCRIPT := flow/scripts/eco.tcl
-TILE_ECO_SCRIPTS := $(ECO_SCRIPT)
+ECO_FIGURES_SCRIPT := flow/scripts/eco_figures.tcl
+TILE_ECO_SCRIPTS := $(ECO_SCRIPT) $(ECO_FIGURES_SCRIPT) flow/scripts/extract.tcl flow/scripts/via_resistance.tcl \
+  constraints/lpm_tile_shift.sdc
 TILE_CORNERS := slow fast typical
 TILE_VIEWS := $(TILE_BUILD)/views
 

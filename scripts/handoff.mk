@@ -15,7 +15,7 @@ TILE_MODE_SDC := constraints/lpm_tile_func.sdc constraints/lpm_tile_shift.sdc co
 # The rules below read other stages' results without naming them as
 # prerequisites, so that no hand-off step starts a layout run. A missing
 # input fails the step.
-.PHONY: handoff handoff-check slice-views handoff-picture abstract-test
+.PHONY: handoff handoff-check handoff-check-test handoff-sdc handoff-sdc-test slice-views handoff-picture abstract-test
 handoff: $(HANDOFF)/manifest.tsv
 slice-views: $(SLICE_VIEWS)/castlebar_lpm.lef
 handoff-picture: doc/images/lpm_tile.png
@@ -46,6 +46,61 @@ $(SLICE_VIEWS)/castlebar_lpm.lef: $(SLICE_VIEWS)/inputs.stamp
 abstract-test:
 	bash tests/open_abstract/run.sh
 
+# run-time copies of the kit's sequential libraries, as sign-off's timing reads them
+HANDOFF_LIBERTY := $(BUILD)/handoff_liberty
+handoff_libs = $(call gate_free_libs,$(HANDOFF_LIBERTY),$(call CORNER_LIBS,$(1)))
+$(HANDOFF_LIBERTY)/stamp:
+	rm -rf $(@D)
+	$(call gate_free_copies,$(@D),$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
+	touch $@
+
+# hand-off constraints of each level, mode and corner, with no helper
+# Written by the timer from a session that reads what sign-off's timing
+# reads: the routed layout, the corner's parasitics and then the mode's
+# constraints. See scripts/handoff/mean_arrival.tcl for how they differ from
+# the committed constraints, which sign-off reads and which stay as they are.
+HANDOFF_SDC := $(BUILD)/handoff_sdc
+HANDOFF_SDC_THREADS := 2
+HANDOFF_SDC_LEVELS := lpm_tile castlebar_lpm
+sdc_def_lpm_tile = $(TILE_BUILD)/final.def
+sdc_lefs_lpm_tile = $(EXTRACT_LEFS)
+sdc_spef_lpm_tile = $(TILE_VIEWS)/lpm_tile_$(1).spef
+sdc_libs_lpm_tile = $(call handoff_libs,$(CORNER_TAG_$(1)))
+sdc_def_castlebar_lpm = $(TOP_BUILD)/final.def
+sdc_lefs_castlebar_lpm = $(EXTRACT_LEFS) $(TOP_EXTRACT_LEFS)
+sdc_spef_castlebar_lpm = $(TOP_VIEWS)/castlebar_lpm_$(1).spef
+sdc_libs_castlebar_lpm = $(call handoff_libs,$(CORNER_TAG_$(1))) $(HANDOFF_SRAM_LIBS) $(TILE_VIEWS)/lpm_tile_$(1).lib
+HANDOFF_SDC_FILES = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,func shift,$(foreach corner,slow typical fast,\
+  $(HANDOFF_SDC)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+
+handoff-sdc: $(HANDOFF_SDC)/stamp
+$(HANDOFF_SDC)/inputs.stamp: FORCE
+	$(call content_stamp,$(TILE_BUILD)/final.def $(TOP_BUILD)/final.def $(foreach corner,slow typical fast,\
+	  $(TILE_VIEWS)/lpm_tile_$(corner).spef $(TOP_VIEWS)/castlebar_lpm_$(corner).spef $(TILE_VIEWS)/lpm_tile_$(corner).lib) \
+	  $(TILE_VIEWS)/lpm_tile.lef $(TILE_MODE_SDC) $(TOP_MODE_SDC) scripts/handoff/mean_arrival.tcl,$(HANDOFF_COMMIT))
+$(HANDOFF_SDC)/stamp: $(HANDOFF_SDC)/inputs.stamp $(HANDOFF_LIBERTY)/stamp
+	rm -rf $(@D)/lpm_tile $(@D)/castlebar_lpm $@
+	mkdir -p $(@D)/lpm_tile $(@D)/castlebar_lpm
+	@fail=0; $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,func shift,$(foreach corner,slow typical fast,\
+	  MEAN_SETTING=layout MEAN_LIBS="$(call sdc_libs_$(level),$(corner))" MEAN_DEF=$(call sdc_def_$(level)) \
+	  MEAN_LEFS="$(call sdc_lefs_$(level))" MEAN_SPEF=$(call sdc_spef_$(level),$(corner)) \
+	  MEAN_SDC=constraints/$(level)_$(mode).sdc MEAN_VARS="$(MODE_VARS_$(mode))" \
+	  MEAN_OUT=$(@D)/$(level)/$(level)_$(mode)_$(corner).reference \
+	  MEAN_WRITE_SDC=$(@D)/$(level)/$(level)_$(mode)_$(corner).sdc MEAN_COMMIT=$(HANDOFF_COMMIT) \
+	  MEAN_LABEL="$(level), mode $(mode), corner $(corner) ($(CORNER_TAG_$(corner)))" \
+	  openroad -no_init -no_splash -threads $(HANDOFF_SDC_THREADS) -exit scripts/handoff/mean_arrival.tcl \
+	  > $(@D)/$(level)/$(level)_$(mode)_$(corner).log 2>&1 & ))) \
+	for job in $$(jobs -p); do wait $$job || fail=1; done; \
+	for file in $(HANDOFF_SDC_FILES); do \
+	  test -s $$file && grep -q DONE $${file%.sdc}.log || { echo "FAIL $$file"; tail -3 $${file%.sdc}.log; fail=1; }; \
+	done; \
+	test $$fail = 0 && python3 scripts/handoff/standalone_sdc.py $(HANDOFF_SDC_FILES) && touch $@
+	cat $(@D)/*/*.reference | sort | uniq -c
+
+# the standalone check caught on the committed constraints, which call the helper
+handoff-sdc-test:
+	bash tests/standalone_sdc/run.sh
+
 # one folder with every view of both levels and its manifest
 # The layouts are the GDS files that sign-off read, and each view that a
 # sign-off report lists must match its recorded checksum.
@@ -54,44 +109,42 @@ HANDOFF_VIEWS = \
   $(foreach corner,$(TILE_CORNERS),lpm_tile:liberty:$(TILE_VIEWS)/lpm_tile_$(corner).lib) \
   lpm_tile:netlist:$(TILE_VIEWS)/lpm_tile.v \
   $(foreach corner,$(TILE_CORNERS),lpm_tile:spef:$(TILE_VIEWS)/lpm_tile_$(corner).spef) \
-  $(foreach sdc,$(TILE_MODE_SDC),lpm_tile:sdc:$(sdc)) \
+  $(foreach mode,func shift,$(foreach corner,slow typical fast,lpm_tile:sdc:$(HANDOFF_SDC)/lpm_tile/lpm_tile_$(mode)_$(corner).sdc)) \
   castlebar_lpm:gds:$(TOP_BUILD)/final.gds=castlebar_lpm.gds castlebar_lpm:lef:$(SLICE_VIEWS)/castlebar_lpm.lef \
   $(foreach corner,$(TOP_CORNERS),castlebar_lpm:liberty:$(SLICE_VIEWS)/castlebar_lpm_$(corner).lib) \
   castlebar_lpm:netlist:$(TOP_VIEWS)/castlebar_lpm.v \
   $(foreach corner,$(TOP_CORNERS),castlebar_lpm:spef:$(TOP_VIEWS)/castlebar_lpm_$(corner).spef) \
-  $(foreach sdc,$(TOP_MODE_SDC),castlebar_lpm:sdc:$(sdc))
+  $(foreach mode,func shift,$(foreach corner,slow typical fast,castlebar_lpm:sdc:$(HANDOFF_SDC)/castlebar_lpm/castlebar_lpm_$(mode)_$(corner).sdc))
 
-$(HANDOFF)/manifest.tsv: slice-views FORCE
+$(HANDOFF)/manifest.tsv: slice-views handoff-sdc FORCE
 	python3 scripts/handoff/collect.py --out $(HANDOFF) --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" \
 	  --signoff lpm_tile=$(HANDOFF_TILE_REPORT) --signoff castlebar_lpm=$(HANDOFF_TOP_REPORT) $(HANDOFF_VIEWS)
 	python3 scripts/handoff/integration_figures.py --views $(HANDOFF) --top-def $(TOP_BUILD)/final.def \
 	  > $(HANDOFF)/integration_figures.rpt || { tail -3 $(HANDOFF)/integration_figures.rpt; exit 1; }
 
 # the integrator's timing check
-# The top's hand-off netlist, its parasitics and each mode's constraints, with
-# every tile timed by its Liberty view, in a fresh session for each corner and
-# mode. Its worst slacks must equal the sign-off report's within 1 ps.
-HANDOFF_CHECK := $(BUILD)/handoff_check
+# The top's hand-off netlist, its parasitics and each mode's and corner's
+# hand-off constraints, with every tile timed by its Liberty view, in a fresh
+# session for each corner and mode. It reads the hand-off folder and the kit's
+# libraries (the sequential ones as the copies above), and no file of the
+# sign-off tool. Its worst slacks must equal the sign-off report's within 1 ps.
+# HANDOFF_CHECK_VIEWS names another hand-off folder, for the check's own test.
+HANDOFF_CHECK ?= $(BUILD)/handoff_check
+HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
 HANDOFF_CHECK_TOLERANCE_NS := 0.001
 
-# The kit's clock gates pass the clock only under a condition on their enables,
-# so in shift, with scan_en held at 1, the timer would leave every gated flop
-# untimed. The check reads run-time copies of the sequential libraries without
-# that condition.
-HANDOFF_GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
-handoff_check_libs = $(foreach lib,$(call CORNER_LIBS,$(1)),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_CHECK)/liberty/$(notdir $(lib)),$(lib)))
-
-handoff-check:
+handoff-check: $(HANDOFF_LIBERTY)/stamp
 	@rm -rf $(HANDOFF_CHECK)
-	@mkdir -p $(HANDOFF_CHECK)/liberty
-	@$(foreach lib,$(SLOW_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(lib)),\
-	  sed '/$(HANDOFF_GATE_CONDITION)/d' $(lib) > $(HANDOFF_CHECK)/liberty/$(notdir $(lib));))
+	@mkdir -p $(HANDOFF_CHECK)
 	@fail=0; \
+	python3 scripts/handoff/standalone_sdc.py $(foreach corner,slow fast,$(foreach mode,func shift,\
+	  $(HANDOFF_CHECK_VIEWS)/castlebar_lpm/castlebar_lpm_$(mode)_$(corner).sdc)) > $(HANDOFF_CHECK)/standalone.txt \
+	  || { fail=1; tail -5 $(HANDOFF_CHECK)/standalone.txt; }; \
 	$(foreach corner,slow fast,$(foreach mode,func shift, \
 	  CHECK_CORNER=$(CORNER_TAG_$(corner)) CHECK_VIEW_CORNER=$(corner) CHECK_MODE=$(mode) \
-	  CHECK_VIEWS=$(abspath $(HANDOFF)) CHECK_REPORT_DIR=$(abspath $(HANDOFF_CHECK)) \
+	  CHECK_VIEWS=$(abspath $(HANDOFF_CHECK_VIEWS)) CHECK_REPORT_DIR=$(abspath $(HANDOFF_CHECK)) \
 	  CHECK_FIGURES=$(abspath $(HANDOFF_CHECK))/$(mode)_$(CORNER_TAG_$(corner)).txt \
-	  CHECK_CELL_LIBS="$(call handoff_check_libs,$(CORNER_TAG_$(corner))) $(HANDOFF_SRAM_LIBS)" \
+	  CHECK_CELL_LIBS="$(call handoff_libs,$(CORNER_TAG_$(corner))) $(HANDOFF_SRAM_LIBS)" \
 	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/integrator_timing.tcl \
 	  > $(HANDOFF_CHECK)/$(mode)_$(CORNER_TAG_$(corner)).log 2>&1 \
 	  || { fail=1; tail -5 $(HANDOFF_CHECK)/$(mode)_$(CORNER_TAG_$(corner)).log; };)) \
@@ -99,6 +152,30 @@ handoff-check:
 	  --report $(HANDOFF_TOP_REPORT) \
 	  $(foreach corner,SS FF,$(foreach mode,func shift,$(HANDOFF_CHECK)/$(mode)_$(corner).txt)) | tee $(HANDOFF_CHECK)/comparison.txt || fail=1; \
 	exit $$fail
+
+# the integrator's check caught on hand-off constraints that still call the
+# helper: a copy of the hand-off folder whose top constraints are the
+# committed ones, under the hand-off names
+HANDOFF_CHECK_TEST := $(BUILD)/handoff_check_test
+handoff-check-test:
+	@test -s $(HANDOFF)/manifest.tsv || { echo "FAIL no hand-off folder $(HANDOFF)"; exit 1; }
+	rm -rf $(HANDOFF_CHECK_TEST)
+	mkdir -p $(HANDOFF_CHECK_TEST)/views/castlebar_lpm
+	ln -s $(abspath $(HANDOFF))/lpm_tile $(HANDOFF_CHECK_TEST)/views/lpm_tile
+	for file in $(abspath $(HANDOFF))/castlebar_lpm/*; do ln -s $$file $(HANDOFF_CHECK_TEST)/views/castlebar_lpm/; done
+	rm $(HANDOFF_CHECK_TEST)/views/castlebar_lpm/*.sdc
+	cp constraints/castlebar_lpm_common.sdc $(HANDOFF_CHECK_TEST)/views/castlebar_lpm/
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  cp constraints/castlebar_lpm_$(mode).sdc $(HANDOFF_CHECK_TEST)/views/castlebar_lpm/castlebar_lpm_$(mode)_$(corner).sdc;))
+	if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_VIEWS=$(HANDOFF_CHECK_TEST)/views \
+	  HANDOFF_CHECK=$(HANDOFF_CHECK_TEST)/check > $(HANDOFF_CHECK_TEST)/check.log 2>&1; then \
+	  echo "handoff-check test FAIL: the check passed on constraints that call the helper"; exit 1; fi
+	grep -q "sources another file" $(HANDOFF_CHECK_TEST)/check/standalone.txt \
+	  || { echo "handoff-check test FAIL: the file check did not refuse the sourced helper"; exit 1; }
+	grep -h "brought in the sign-off tool's mean-arrival helper" $(HANDOFF_CHECK_TEST)/check/*.log | head -2
+	@test $$(grep -l "brought in the sign-off tool's mean-arrival helper" $(HANDOFF_CHECK_TEST)/check/*.log | wc -l) = 4 \
+	  || { echo "handoff-check test FAIL: not every session refused the helper"; exit 1; }
+	@echo "handoff-check test PASS: the check fails on constraints that call the helper, in the file check and in all 4 sessions"
 
 # picture of the routed tile's M6 for the integration notes, under 150 kB
 HANDOFF_PICTURE := $(BUILD)/handoff_picture

@@ -3,7 +3,7 @@ set mode $::env(CHECK_MODE)
 set views $::env(CHECK_VIEWS)
 set netlist $views/castlebar_lpm/castlebar_lpm.v
 set spef $views/castlebar_lpm/castlebar_lpm_$::env(CHECK_VIEW_CORNER).spef
-set sdc $views/castlebar_lpm/castlebar_lpm_$mode.sdc
+set sdc $views/castlebar_lpm/castlebar_lpm_${mode}_$::env(CHECK_VIEW_CORNER).sdc
 set tile_lib $views/lpm_tile/lpm_tile_$::env(CHECK_VIEW_CORNER).lib
 set libs [concat $::env(CHECK_CELL_LIBS) [list $tile_lib]]
 foreach file [concat [list $netlist $spef $sdc] $libs] {
@@ -20,15 +20,22 @@ foreach lib $libs {
 read_verilog $netlist
 link_design castlebar_lpm
 
-# The parasitics are read again after the constraints, because the mean clock
-# arrival that the port delays use reduces every net before the loads are set.
-read_spef $spef
-set ::clock_tree_built 1
-if {$mode eq "func"} {
-  set ::env(SCAN_EN) 0
-}
+# The constraints are read as an integrator's timer reads them: no variable,
+# flag or helper is set beforehand, and the clocks are propagated only where
+# the constraints say so. Any command of the sign-off tool's helper that the
+# constraints bring in fails the check.
 read_sdc $sdc
-set_propagated_clock [all_clocks]
+if {[llength [info commands at_mean_arrival]] || [llength [info commands mean_clock_arrival]]
+    || [namespace exists ::clock_arrival]} {
+  puts "FAIL $sdc brought in the sign-off tool's mean-arrival helper"
+  exit 1
+}
+foreach clock [all_clocks] {
+  if {![$clock is_propagated]} {
+    puts "FAIL $sdc leaves clock [get_name $clock] ideal"
+    exit 1
+  }
+}
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $spef
 
