@@ -1,3 +1,4 @@
+set eco_script [file normalize [info script]]
 set report_dir $::env(ECO_REPORTS)
 file mkdir $report_dir
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -20,10 +21,24 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The routed level is extracted as for the views and sign-off: OpenROAD's
+# extraction of the DEF, with each via's resistance from the platform's RC
+# settings. The router's own extraction of the database takes the vias'
+# resistance elsewhere and builds other networks, and read 1 ps off.
 proc extract_routed {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $spef
+  write_def $spef.def
+  set env_before [array get ::env]
+  set ::env(EXTRACT_DEF) $spef.def
+  set ::env(EXTRACT_LEFS) $::env(ECO_LEFS)
+  set ::env(EXTRACT_SPEF) $spef
+  set status [catch {exec openroad -no_init -no_splash -threads $::env(ECO_EXTRACT_THREADS) -exit \
+    [file join [file dirname $::eco_script] extract.tcl] > [file rootname $spef]_extract.log 2>@1} message]
+  array unset ::env EXTRACT_*
+  array set ::env $env_before
+  if {$status} {
+    utl::error FLW 947 "extraction of $spef.def failed: $message"
+  }
+  file delete $spef.def
   read_spef $spef
 }
 
@@ -105,9 +120,13 @@ if {$repaired || $markers_before > 0} {
   set markers_after [router_markers $report_dir/eco_drc.rpt]
 }
 write_db $::env(ECO_OUTPUT)
+write_def $::env(ECO_DEF_OUTPUT)
 write_sdc -no_timestamp $::env(ECO_SDC_OUTPUT)
 if {$repaired || $markers_before > 0} {
   extract_routed $report_dir/eco.spef
+  file copy -force $report_dir/eco.spef $report_dir/eco_final.spef
+} else {
+  file copy -force $report_dir/route.spef $report_dir/eco_final.spef
 }
 set after [timing_figures after]
 
