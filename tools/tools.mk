@@ -91,20 +91,36 @@ $(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/route.stamp
 # slow and fast libraries
 level_setting = $(shell sed -n 's/^.*export $(2) = //p' $(1))
 define eco
-	ECO_INPUT=$(1)/5_2_route.odb ECO_OUTPUT=$(1)/5_3_eco.odb ECO_SDC_OUTPUT=$(1)/5_3_eco.sdc \
+	ECO_INPUT=$(1)/5_2_route.odb ECO_OUTPUT=$(1)/5_3_eco.odb ECO_DEF_OUTPUT=$(1)/5_3_eco.def ECO_SDC_OUTPUT=$(1)/5_3_eco.sdc \
 	  ECO_DRC_INPUT=$(1)/reports/route_drc.rpt ECO_REPORTS=$(abspath $(1))/reports ECO_SDC=$(abspath $(3)) \
 	  DONT_USE_CELLS="$(call level_setting,$(2),DONT_USE_CELLS)" \
 	  SETUP_SLACK_MARGIN=$(call level_setting,$(2),SETUP_SLACK_MARGIN) \
 	  HOLD_SLACK_MARGIN=$(call level_setting,$(2),HOLD_SLACK_MARGIN) \
-	  ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" FLOW_HOME=$(FLOW_HOME) \
+	  ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" FLOW_HOME=$(FLOW_HOME) ECO_LEFS="$(7)" ECO_EXTRACT_THREADS=$(EXTRACT_THREADS) \
 	  $(PNR_SCRIPT) $(ECO_SCRIPT) > $(1)/eco.log 2>&1 \
 	  || { rm -f $(1)/5_3_eco.odb; tail -30 $(1)/eco.log; exit 1; }
-	cat $(1)/reports/eco_summary.rpt
+	$(call gate_free_copies,$(1)/eco_liberty,$(4) $(5))
+	rm -f $(1)/reports/eco_figures_*
+	fail=0; $(foreach corner,slow fast,$(foreach mode,func shift,\
+	  FIG_LIBS="$(call gate_free_libs,$(1)/eco_liberty,$(if $(filter slow,$(corner)),$(4),$(5)))" \
+	  FIG_DEF=$(1)/5_3_eco.def FIG_LEFS="$(7)" FIG_SPEF=$(1)/reports/eco_final.spef FIG_SDC=$(6)_$(mode).sdc \
+	  FIG_VARS="$(MODE_VARS_$(mode))" FIG_LABEL=$(mode)_$(CORNER_TAG_$(corner)) \
+	  FIG_OUT=$(abspath $(1))/reports/eco_figures_$(mode)_$(CORNER_TAG_$(corner)).txt \
+	  openroad -exit -no_init -no_splash -threads $(ECO_FIGURE_THREADS) $(ECO_FIGURES_SCRIPT) \
+	  > $(1)/reports/eco_figures_$(mode)_$(CORNER_TAG_$(corner)).log 2>&1 & )) \
+	for job in $$(jobs -p); do wait $$job || fail=1; done; \
+	test $$fail = 0 || { rm -f $(1)/5_3_eco.odb; tail -5 $(1)/reports/eco_figures_*.log; exit 1; }
+	cat $(1)/reports/eco_summary.rpt $(foreach corner,SS FF,$(foreach mode,func shift,$(1)/reports/eco_figures_$(mode)_$(corner).txt)) \
+	  > $(1)/reports/eco_figures.rpt
+	cat $(1)/reports/eco_figures.rpt
 endef
+ECO_FIGURE_THREADS := 2
+MODE_VARS_func := SCAN_EN 0
+MODE_VARS_shift :=
 
 # engineering change on the routed tile
 $(TILE_BUILD)/5_3_eco.odb: $(TILE_BUILD)/eco.stamp
-	$(call eco,$(TILE_BUILD),$(TILE_CONFIG),$(TILE_SDC),$(SLOW_LIBS),$(FAST_LIBS))
+	$(call eco,$(TILE_BUILD),$(TILE_CONFIG),$(TILE_SDC),$(SLOW_LIBS),$(FAST_LIBS),constraints/lpm_tile,$(EXTRACT_LEFS))
 
 # fill, final reports and the GDS merge
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/final.stamp

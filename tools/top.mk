@@ -15,7 +15,7 @@ TOP_PLACE_SCRIPTS := flow/scripts/top_scan_stitch.tcl flow/scripts/top_place_rep
   flow/scripts/lpm_tile_place_report.tcl
 TOP_CTS_SCRIPTS := flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/scan_restitch.tcl
 TOP_GRT_SCRIPTS := flow/scripts/top_grt_report.tcl
-TOP_ECO_SCRIPTS := $(ECO_SCRIPT)
+TOP_ECO_SCRIPTS := $(ECO_SCRIPT) $(ECO_FIGURES_SCRIPT) flow/scripts/extract.tcl flow/scripts/via_resistance.tcl $(TOP_MODE_SDC)
 TOP_CORNERS := slow fast typical
 TOP_VIEWS := $(TOP_BUILD)/views
 
@@ -145,7 +145,8 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/route.stamp
 # engineering change on the routed top
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call eco,$(TOP_BUILD),$(TOP_CONFIG),$(TOP_FLOW_SDC),$(SLOW_LIBS) $(TOP_MACRO_LIBS),$\
-	  $(FAST_LIBS) $(filter-out %_slow.lib,$(TOP_MACRO_LIBS)) $(TILE_VIEWS)/lpm_tile_fast.lib)
+	  $(FAST_LIBS) $(filter-out %_slow.lib,$(TOP_MACRO_LIBS)) $(TILE_VIEWS)/lpm_tile_fast.lib,constraints/castlebar_lpm,$\
+	  $(EXTRACT_LEFS) $(TOP_EXTRACT_LEFS))
 
 # fill, final reports and the GDS merge with the tile's layout
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.stamp
