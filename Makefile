@@ -213,8 +213,9 @@ doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 SIGNOFF_FLAGS ?=
 SIGNOFF_TOP_JOBS ?= 10
 SIGNOFF_BESIDE := tile-figures top-figures tile-layout-check flat-timing scan-shift signoff-equivalence \
-  readme-picture handoff-picture
-SIGNOFF_AFTER := targets flat-ir ir-maps tile-ir virus-power power-runs power-windows handoff handoff-check
+  readme-picture handoff-picture handoff-sdc
+SIGNOFF_AFTER := targets flat-ir ir-maps tile-ir virus-power power-runs power-windows handoff handoff-check \
+  handoff-check-test
 define signoff_run
 	signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/$(1)/signoff_full $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/$(1)/signoff_full.log 2>&1; echo $$? > $(BUILD)/signoff_$(1).status
@@ -223,14 +224,18 @@ endef
 .PHONY: signoff
 signoff:
 	rm -f $(BUILD)/signoff_*.status $(BUILD)/signoff_checks_*.status
+	mkdir -p $(BUILD)
+	echo '$(HANDOFF_COMMIT)' > $(BUILD)/signoff_commit.txt
 	$(MAKE) tile-final tile-views
 	( $(call signoff_run,lpm_tile,$(FLOW_CORES)) ) & \
 	  $(MAKE) top-final top-views; status=$$?; wait; exit $$status
 	tail -12 $(BUILD)/lpm_tile/signoff_full.log
 	( $(call signoff_run,castlebar_lpm,$(SIGNOFF_TOP_JOBS)) ) & \
-	  $(MAKE) -k $(SIGNOFF_BESIDE); echo $$? > $(BUILD)/signoff_checks_beside.status; wait
+	  $(MAKE) -k $(SIGNOFF_BESIDE) HANDOFF_COMMIT=$$(cat $(BUILD)/signoff_commit.txt); \
+	  echo $$? > $(BUILD)/signoff_checks_beside.status; wait
 	tail -12 $(BUILD)/castlebar_lpm/signoff_full.log
-	$(MAKE) -k $(SIGNOFF_AFTER); echo $$? > $(BUILD)/signoff_checks_after.status
+	$(MAKE) -k $(SIGNOFF_AFTER) HANDOFF_COMMIT=$$(cat $(BUILD)/signoff_commit.txt); \
+	  echo $$? > $(BUILD)/signoff_checks_after.status
 	@grep -H . $(BUILD)/signoff_*.status
 	@! grep -L -x 0 $(BUILD)/signoff_*.status | grep -q . || { echo "sign-off did not pass at every level"; exit 1; }
 	@echo "sign-off passed at every level, and every check of the project passed"

@@ -123,34 +123,40 @@ $(HANDOFF)/manifest.tsv: slice-views handoff-sdc FORCE
 	  > $(HANDOFF)/integration_figures.rpt || { tail -3 $(HANDOFF)/integration_figures.rpt; exit 1; }
 
 # the integrator's timing check
-# The top's hand-off netlist, its parasitics and each mode's and corner's
-# hand-off constraints, with every tile timed by its Liberty view, in a fresh
-# session for each corner and mode. It reads the hand-off folder and the kit's
-# libraries (the sequential ones as the copies above), and no file of the
-# sign-off tool. Its worst slacks must equal the sign-off report's within 1 ps.
-# HANDOFF_CHECK_VIEWS names another hand-off folder, for the check's own test.
+# Each level's hand-off netlist, its parasitics and each mode's and corner's
+# hand-off constraints, with every tile of the top timed by its Liberty view,
+# in a fresh session for each level, corner and mode. It reads the hand-off
+# folder and the kit's libraries (the sequential ones as the copies above),
+# and no file of the sign-off tool. Its worst slacks must equal the level's
+# sign-off report's within 1 ps. HANDOFF_CHECK_VIEWS names another hand-off
+# folder, for the check's own test.
 HANDOFF_CHECK ?= $(BUILD)/handoff_check
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
 HANDOFF_CHECK_TOLERANCE_NS := 0.001
+HANDOFF_CHECK_LEVELS ?= lpm_tile castlebar_lpm
+HANDOFF_REPORT_lpm_tile = $(HANDOFF_TILE_REPORT)
+HANDOFF_REPORT_castlebar_lpm = $(HANDOFF_TOP_REPORT)
 
 handoff-check: $(HANDOFF_LIBERTY)/stamp
 	@rm -rf $(HANDOFF_CHECK)
 	@mkdir -p $(HANDOFF_CHECK)
 	@fail=0; \
-	python3 scripts/handoff/standalone_sdc.py $(foreach corner,slow fast,$(foreach mode,func shift,\
-	  $(HANDOFF_CHECK_VIEWS)/castlebar_lpm/castlebar_lpm_$(mode)_$(corner).sdc)) > $(HANDOFF_CHECK)/standalone.txt \
+	python3 scripts/handoff/standalone_sdc.py $(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach corner,slow fast,$(foreach mode,func shift,\
+	  $(HANDOFF_CHECK_VIEWS)/$(level)/$(level)_$(mode)_$(corner).sdc))) > $(HANDOFF_CHECK)/standalone.txt \
 	  || { fail=1; tail -5 $(HANDOFF_CHECK)/standalone.txt; }; \
-	$(foreach corner,slow fast,$(foreach mode,func shift, \
-	  CHECK_CORNER=$(CORNER_TAG_$(corner)) CHECK_VIEW_CORNER=$(corner) CHECK_MODE=$(mode) \
+	$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach corner,slow fast,$(foreach mode,func shift, \
+	  CHECK_LEVEL=$(level) CHECK_CORNER=$(CORNER_TAG_$(corner)) CHECK_VIEW_CORNER=$(corner) CHECK_MODE=$(mode) \
 	  CHECK_VIEWS=$(abspath $(HANDOFF_CHECK_VIEWS)) CHECK_REPORT_DIR=$(abspath $(HANDOFF_CHECK)) \
-	  CHECK_FIGURES=$(abspath $(HANDOFF_CHECK))/$(mode)_$(CORNER_TAG_$(corner)).txt \
-	  CHECK_CELL_LIBS="$(call handoff_libs,$(CORNER_TAG_$(corner))) $(HANDOFF_SRAM_LIBS)" \
+	  CHECK_FIGURES=$(abspath $(HANDOFF_CHECK))/$(level)_$(mode)_$(CORNER_TAG_$(corner)).txt \
+	  CHECK_CELL_LIBS="$(call handoff_libs,$(CORNER_TAG_$(corner))) $(if $(filter castlebar_lpm,$(level)),$(HANDOFF_SRAM_LIBS))" \
 	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/integrator_timing.tcl \
-	  > $(HANDOFF_CHECK)/$(mode)_$(CORNER_TAG_$(corner)).log 2>&1 \
-	  || { fail=1; tail -5 $(HANDOFF_CHECK)/$(mode)_$(CORNER_TAG_$(corner)).log; };)) \
+	  > $(HANDOFF_CHECK)/$(level)_$(mode)_$(CORNER_TAG_$(corner)).log 2>&1 \
+	  || { fail=1; tail -5 $(HANDOFF_CHECK)/$(level)_$(mode)_$(CORNER_TAG_$(corner)).log; };))) \
+	$(foreach level,$(HANDOFF_CHECK_LEVELS),echo "$(level)"; \
 	python3 scripts/handoff/compare_slack.py --tolerance-ns $(HANDOFF_CHECK_TOLERANCE_NS) \
-	  --report $(HANDOFF_TOP_REPORT) \
-	  $(foreach corner,SS FF,$(foreach mode,func shift,$(HANDOFF_CHECK)/$(mode)_$(corner).txt)) | tee $(HANDOFF_CHECK)/comparison.txt || fail=1; \
+	  --report $(HANDOFF_REPORT_$(level)) \
+	  $(foreach corner,SS FF,$(foreach mode,func shift,$(HANDOFF_CHECK)/$(level)_$(mode)_$(corner).txt)) \
+	  > $(HANDOFF_CHECK)/$(level)_comparison.txt || fail=1; cat $(HANDOFF_CHECK)/$(level)_comparison.txt;) \
 	exit $$fail
 
 # the integrator's check caught on hand-off constraints that still call the
@@ -167,7 +173,7 @@ handoff-check-test:
 	cp constraints/castlebar_lpm_common.sdc $(HANDOFF_CHECK_TEST)/views/castlebar_lpm/
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	  cp constraints/castlebar_lpm_$(mode).sdc $(HANDOFF_CHECK_TEST)/views/castlebar_lpm/castlebar_lpm_$(mode)_$(corner).sdc;))
-	if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_VIEWS=$(HANDOFF_CHECK_TEST)/views \
+	if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_LEVELS=castlebar_lpm HANDOFF_CHECK_VIEWS=$(HANDOFF_CHECK_TEST)/views \
 	  HANDOFF_CHECK=$(HANDOFF_CHECK_TEST)/check > $(HANDOFF_CHECK_TEST)/check.log 2>&1; then \
 	  echo "handoff-check test FAIL: the check passed on constraints that call the helper"; exit 1; fi
 	grep -q "sources another file" $(HANDOFF_CHECK_TEST)/check/standalone.txt \

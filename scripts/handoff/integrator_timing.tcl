@@ -1,11 +1,15 @@
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set views $::env(CHECK_VIEWS)
-set netlist $views/castlebar_lpm/castlebar_lpm.v
-set spef $views/castlebar_lpm/castlebar_lpm_$::env(CHECK_VIEW_CORNER).spef
-set sdc $views/castlebar_lpm/castlebar_lpm_${mode}_$::env(CHECK_VIEW_CORNER).sdc
-set tile_lib $views/lpm_tile/lpm_tile_$::env(CHECK_VIEW_CORNER).lib
-set libs [concat $::env(CHECK_CELL_LIBS) [list $tile_lib]]
+set level $::env(CHECK_LEVEL)
+set view_corner $::env(CHECK_VIEW_CORNER)
+set netlist $views/$level/$level.v
+set spef $views/$level/${level}_$view_corner.spef
+set sdc $views/$level/${level}_${mode}_$view_corner.sdc
+set libs $::env(CHECK_CELL_LIBS)
+if {$level eq "castlebar_lpm"} {
+  lappend libs $views/lpm_tile/lpm_tile_$view_corner.lib
+}
 foreach file [concat [list $netlist $spef $sdc] $libs] {
   if {![file readable $file] || [file size $file] == 0} {
     puts "FAIL missing input $file"
@@ -13,12 +17,12 @@ foreach file [concat [list $netlist $spef $sdc] $libs] {
   }
 }
 
-# the top's netlist, with every tile a block timed by its own view
+# the level's netlist, with every tile of the top a block timed by its own view
 foreach lib $libs {
   read_liberty $lib
 }
 read_verilog $netlist
-link_design castlebar_lpm
+link_design $level
 
 # The constraints are read as an integrator's timer reads them: no variable,
 # flag or helper is set beforehand, and the clocks are propagated only where
@@ -39,12 +43,12 @@ foreach clock [all_clocks] {
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $spef
 
-report_checks -path_delay max -digits 4 -format full_clock_expanded > $::env(CHECK_REPORT_DIR)/${mode}_${corner}_setup.rpt
-report_checks -path_delay min -digits 4 -format full_clock_expanded > $::env(CHECK_REPORT_DIR)/${mode}_${corner}_hold.rpt
-report_parasitic_annotation > $::env(CHECK_REPORT_DIR)/${mode}_${corner}_annotation.rpt
+report_checks -path_delay max -digits 4 -format full_clock_expanded > $::env(CHECK_REPORT_DIR)/${level}_${mode}_${corner}_setup.rpt
+report_checks -path_delay min -digits 4 -format full_clock_expanded > $::env(CHECK_REPORT_DIR)/${level}_${mode}_${corner}_hold.rpt
+report_parasitic_annotation > $::env(CHECK_REPORT_DIR)/${level}_${mode}_${corner}_annotation.rpt
 
 set out [open $::env(CHECK_FIGURES) w]
 puts $out "setup_slack_${mode}_${corner}_ns [format %.6f [expr {[sta::time_ui_sta [worst_slack -max]] * 1e9}]]"
 puts $out "hold_slack_${mode}_${corner}_ns [format %.6f [expr {[sta::time_ui_sta [worst_slack -min]] * 1e9}]]"
 close $out
-puts "DONE $mode $corner"
+puts "DONE $level $mode $corner"
