@@ -60,7 +60,7 @@ $(HANDOFF_LIBERTY)/stamp:
 # constraints. See scripts/handoff/mean_arrival.tcl for how they differ from
 # the committed constraints, which sign-off reads and which stay as they are.
 HANDOFF_SDC := $(BUILD)/handoff_sdc
-HANDOFF_SDC_THREADS := 2
+HANDOFF_SDC_THREADS := 1
 HANDOFF_SDC_LEVELS := lpm_tile castlebar_lpm
 sdc_def_lpm_tile = $(TILE_BUILD)/final.def
 sdc_lefs_lpm_tile = $(EXTRACT_LEFS)
