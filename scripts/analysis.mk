@@ -170,6 +170,31 @@ $(IR_MAPS): doc/images/ir_flat_%.png: scripts/ir/ir_map.py $(ANALYSIS)/ir_flat/f
 	  --blocks $(ANALYSIS)/ir_flat/flat_blocks.tsv --out $@ \
 	  $(foreach case,bank0 bank1,$(ANALYSIS)/ir_flat/flat_$(case)_$*_x$(IR_SCALE).csv)
 
+# share of each SRAM in the flat drop
+# Every SRAM that draws in either bank case is solved alone on the flat view,
+# and the difference between the cases is rebuilt from those solves at every
+# node. Voltages are written to 1 uV, so a difference rebuilt from six files
+# can miss by a few uV, and the limit is 0.01 mV. It reads the flat analysis's
+# results, so flat-ir comes first.
+IR_FLAT = $(ANALYSIS)/ir_flat
+IR_BANKS = $(ANALYSIS)/ir_banks
+IR_BANKS_ERROR_MV := 0.01
+.PHONY: ir-banks
+ir-banks:
+	@rm -rf $(IR_BANKS)
+	@mkdir -p $(IR_BANKS)
+	IR_DEF=$(IR_FLAT)/flat.def IR_POWER="$(IR_SRAM_POWER) $(IR_FLAT)/sram_power_bank1.tsv" \
+	  IR_BANKS_OUT=$(abspath $(IR_BANKS)) IR_LIBS="$(TYPICAL_LIBS)" IR_LEFS="$(IR_LEFS)" \
+	  IR_LAYER_RC=flow/scripts/top_layer_rc.tcl IR_SUPPLY_V=$(IR_SUPPLY_V) FLOW_HOME=$(FLOW_HOME) \
+	  $(ANALYSIS_RUN) scripts/ir/sram_alone.tcl > $(IR_BANKS)/alone.log 2>&1 \
+	  || { grep -h '^FAIL' $(IR_BANKS)/alone.log || tail -5 $(IR_BANKS)/alone.log; exit 1; }
+	python3 scripts/ir/ir_banks.py \
+	  --case bank0 $(IR_FLAT)/flat_bank0.rpt $(IR_SRAM_POWER) \
+	  --case bank1 $(IR_FLAT)/flat_bank1.rpt $(IR_FLAT)/sram_power_bank1.tsv \
+	  --alone $(IR_BANKS)/alone.tsv --blocks $(IR_FLAT)/flat_blocks.tsv --def $(IR_FLAT)/flat.def \
+	  --supply $(IR_SUPPLY_V) --scale $(IR_SCALE) --reference-scale $(IR_REFERENCE_SCALE) \
+	  --error-limit-mv $(IR_BANKS_ERROR_MV) --out $(IR_BANKS)/banks.rpt
+
 # virus power account
 # One table of the slice's power in the virus window, from the sign-off runs
 # and the SRAM access count, against which every analysis's load is compared.
