@@ -214,7 +214,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_TOP_JOBS ?= 10
 SIGNOFF_BESIDE := tile-figures top-figures tile-layout-check flat-timing scan-shift signoff-equivalence \
   readme-picture handoff-picture handoff-sdc
-SIGNOFF_AFTER := targets flat-ir ir-maps tile-ir virus-power power-runs power-windows handoff handoff-check \
+SIGNOFF_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs power-windows handoff handoff-check \
   handoff-check-test
 define signoff_run
 	signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/$(1)/signoff_full $(SIGNOFF_FLAGS) \
