@@ -381,10 +381,59 @@ produced that figure. Runs with a record of their own are linked below the table
      - 0
      - 3,207.8 / 1,456.3
      - SIGNOFF PASS at both levels, commit 1674cc6
+   * - H03
+     - both
+     - hand-off constraints, integrator's check on the S01 build
+     - +59.7 / +77.4
+     - 0
+     - +14.9 / +9.2
+     - -
+     - -
+     - -
+     - 16 of 16 figures equal sign-off's; was 1.14 ps off at FF
+   * - F11
+     - both
+     - ECO stage on sign-off's extraction, rebuild
+     - +60.5 / +71.0
+     - 0
+     - +14.9 / +9.1
+     - -
+     - -
+     - -
+     - ECO's one-corner figures equal sign-off timing of the same layouts
 
 Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
 ``T10_tile_signoff.rst`` (T10, M01),
 ``P03_top_route.rst`` (P02 to P04), ``P05_top_clock.rst``, ``P06_top_signoff.rst``,
 ``P07_top_signoff.rst`` (P07, P08),
-``F01_slice_analyses.rst`` (F01 to F05), ``F06_flow_merge.rst``, ``E01_final_equivalence.rst``, ``F09_ir_banks.rst``, ``H01_handoff_views.rst``, ``T11_scan_restitch.rst`` (T11, P09), ``H02_open_abstract.rst``, ``M02_bench_tests.rst``, ``F07_power_accounts.rst``, ``F08_power_windows.rst``, ``F10_slice_windows.rst``, ``S01_closing_run.rst``.
+``F01_slice_analyses.rst`` (F01 to F05), ``F06_flow_merge.rst``, ``E01_final_equivalence.rst``, ``F09_ir_banks.rst``, ``H01_handoff_views.rst``, ``T11_scan_restitch.rst`` (T11, P09), ``H02_open_abstract.rst``, ``M02_bench_tests.rst``, ``F07_power_accounts.rst``, ``F08_power_windows.rst``, ``F10_slice_windows.rst``, ``S01_closing_run.rst``, ``H03_handoff_constraints.rst``,
+``F11_eco_extraction.rst``.
+
+Releases
+--------
+
+A release names the commit its layouts were built from and the commit of its
+documents. Later commits up to the documents' commit change only documents, run
+records, recorded figures, generated pictures and the list of pending items. A git
+tag may mark a release too, but these commits are the reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 11 15 8 18 18 22
+
+   * - Release
+     - Layouts from
+     - Documents at
+     - Closing run
+     - Sign-off, tile / top
+     - Release bars, tile / top
+     - Open at the release
+   * - 1.0
+     - 1674cc6
+     - 110d935
+     - S01
+     - PASS, 27 passed / PASS, 29 passed
+     - PASS, 28 passed / PASS, 30 passed
+     - the hand-off check (1.14 ps over its tolerance at FF), so ``make signoff``
+       exited 2; the ECO stage timed on the router's extraction
