@@ -54,14 +54,23 @@ figures of these notes.
      - ``<level>_slow.spef``, ``_fast.spef``, ``_typical.spef``
      - extraction of the routed level with via resistance
    * - SDC
-     - ``<level>_func.sdc``, ``<level>_shift.sdc``, ``<level>_common.sdc``
-     - the constraints of each mode, which source the common file beside them
+     - ``<level>_<mode>_<corner>.sdc``, twelve files
+     - the constraints of one mode at one corner, as plain SDC
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the
 same extraction. It is made from the routed DEF in OpenROAD, with each via's
 resistance from the platform's RC settings. The layout flow's views and the hand-off
 use the same files, so the tile's Liberty views, with which the top was laid out and
 signed off, are timed on that extraction as well.
+
+The hand-off constraints are written by OpenSTA from a session that reads what the
+sign-off timing of that mode and corner reads: the routed layout, the corner's SPEF
+and the project's constraints. They hold no variable, loop or call of another file.
+Each port budget names as ``-reference_pin`` the register clock pin that sign-off
+takes as the mean clock arrival of the level (section "Port budgets"). That register
+differs between corners, so each corner has its own files. The ``typical`` files
+serve power and IR analysis. Times are in ps and capacitances in fF, as in the kit's
+Liberty.
 
 The top's Liberty views are written from its functional constraints without the
 driving cells, because a driving cell on a clock port would be counted into every arc.
@@ -464,10 +473,11 @@ against 80 ps within a tile and 100 ps across the slice.
 Port budgets
 ============
 
-A port delay counts from the mean clock arrival at the registers of its level,
-which the constraints take from the sign-off command's SDC helper. The integrator's
-timer must therefore load that helper, or replace each ``at_mean_arrival`` by the
-clock and reference pin that it returns. All inputs are driven by
+A port delay counts from the mean clock arrival at the registers of its level. The
+hand-off constraints give it as the clock pin of the register nearest that mean at
+the corner, with ``-reference_pin``, so the integrator's timer reads them as they
+are. At the top the mean is taken over the top's own 1,606 registers of ``clk``
+and 92 of ``reg_clk``. The tiles and SRAMs are blocks and do not count. All inputs are driven by
 ``BUFx4_ASAP7_75t_L``. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both
 clocks in both modes.
 
@@ -628,7 +638,8 @@ therefore an estimate on a typical-only model.
 The kit's clock gates (``ICGx*``) pass the clock in their Liberty only under a
 condition on their enables. With ``scan_en`` held at 1 in mode ``shift``, OpenSTA
 then leaves the gated flops untimed. An integrator's session must read the
-sequential libraries without that condition, as the timing check below does.
+sequential libraries without that condition (``when : "(ENA) + (!ENA * SE)";``), as
+the hand-off constraints' session and the timing check below do.
 
 Timing check of the views
 =========================
