@@ -10,14 +10,26 @@ bumps placed over it. Function, ports and the register map are given in the
 Castlebar-LPM specification and the Castlebar-LPM interface specification. These
 notes give what an integrator needs beyond them.
 
-Every figure below comes from the closing run S01. S01 built both levels from a
-clean checkout of commit 1674cc6 with ``make signoff``. The whole sign-off passed at
-the tile and at the top. The run then makes the project's own analyses, collects the
-hand-off views and reads them back as an integrator would. The top's abstract, its
-Liberty views, the manifest and the timing check of the views were made by
-``make handoff handoff-check HANDOFF_RUN=S01`` on the build of S01. The top's
-insertion delays are taken from its routed clock report, not from its Liberty views.
-Sizes, the bump pattern, budgets and corners are fixed by the specification.
+Every figure below comes from the closing run S02. S02 built both levels from a
+clean checkout of commit 50f5b89 with one ``make signoff``, given
+``HANDOFF_RUN=S02``. The whole sign-off passed at the tile and at the top. The same
+run then made the project's own analyses, collected the hand-off views of both levels
+and read them back as an integrator would, and every one of these checks passed. The
+top's insertion delays are taken from its routed clock report, not from its Liberty
+views. Sizes, the bump pattern, budgets and corners are fixed by the specification.
+
+These notes describe release 1.0.1. Against release 1.0 (run S01) the block keeps
+its outline, bump sites, supply pins, tile placement and the tile's pins. The
+following changed:
+
+- The constraints are delivered as plain SDC, one file a mode and corner, which an
+  integrator's timer reads as they are (section "Hand-off views").
+- The tile's ECO stage placed other hold buffers, so the tile's views and the top's
+  whole layout were built again. The top's signal pins are placed by the flow, and
+  211 of its 248 signal pins moved along their edges (section "Pins"). A chip that
+  was routed to the pins of 1.0 must be routed again to those of 1.0.1.
+- The top's timing views, abstract and clock insertion delays changed with the new
+  layout (sections "Clocks" and "Not checked").
 
 Hand-off views
 ==============
@@ -25,11 +37,14 @@ Hand-off views
 ``make handoff`` collects the views of both levels into ``build/handoff`` and writes
 ``build/handoff/manifest.tsv``. The manifest lists each file with its level, kind,
 size, SHA-256 checksum, source, run and commit. The run name is taken from the make
-variable ``HANDOFF_RUN`` and is ``unrecorded`` unless given (``S01`` here), and the
-commit comes from git, marked ``+modified`` when tracked files differ from it. The
-target fails on any missing view, and on any view whose checksum differs from the one
-that a sign-off report recorded for it. ``integration_figures.rpt`` in the same folder holds the
-figures of these notes.
+variable ``HANDOFF_RUN`` and is ``unrecorded`` unless given (``S02`` here). The
+commit comes from git, marked ``+modified`` when tracked files differ from it.
+``make signoff`` records the commit at its start and stamps the hand-off with it,
+because the run rewrites committed pictures and ``runs/signoff.csv`` before it
+collects the views. The manifest of S02 therefore names commit 50f5b890c3cf without
+the mark. The target fails on any missing view, and on any view whose checksum differs
+from the one that a sign-off report recorded for it. ``integration_figures.rpt`` in
+the same folder holds the figures of these notes.
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -54,23 +69,26 @@ figures of these notes.
      - ``<level>_slow.spef``, ``_fast.spef``, ``_typical.spef``
      - extraction of the routed level with via resistance
    * - SDC
-     - ``<level>_<mode>_<corner>.sdc``, twelve files
+     - ``<level>_<mode>_<corner>.sdc``, six files
      - the constraints of one mode at one corner, as plain SDC
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the
 same extraction. It is made from the routed DEF in OpenROAD, with each via's
 resistance from the platform's RC settings. The layout flow's views and the hand-off
 use the same files, so the tile's Liberty views, with which the top was laid out and
-signed off, are timed on that extraction as well.
+signed off, are timed on that extraction as well. The ECO stage of each level judges
+its repairs on the same extraction.
 
-The hand-off constraints are written by OpenSTA from a session that reads what the
-sign-off timing of that mode and corner reads: the routed layout, the corner's SPEF
-and the project's constraints. They hold no variable, loop or call of another file.
-Each port budget names as ``-reference_pin`` the register clock pin that sign-off
-takes as the mean clock arrival of the level (section "Port budgets"). That register
-differs between corners, so each corner has its own files. The ``typical`` files
-serve power and IR analysis. Times are in ps and capacitances in fF, as in the kit's
-Liberty.
+Each level has constraints for modes ``func`` and ``shift`` at corners ``slow``,
+``typical`` and ``fast``. ``make handoff-sdc`` writes them with OpenSTA's
+``write_sdc`` from a session that reads what sign-off's timing of that mode and
+corner reads, in the same order: the routed DEF, the corner's SPEF and then the
+committed constraints of the mode. They hold no variable, loop or call of another
+file, and need nothing of the sign-off command. Each port budget names as
+``-reference_pin`` the register clock pin that sign-off takes as the mean clock
+arrival of the level (section "Port budgets"). That register differs between
+corners, so each corner has its own files. The ``typical`` files serve power and IR
+analysis. Times are in ps and capacitances in fF, as in the kit's Liberty.
 
 The top's Liberty views are written from its functional constraints without the
 driving cells, because a driving cell on a clock port would be counted into every arc.
@@ -143,22 +161,22 @@ width, and 0.084 um deep from the die edge.
      - 1
      - west
      - M4
-     - y = 96.108
+     - y = 97.740
    * - ``rst_n``
      - 1
      - west
      - M4
-     - y = 87.372
+     - y = 77.772
    * - ``key_valid``
      - 1
      - west
      - M4
-     - y = 80.652
+     - y = 80.844
    * - ``key_tag``
      - 12
      - west
      - M4
-     - y = 78.732 to 82.092
+     - y = 80.076 to 82.092
    * - ``key_addr``
      - 32
      - west
@@ -173,62 +191,62 @@ width, and 0.084 um deep from the die edge.
      - 12
      - east
      - M4
-     - y = 80.652 to 83.340
+     - y = 79.884 to 84.108
    * - ``res_hit``
      - 1
      - east
      - M4
-     - y = 84.684
+     - y = 86.604
    * - ``res_index``
      - 9
      - east
      - M4
-     - y = 122.124 to 123.276
+     - y = 122.700 to 123.852
    * - ``res_nexthop``
      - 56
      - east
      - M4
-     - y = 82.092 to 102.060
+     - y = 85.356 to 101.196
    * - ``reg_clk``
      - 1
      - south
      - M5
-     - x = 268.716
+     - x = 268.620
    * - ``reg_rst_n``
      - 1
      - south
      - M5
-     - x = 269.484
+     - x = 269.292
    * - ``rp_req``, ``rp_we``
      - 1 each
      - south
      - M5
-     - x = 270.636, 267.756
+     - x = 267.852, 264.684
    * - ``rp_addr``
      - 16
      - south
      - M5
-     - x = 269.676 to 272.748
+     - x = 269.388 to 272.556
    * - ``rp_wdata``
      - 32
      - south
      - M5
-     - x = 267.852 to 272.172
+     - x = 264.780 to 267.756
    * - ``rp_ack``
      - 1
      - south
      - M5
-     - x = 270.732
+     - x = 272.652
    * - ``rp_rdata``
      - 32
      - south
      - M5
-     - x = 220.140 to 223.116
+     - x = 267.948 to 272.748
    * - ``scan_en``
      - 1
      - south
      - M5
-     - x = 247.980
+     - x = 226.476
    * - ``scan_in``
      - 18
      - south
@@ -270,27 +288,27 @@ from x = 1.08 to 90.018 um. The top joins them from its M7 straps.
    * - flat, the whole slice fed at the bumps, 1.2 times the virus power, worse SRAM bank
      - 3%
      - 0.644%
-     - 0.617%
+     - 0.618%
    * - the same at the virus power
      - 2.5%
-     - 0.537%
-     - 0.514%
+     - 0.536%
+     - 0.515%
    * - tile alone with the top's straps, worst of its eight placements, 1.2 times
      - 3%
      - 0.660%
-     - 0.633%
+     - 0.635%
    * - the same at the virus power
      - 2.5%
      - 0.550%
-     - 0.527%
+     - 0.530%
    * - sign-off of the top, fed at the bumps, tiles as blocks
      - 1.5%
-     - 1.087%
-     - 1.016%
+     - 1.086%
+     - 1.014%
    * - sign-off of the tile, fed at its M6 supply pins
      - 1.0%
      - 0.233%
-     - 0.219%
+     - 0.220%
 
 The limit of the requirements is 3% at 1.2 times the virus power. At the measured
 power it is 2.5%, because static drop is linear in current, and the sign-off limits
@@ -308,10 +326,10 @@ with its full power.
      - Power (mW)
      - Source
    * - each tile
-     - 6.635
+     - 6.640
      - tile sign-off
    * - top's standard cells, clock network included
-     - 4.441
+     - 4.381
      - top sign-off
    * - ``u_nh_ram0`` (read in each cycle)
      - 3.994
@@ -320,10 +338,10 @@ with its full power.
      - 5.992
      - estimate
    * - slice, as loaded in the flat analysis
-     - 67.505
+     - 67.485
      - account of the items
    * - slice, as charged by the top's sign-off
-     - 96.169
+     - 96.149
      - top sign-off
 
 The virus window runs from 4,710.770 to 6,474.305 ns of the virus run, 1,984 cycles.
@@ -417,21 +435,21 @@ beside the edge of a top shape may lie within the spacing.
      - 0
      - 982 to 990
    * - ``u_tile4``
+     - 1
+     - 9
+     - 973
+   * - ``u_tile5``
      - 0
      - 8
-     - 974
-   * - ``u_tile5``
-     - 3
-     - 11
-     - 978
+     - 981
    * - ``u_tile6``
-     - 85
-     - 158
-     - 824
+     - 153
+     - 188
+     - 794
    * - ``u_tile7``
-     - 9
-     - 16
-     - 974
+     - 6
+     - 13
+     - 977
 
 Clocks
 ======
@@ -452,22 +470,22 @@ not read for them.
      - TT
      - FF
    * - ``castlebar_lpm`` ``clk``
-     - 399.3 to 439.8
-     - 290.0 to 321.6
-     - 226.1 to 254.1
+     - 351.0 to 381.8
+     - 254.1 to 274.9
+     - 198.2 to 215.0
    * - ``castlebar_lpm`` ``reg_clk``
-     - 208.1 to 213.7
-     - 144.3 to 150.6
-     - 107.7 to 113.8
+     - 196.6 to 201.9
+     - 137.4 to 141.7
+     - 103.6 to 108.1
    * - ``lpm_tile`` ``clk``
      - 180.0 to 230.5
-     - 132.0 to 165.3
+     - 131.9 to 165.3
      - 102.3 to 128.8
 
 The top's tree drives each tile's ``clk`` pin early by the tile's insertion delay, so
-the mean register arrivals of a tile and of the top differ by at most 20.3 ps at SS
-(``u_tile5``, limit 40 ps) in the flat timing of the slice. Clock skew is 40.5 ps
-at the top's registers, 27.8 ps within a tile and 51.5 ps across the slice at SS,
+the mean register arrivals of a tile and of the top differ by at most 25.0 ps at SS
+(``u_tile0``, limit 40 ps) in the flat timing of the slice. Clock skew is 30.8 ps
+at the top's registers, 27.8 ps within a tile and 50.4 ps across the slice at SS,
 against 80 ps within a tile and 100 ps across the slice.
 
 Port budgets
@@ -477,9 +495,9 @@ A port delay counts from the mean clock arrival at the registers of its level. T
 hand-off constraints give it as the clock pin of the register nearest that mean at
 the corner, with ``-reference_pin``, so the integrator's timer reads them as they
 are. At the top the mean is taken over the top's own 1,606 registers of ``clk``
-and 92 of ``reg_clk``. The tiles and SRAMs are blocks and do not count. All inputs are driven by
-``BUFx4_ASAP7_75t_L``. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both
-clocks in both modes.
+and 92 of ``reg_clk``. The tiles and SRAMs are blocks and do not count. All inputs
+are driven by ``BUFx4_ASAP7_75t_L``. Setup uncertainty is 27 ps and hold uncertainty
+8 ps on both clocks in both modes.
 
 .. list-table:: Port budgets of castlebar_lpm
    :header-rows: 1
@@ -552,9 +570,9 @@ synchronizers, bounded by the shorter clock period and without a hold check.
      - not a budget that binds
 
 The tile's budgets belong to the block and are met inside it. Flat timing of the
-whole slice gives a worst setup slack of +74.0 ps at SS and a worst hold slack of
-+9.2 ps at FF in ``func``. The paths that cross a tile's edge keep at least +85.5 ps
-of setup slack at SS and +34.8 ps of hold slack at FF.
+whole slice gives a worst setup slack of +70.6 ps at SS and a worst hold slack of
++9.1 ps at FF in ``func``. The paths that cross a tile's edge keep at least
++100.5 ps of setup slack at SS and +34.9 ps of hold slack at FF.
 
 Resets
 ======
@@ -644,56 +662,95 @@ the hand-off constraints' session and the timing check below do.
 Timing check of the views
 =========================
 
-``make handoff-check`` times the top as an integrator would. For each of SS and FF and
-for each mode it opens a fresh OpenSTA session with the top's hand-off netlist, its
-hand-off SPEF and the constraints of the mode, with every tile timed by its hand-off
-Liberty view and SPEF. It compares the worst setup and hold slacks of these eight
-sessions with the figures of the top's sign-off report, and fails if any differs by
-more than 1 ps or is missing.
+``make handoff-check`` times both levels as an integrator would. For each level, each
+of SS and FF and each mode it opens a fresh OpenSTA session with the level's hand-off
+netlist and SPEF and the hand-off constraints of that mode and corner. At the top
+every tile is timed by the tile's hand-off Liberty view. The sessions read the
+hand-off folder and the kit's libraries and nothing else, the kit's sequential
+libraries as copies made at run time without the clock gates' condition (section
+"Corners and derates"). The check fails a constraint file that sources another file,
+calls the sign-off command's mean-arrival helper, reads an environment variable or
+leaves a port budget without a reference pin. It also fails a session into which the
+constraints bring that helper, or in which a clock stays ideal. It compares the worst
+setup and hold slacks of the eight sessions with the figures of the level's sign-off
+report, and fails if any differs by more than 1 ps or is missing.
 
-In run S01 six of the eight figures equal the sign-off's within 0.71 ps, among them
-the worst setup slack (SS) and the worst hold slack (FF) of both modes, which agree to
-0.01 ps. The setup slack at FF is 1.14 ps apart in both modes, over the tolerance,
-so the check fails. Its worst path at FF is the scan output ``scan_out[4]``, whose
-budget counts from the mean clock arrival at the registers. The views' session sees
-each tile as a timing model, so it probably takes that mean over the top's own
-registers alone, while the sign-off also sees the tiles' registers. This cause was
-not confirmed, and the miss is listed as pending.
+In run S02 all 16 figures equal the sign-off's to 0.01 ps.
 
-.. list-table:: Worst slacks from the hand-off views and from sign-off, run S01 (ps)
+.. list-table:: Worst slacks from the hand-off views and from sign-off, run S02 (ps)
    :header-rows: 1
-   :widths: 16 12 18 18 18 18
+   :widths: 18 10 10 16 16 15 15
 
-   * - Mode
+   * - Level
+     - Mode
      - Corner
      - Setup, views
      - Setup, sign-off
      - Hold, views
      - Hold, sign-off
-   * - ``func``
+   * - ``lpm_tile``
+     - ``func``
      - SS
-     - +77.36
-     - +77.36
-     - +27.15
-     - +27.15
-   * - ``func``
+     - +60.50
+     - +60.50
+     - +39.89
+     - +39.89
+   * - ``lpm_tile``
+     - ``func``
      - FF
-     - +300.05
-     - +301.19
-     - +9.25
-     - +9.25
-   * - ``shift``
+     - +155.88
+     - +155.88
+     - +14.91
+     - +14.91
+   * - ``lpm_tile``
+     - ``shift``
      - SS
-     - +7,588.91
-     - +7,588.21
-     - +27.15
-     - +27.15
-   * - ``shift``
+     - +7,754.56
+     - +7,754.56
+     - +39.89
+     - +39.89
+   * - ``lpm_tile``
+     - ``shift``
      - FF
-     - +7,768.45
-     - +7,767.31
-     - +9.25
-     - +9.25
+     - +7,860.96
+     - +7,860.96
+     - +14.91
+     - +14.91
+   * - ``castlebar_lpm``
+     - ``func``
+     - SS
+     - +70.95
+     - +70.95
+     - +18.97
+     - +18.97
+   * - ``castlebar_lpm``
+     - ``func``
+     - FF
+     - +287.09
+     - +287.09
+     - +9.05
+     - +9.05
+   * - ``castlebar_lpm``
+     - ``shift``
+     - SS
+     - +7,582.26
+     - +7,582.26
+     - +18.97
+     - +18.97
+   * - ``castlebar_lpm``
+     - ``shift``
+     - FF
+     - +7,782.97
+     - +7,782.97
+     - +9.05
+     - +9.05
+
+``make handoff-check-test`` shows that the check fails on constraints that need the
+helper. It runs the check of the top on a copy of the hand-off folder whose constraint
+files are the committed constraints of the top under the hand-off names. In run S02
+the check failed on that copy, as it must: the file check refused each file because it
+sources another one, and each of the four sessions stopped because its constraints
+brought in the helper.
 
 What the integrator must keep
 =============================
@@ -719,13 +776,16 @@ What the integrator must keep
 Not checked
 ===========
 
-The hand-off check of run S01 failed on the setup slack at FF, by 1.14 ps (section
-"Timing check of the views"). The top's insertion delays were not read from its
-Liberty views. The manifest marks the commit as modified, because ``make signoff``
-rewrites the committed pictures and ``runs/signoff.csv`` before it collects the views.
+The timing check compares SS and FF only. The ``typical`` hand-off constraints are
+written in the same way, but their timing was not compared with the sign-off's TT
+figures. The top's Liberty views are written by the router from the committed
+constraints, which find the mean clock arrival at run time, and the router's form of
+that search chooses another reference register than sign-off's (run H03). Their arcs
+were compared neither with the block's timing nor with the paths of the hand-off
+constraints, and the top's insertion delays were not read from them.
 
-In run S01 the abstract's check passed. It leaves 298 to 383 of each tile's M6 band
-tracks open (``u_tile6``, over the register port's wiring, keeps 298) and 746 to 912
+In run S02 the abstract's check passed. It leaves 230 to 383 of each tile's M6 band
+tracks open (``u_tile6``, over the register port's wiring, keeps 230) and 716 to 912
 of the 1,424 M7 tracks over each tile (``u_tile6`` again the fewest).
 
 The open abstract is checked only by the project's own script against the routed
@@ -737,7 +797,6 @@ not by the end-of-line spacing of 40 nm that the technology LEF gives for M6 and
 The abstract has no obstructions on the cut layers, so a chip via in an open area is
 kept from the top's vias only by the metal obstructions around them.
 
-The timing models of the top were not compared with the block's timing. Apart from
-the hand-off check in OpenSTA, the views were not read into any tool of a chip flow.
-The SRAM power and every timing figure through an SRAM rest on abstract,
+Apart from the timing check in OpenSTA, the views were not read into any tool of a
+chip flow. The SRAM power and every timing figure through an SRAM rest on abstract,
 typical-only SRAM views and are estimates.

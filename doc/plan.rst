@@ -593,14 +593,14 @@ may not.
    :width: 800
 
    VDD drop of the flat analysis at 1.2 times the virus power, in its worse bank
-   case, from run S01 (``make flat-ir ir-maps``).
+   case, from run S02 (``make flat-ir ir-maps``).
 
 .. figure:: images/ir_flat_VSS.png
    :alt: static drop of VSS over the slice, eight tiles around the spine
    :width: 800
 
    VSS drop of the flat analysis at 1.2 times the virus power, in its worse bank
-   case, from run S01.
+   case, from run S02.
 
 SRAM power
 ----------

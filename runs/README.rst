@@ -401,6 +401,16 @@ produced that figure. Runs with a record of their own are linked below the table
      - -
      - -
      - ECO's one-corner figures equal sign-off timing of the same layouts
+   * - S02
+     - both
+     - make signoff from a clean checkout
+     - +60.5 / +71.0
+     - 0
+     - +14.9 / +9.1
+     - 0 / 3
+     - 0
+     - 3,209.9 / 1,431.2
+     - SIGNOFF PASS at both levels and every check, exit 0, commit 50f5b89
 
 Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
@@ -408,7 +418,7 @@ Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04
 ``P03_top_route.rst`` (P02 to P04), ``P05_top_clock.rst``, ``P06_top_signoff.rst``,
 ``P07_top_signoff.rst`` (P07, P08),
 ``F01_slice_analyses.rst`` (F01 to F05), ``F06_flow_merge.rst``, ``E01_final_equivalence.rst``, ``F09_ir_banks.rst``, ``H01_handoff_views.rst``, ``T11_scan_restitch.rst`` (T11, P09), ``H02_open_abstract.rst``, ``M02_bench_tests.rst``, ``F07_power_accounts.rst``, ``F08_power_windows.rst``, ``F10_slice_windows.rst``, ``S01_closing_run.rst``, ``H03_handoff_constraints.rst``,
-``F11_eco_extraction.rst``.
+``F11_eco_extraction.rst``, ``S02_closing_run.rst``.
 
 Releases
 --------

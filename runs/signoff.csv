@@ -5,34 +5,34 @@ castlebar_lpm,bench_virus_setup_cycles,5275
 castlebar_lpm,bench_virus_total_cycles,7412
 castlebar_lpm,bench_virus_window_end_ns,6474.31
 castlebar_lpm,bench_virus_window_start_ns,4710.77
-castlebar_lpm,cell_area_um2,1456.31
+castlebar_lpm,cell_area_um2,1431.22
 castlebar_lpm,core_area_um2,21166.8
 castlebar_lpm,die_area_um2,80000
 castlebar_lpm,excepted_endpoints,360
 castlebar_lpm,exceptions,13
-castlebar_lpm,hold_slack_ns,0.009247
+castlebar_lpm,hold_slack_ns,0.009054
 castlebar_lpm,max_delays_ns,10.889
 castlebar_lpm,period_ns,0.889
-castlebar_lpm,power_mw,96.1693
-castlebar_lpm,setup_slack_ns,0.077361
-castlebar_lpm,synth_cells,5002
+castlebar_lpm,power_mw,96.1494
+castlebar_lpm,setup_slack_ns,0.070953
+castlebar_lpm,synth_cells,5013
 castlebar_lpm,timed_endpoints,9232
-castlebar_lpm,wire_length_um,163354
+castlebar_lpm,wire_length_um,160203
 lpm_tile,bench_latency_cycles,17
 lpm_tile,bench_lookups_per_cycle_pct,100
 lpm_tile,bench_virus_setup_cycles,5275
 lpm_tile,bench_virus_total_cycles,7412
 lpm_tile,bench_virus_window_end_ns,6474.31
 lpm_tile,bench_virus_window_start_ns,4710.77
-lpm_tile,cell_area_um2,3207.85
+lpm_tile,cell_area_um2,3209.89
 lpm_tile,core_area_um2,6291.47
 lpm_tile,die_area_um2,6643.01
 lpm_tile,excepted_endpoints,0
 lpm_tile,exceptions,1
 lpm_tile,hold_slack_ns,0.014906
 lpm_tile,period_ns,0.889
-lpm_tile,power_mw,6.63466
-lpm_tile,setup_slack_ns,0.05969
+lpm_tile,power_mw,6.6397
+lpm_tile,setup_slack_ns,0.060496
 lpm_tile,synth_cells,14542
 lpm_tile,timed_endpoints,20374
-lpm_tile,wire_length_um,112161
+lpm_tile,wire_length_um,112180
