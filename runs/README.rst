@@ -426,7 +426,10 @@ Releases
 A release names the commit its layouts were built from and the commit of its
 documents. Later commits up to the documents' commit change only documents, run
 records, recorded figures, generated pictures and the list of pending items. A git
-tag may mark a release too, but these commits are the reference.
+tag may mark a release too, but these commits are the reference. Items open at every
+release so far (sign-off DRC on sampled windows, typical-only SRAM views, the two
+top mutant survivors) stand in the README's list of what was not checked and are
+not repeated below.
 
 .. list-table::
    :header-rows: 1
@@ -447,3 +450,13 @@ tag may mark a release too, but these commits are the reference.
      - PASS, 28 passed / PASS, 30 passed
      - the hand-off check (1.14 ps over its tolerance at FF), so ``make signoff``
        exited 2; the ECO stage timed on the router's extraction
+   * - 1.0.1
+     - 50f5b89
+     - the commit that adds this row, after cf6d8fd
+     - S02
+     - PASS, 27 passed / PASS, 29 passed
+     - PASS, 28 passed / PASS, 30 passed
+     - none in ``signoff/pending``; the top's pins moved against 1.0 and no pin table
+       holds them; the ECO's repair session times the tile's port budgets against
+       another register than sign-off; the typical-corner hand-off constraints are
+       not compared
