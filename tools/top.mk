@@ -1,5 +1,11 @@
+# ECO=name points the top's targets at that ECO's build and patched sources
+ifeq ($(ECO),)
 TOP_BUILD := $(BUILD)/castlebar_lpm
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
+else
+TOP_BUILD := $(BUILD)/$(ECO)
+TOP_RTL = $(sort $(wildcard $(TOP_BUILD)/src/rtl/*.sv))
+endif
 TOP_SDC := constraints/castlebar_lpm_func.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/castlebar_lpm_common.sdc
 TOP_FLOW_SDC := flow/castlebar_lpm/castlebar_lpm_flow.sdc
@@ -44,6 +50,8 @@ top-picture: $(TOP_BUILD)/castlebar_lpm.png
 $(TOP_BUILD)/synth.stamp: FORCE
 	$(call content_stamp,$(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl $(TOP_MACRO_LIBS),$(SLOW_LIBS))
 
+# the frozen top's stages, which an ECO's build never runs
+ifeq ($(ECO),)
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v $(TILE_VIEWS)/lpm_tile.lef FORCE
 	$(call content_stamp,$< $(TILE_VIEWS)/lpm_tile.lef $(TILE_VIEWS)/lpm_tile_slow.lib $(TOP_SDC_FILES) \
 	  $(TOP_FLOW_SDC) $(TOP_CONFIG) $(TOP_FLOORPLAN_SCRIPTS),)
@@ -66,15 +74,6 @@ $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_2_route.odb FORCE
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_3_eco.odb FORCE
 	$(call content_stamp,$< $(TOP_BUILD)/eco.stamp $(TOP_CONFIG) $(TILE_VIEWS)/lpm_tile.gds,)
-
-# synthesis, with the tile as a black box timed by its own view
-$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp $(TILE_VIEWS)/lpm_tile.lef
-	rm -rf $(TOP_BUILD)/stages
-	SYNTH_SOURCES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_LIBS="$(SLOW_LIBS) $(TOP_MACRO_LIBS)" \
-	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS= SYNTH_BLACKBOXES=lpm_tile SYNTH_KEEP_NETS= \
-	  $(SYNTH) tools/synth.tcl castlebar_lpm $(TOP_BUILD) > $(TOP_BUILD)/synth.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
-	grep FLOW-040 $(TOP_BUILD)/synth.log
 
 # floorplan: scan swap, tiles and SRAMs, grid, bumps and pins
 # The flow reads the constraints through a file of its own, which sources them
@@ -161,6 +160,17 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/final.stamp
 	cp $(TOP_RESULTS)/6_final.odb $@
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds: $(TOP_BUILD)/6_final.odb
+endif
+
+# synthesis, with the tile as a black box timed by its own view
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp $(TILE_VIEWS)/lpm_tile.lef
+	rm -rf $(TOP_BUILD)/stages
+	SYNTH_SOURCES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_LIBS="$(SLOW_LIBS) $(TOP_MACRO_LIBS)" \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS= SYNTH_BLACKBOXES=lpm_tile SYNTH_KEEP_NETS= \
+	  $(SYNTH) tools/synth.tcl castlebar_lpm $(TOP_BUILD) > $(TOP_BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
+	grep FLOW-040 $(TOP_BUILD)/synth.log
+
 
 # hand-off views of the routed top: GDS, netlist, constraints and the
 # extracted parasitics of each corner, one session a corner
@@ -239,7 +249,7 @@ TOP_EQCHECK_JOBS := $(TOP_FINAL_EQCHECK)/pass $(TOP_SYNTH_EQCHECK)/pass
 $(TOP_EQCHECK_JOBS): private EQ_TOP = castlebar_lpm
 $(TOP_EQCHECK_JOBS): private EQ_LIBS = $(SLOW_LIBS) $(TOP_MACRO_LIBS)
 $(TOP_EQCHECK_JOBS): private EQ_REF_OPTIONS =
-$(TOP_EQCHECK_JOBS): private EQ_RTL = $(filter-out rtl/lpm_tile%,$(TOP_RTL))
+$(TOP_EQCHECK_JOBS): private EQ_RTL = $(foreach file,$(TOP_RTL),$(if $(findstring /lpm_tile,$(file)),,$(file)))
 $(TOP_EQCHECK_JOBS): private EQ_STAGES = $(TOP_BUILD)/stages
 $(TOP_EQCHECK_JOBS): private EQ_CLOCKS = clk reg_clk
 $(TOP_EQCHECK_JOBS): private EQ_CONTROL_RULE = off
