@@ -195,6 +195,8 @@ $(TILE_BUILD)/lpm_tile.png: $(TILE_BUILD)/final.def flow/scripts/save_image.tcl
 include tools/tools.mk
 include tools/top.mk
 include tools/sim.mk
+include scripts/eco.mk
+include tools/eco.mk
 include scripts/analysis.mk
 include scripts/checks.mk
 include scripts/handoff.mk
