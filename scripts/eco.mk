@@ -22,3 +22,27 @@ $(ECO1_BUILD)/source.stamp: FORCE
 	rsync -r --checksum --delete $(ECO1_BUILD)/src.new/ $(ECO1_SOURCE)/
 	rm -rf $(ECO1_BUILD)/src.new
 	$(call content_stamp,$(shell find $(ECO1_COPIED) -type f | sort) $(ECO1_PATCHES),)
+
+# release 1.0.1 rebuilt unchanged: layouts, netlists and views of both levels
+# against the release's digests, which scripts/eco/release_digest.py wrote from
+# the S02 build
+.PHONY: release-check release-digest-test eco1-netlist-check eco1-netlist-test
+release-check:
+	mkdir -p $(ECO1_BUILD)
+	python3 scripts/eco/release_digest.py --build $(BUILD) --list $(ECO1_DIR)/release_1.0.1.digest \
+	  > $(ECO1_BUILD)/release_check.rpt; status=$$?; tail -1 $(ECO1_BUILD)/release_check.rpt; \
+	  grep -v '^same' $(ECO1_BUILD)/release_check.rpt | head -20; exit $$status
+
+release-digest-test:
+	bash tests/release_digest/run.sh
+
+# the ECO's footprint in the netlist: only eco1_* cells added, nothing removed
+# or swapped, and exactly the 64 count registers' D pins moved to a new net
+ECO1_CHANGED_PINS := u_counters.g_bank[[]?[]].history1_count[[]*[]]$$_DFF_P_/D
+eco1-netlist-check:
+	python3 scripts/eco/netlist_diff.py $(ECO1_FROZEN)/6_final.v $(ECO1_BUILD)/6_final.v --added 'eco1_*' \
+	  --changed '$(ECO1_CHANGED_PINS)' --expect-changed 64 > $(ECO1_BUILD)/netlist_diff.rpt; \
+	  status=$$?; cat $(ECO1_BUILD)/netlist_diff.rpt; exit $$status
+
+eco1-netlist-test:
+	bash tests/eco_netlist/run.sh
