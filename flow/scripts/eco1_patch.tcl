@@ -139,8 +139,9 @@ proc new_cell {name master_name x y} {
   return $inst
 }
 
+# Verilog keeps instances and nets in one name space, so new nets end in _n.
 proc new_net {name} {
-  return [odb::dbNet_create $::block $name]
+  return [odb::dbNet_create $::block ${name}_n]
 }
 
 proc pin_net {inst pin} {
