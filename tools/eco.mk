@@ -64,3 +64,44 @@ $(ECO1_BUILD)/6_final.odb: $(ECO1_BUILD)/final.stamp
 	cp $(ECO1_RESULTS)/6_final.odb $@
 
 $(ECO1_BUILD)/final.def $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/6_final.v: $(ECO1_BUILD)/6_final.odb
+
+# equivalence of the ECO's final netlist with the resynthesized patched RTL,
+# netlist against netlist and with no hints, since the final netlist descends
+# from 1.0.1's synthesis; the resynthesized netlist is proved against the
+# patched RTL by top-synth-equivalence with ECO set
+ECO1_NETLIST_EQCHECK := $(ECO1_BUILD)/netlist_equivalence
+.PHONY: eco1-netlist-equivalence
+eco1-netlist-equivalence: $(ECO1_NETLIST_EQCHECK)/pass
+$(ECO1_NETLIST_EQCHECK)/pass: private EQ_TOP = castlebar_lpm
+$(ECO1_NETLIST_EQCHECK)/pass: private EQ_LIBS = $(SLOW_LIBS) $(TOP_MACRO_LIBS)
+$(ECO1_NETLIST_EQCHECK)/pass: private EQ_REF_OPTIONS =
+$(ECO1_NETLIST_EQCHECK)/pass: private EQ_RTL = $(ECO1_BUILD)/synth.v
+$(ECO1_NETLIST_EQCHECK)/pass: private EQ_STAGES =
+$(ECO1_NETLIST_EQCHECK)/pass: private EQ_CLOCKS = clk reg_clk
+$(ECO1_NETLIST_EQCHECK)/pass: private EQ_CONTROL_RULE = off
+$(ECO1_NETLIST_EQCHECK)/pass: private EQ_NETLIST = $(ECO1_BUILD)/6_final.v
+$(ECO1_NETLIST_EQCHECK)/pass: $(ECO1_BUILD)/6_final.odb $(ECO1_BUILD)/synth.v $(EQCHECK_SCRIPTS)
+	$(run_equivalence)
+
+# the same proof must fail with 1.0.1's wrapping netlist in place of the ECO's
+ECO1_EQUIVALENCE_TEST := $(ECO1_BUILD)/netlist_equivalence_test
+.PHONY: eco1-equivalence-test
+$(ECO1_EQUIVALENCE_TEST)/pass: private EQ_TOP = castlebar_lpm
+$(ECO1_EQUIVALENCE_TEST)/pass: private EQ_LIBS = $(SLOW_LIBS) $(TOP_MACRO_LIBS)
+$(ECO1_EQUIVALENCE_TEST)/pass: private EQ_REF_OPTIONS =
+$(ECO1_EQUIVALENCE_TEST)/pass: private EQ_RTL = $(ECO1_BUILD)/synth.v
+$(ECO1_EQUIVALENCE_TEST)/pass: private EQ_STAGES =
+$(ECO1_EQUIVALENCE_TEST)/pass: private EQ_CLOCKS = clk reg_clk
+$(ECO1_EQUIVALENCE_TEST)/pass: private EQ_CONTROL_RULE = off
+$(ECO1_EQUIVALENCE_TEST)/pass: private EQ_NETLIST = $(ECO1_FROZEN)/6_final.v
+$(ECO1_EQUIVALENCE_TEST)/pass: FORCE
+	$(run_equivalence)
+
+eco1-equivalence-test:
+	rm -rf $(ECO1_EQUIVALENCE_TEST)
+	if $(MAKE) --no-print-directory $(ECO1_EQUIVALENCE_TEST)/pass > $(ECO1_BUILD)/netlist_equivalence_test.log 2>&1; then \
+	  echo "the frozen netlist passed the ECO's proof"; exit 1; fi
+	test "$$(cat $(ECO1_EQUIVALENCE_TEST)/status)" = 1 \
+	  || { echo "the proof ended with status $$(cat $(ECO1_EQUIVALENCE_TEST)/status), not 1 (not equivalent)"; exit 1; }
+	grep -m 3 'Found difference for PO' $(ECO1_EQUIVALENCE_TEST)/run.log
+	echo "the frozen netlist fails the ECO's proof, as it must"
