@@ -46,3 +46,16 @@ eco1-netlist-check:
 
 eco1-netlist-test:
 	bash tests/eco_netlist/run.sh
+
+# picture of the area that the ECO changed, its cells highlighted
+.PHONY: eco1-picture
+ECO1_PICTURE := doc/images/castlebar_lpm_eco1_area.png
+eco1-picture: $(ECO1_PICTURE)
+$(ECO1_PICTURE): $(ECO1_BUILD)/final.def flow/scripts/eco1_picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(ECO1_BUILD)/final.def IMAGE=$(abspath $(ECO1_BUILD))/eco1_area.png \
+	  LEF_FILES="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_128x64.lef $(TILE_VIEWS)/lpm_tile.lef" \
+	  openroad -no_init -gui flow/scripts/eco1_picture.tcl > $(ECO1_BUILD)/eco1_picture.log 2>&1 \
+	  || { tail -5 $(ECO1_BUILD)/eco1_picture.log; exit 1; }
+	grep '^eco1 cells' $(ECO1_BUILD)/eco1_picture.log
+	convert $(ECO1_BUILD)/eco1_area.png -resize 900x -colors 64 -strip $@
