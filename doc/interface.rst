@@ -292,8 +292,9 @@ While ``res_valid`` is 0, ``res_tag``, ``res_hit``, ``res_index`` and
 
 The hit is the lowest matching entry of the lowest tile that has one. An entry
 matches a key K when it is valid and ``((K ^ value) & mask) == 0``. Each hit
-increments counter ``res_index`` by 1, wrapping at 2^32. A miss reads no next-hop
-word and changes no counter.
+increments counter ``res_index`` by 1. From release 1.1 a counter saturates, so a
+hit on a count of 0xFFFFFFFF leaves it at 0xFFFFFFFF. Release 1.0.1 wrapped it to 0.
+A miss reads no next-hop word and changes no counter.
 
 Register map
 ============
@@ -321,13 +322,13 @@ writes. A write to a read-only register is ignored.
    * - 0x0002
      - ``ECC_CORRECTED``
      - R/W
-     - [31:0] lookups whose word had a corrected error, wrapping. A write of any
-       value clears it.
+     - [31:0] lookups whose word had a corrected error, wrapping at 2^32 in
+       every release. A write of any value clears it.
    * - 0x0003
      - ``ECC_UNCORRECTED``
      - R/W
-     - [31:0] lookups whose word had an uncorrectable error, wrapping. A write of
-       any value clears it and ``ECC_LAST_INDEX``.
+     - [31:0] lookups whose word had an uncorrectable error, wrapping at 2^32 in
+       every release. A write of any value clears it and ``ECC_LAST_INDEX``.
    * - 0x0004
      - ``ECC_LAST_INDEX``
      - R

@@ -214,9 +214,15 @@ Hit counters and forwarding
 Counter n (n is the 9-bit index) is half ``n[0]`` of word ``n[7:1]`` in bank ``n[8]``,
 held in ``u_cnt_ram0`` and ``u_cnt_ram1`` (``fakeregfile_128x64``, one read port and
 one write port with a write mask). Half 0 is bits [31:0]. Each hit reads the word at
-K14, captures it at K15, registers the incremented half at K16 (wrapping at 2^32) and
-writes that half alone at K17 through the active-high write mask. Updates of the two
-counters of one word therefore do not disturb each other.
+K14, captures it at K15, registers the incremented half at K16 and writes that half
+alone at K17 through the active-high write mask. Updates of the two counters of one
+word therefore do not disturb each other.
+
+From release 1.1 the increment saturates at 0xFFFFFFFF, where release 1.0.1 wrapped at
+2^32. All ones is detected on the count of each source (the SRAM word and ages 1 to 3
+below) and selected beside the count, and the flag forces only the incremented count
+to all ones. A register write therefore still sets any value. The ECC event counters
+keep wrapping.
 
 An update is visible to a read of the SRAM only four cycles after its own slot.
 Take an operation X in slot t (its K13 edge). X reads at edge t+1 and its write
@@ -688,7 +694,8 @@ The self-checking testbench ``lpm_tb`` has the runs below, within 40 s together.
        the latency figure
    * - ``test=counters``
      - back-to-back sequences A,A and A,B,A and A,B,C,A on one counter, with register
-       reads and writes between hits, and counter wrap
+       reads and writes between hits, and saturation at 0xFFFFFFFF from release 1.1
+       (wrap in 1.0.1)
    * - ``test=idle_bank``
      - register accesses to bank 1 under continuous hits on bank 0, with the bounded
        wait asserted
