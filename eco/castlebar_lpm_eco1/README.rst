@@ -31,8 +31,9 @@ they are, and this folder holds the change as patches against them.
        with the other counter of its word, read between the bursts, with each half
        and each bank as the saturated one. It also saturates from the SRAM and from
        ages 1 to 3, starting at 0xFFFFFFFE and at a written 0xFFFFFFFF, clears a
-       saturated counter with writes of 0 and 5, and increments, for each bit, the
-       count whose only clear bit it is. ``test=counter_race`` starts counter 2
+       saturated counter with writes of 0 and 5, and, for every bit from 1 to 31,
+       increments the count whose only clear bit it is, taken from the SRAM and
+       from each age. ``test=counter_race`` starts counter 2
        near all ones, so that writes of 0 and 5 replace a saturated count, and hits
        take written values of 0xFFFFFFFE and 0xFFFFFFFF at ages 1 to 3. The
        model's vectors run last in ``test=counters``.

@@ -37,7 +37,7 @@
      $readmemh({folder, "counts.hex"}, vector_counts);
      if ($isunknown({vector_counts[0], vector_counts[1], vector_counts[2]})) fail({"unreadable ", folder, "counts.hex"});
      setup_lines = int'(vector_counts[0]);
-@@ -1054,13 +1061,49 @@
+@@ -1054,13 +1061,75 @@
      foreach (indexes[position]) check_counter(indexes[position]);
    endtask
  
@@ -76,14 +76,40 @@
 +    expect_count(full, 32'hFFFF_FFFF, what);
 +  endtask
 +
++  // Hits on a counter that holds one below the count whose only clear bit is high. The first hit
++  // forms that count, and the counts whose only clear bit is high down to low are then each taken at
++  // the given spacing (1 to 3 for that age, 4 for the SRAM). The hits between them come back to back.
++  function automatic void clear_bit_hits(input int index, input int high, input int low, input int spacing,
++                                         ref int burst [$]);
++    logic [31:0] count;
++    count = ~(32'h1 << high) - 32'h1;
++    for (int bit_index = high; bit_index >= low; bit_index--) begin
++      while (count != ~(32'h1 << bit_index)) begin
++        burst.push_back(index);
++        count++;
++      end
++      repeat (spacing - 1) burst.push_back(-1);
++      burst.push_back(index);
++      count++;
++    end
++  endfunction
++
    task automatic test_counters();
 -    int mix [$];
 -    run_vectors("counters");
 +    int          mix [$];
 +    logic [31:0] starts [2] = '{32'hFFFF_FFFE, 32'hFFFF_FFFF};
-+    int          spread [6] = '{0, 256, 1, 257, 2, 3};
-+    int          full;
-+    logic [31:0] start;
++    int          spread [6] = '{0, 256, 1, 2, 257, 3};
++    int          high;
++    int          low;
++    int          spacing;
++    int          index;
++    string       bits;
++    string       source;
++    int          burst [$];
++    int          indexes [$];
++    logic [31:0] finals [$];
++    string       whats [$];
  
      // own sequences on a fresh table, counters of one word (0 and 1), one bank (2, 3) and bank 1
 -    core_reset(8);
@@ -91,7 +117,7 @@
      counter_table();
      hits('{0, 0});
      hits('{1, 1, 1, 1});
-@@ -1073,7 +1116,59 @@
+@@ -1073,7 +1142,57 @@
      hits('{3, -1, 3, -1, -1, 3, -1, -1, -1, 3});
      check_counters('{0, 1, 2, 3, 256, 257});
  
@@ -120,39 +146,37 @@
 +    hits('{257, 257});
 +    expect_count(257, 32'h7, "hits after a write of 5");
 +
-+    // Each bit in turn is the only clear bit of the count that a hit takes, reached from the SRAM or
-+    // at age 1, 2 or 3, and the hit must increment it. Starting one below it at ages 1 to 3 makes
-+    // the earlier hit form it.
-+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-+      full = spread[bit_index % 6];
-+      start = ~(32'h1 << bit_index);
-+      case (bit_index % 4)
-+        0: begin
-+          set_counter(full, start);
-+          hits('{full});
-+        end
-+        1: begin
-+          set_counter(full, start - 32'h1);
-+          hits('{full, full});
-+        end
-+        2: begin
-+          set_counter(full, start - 32'h1);
-+          hits('{full, full ^ 1, full});
-+        end
-+        default: begin
-+          set_counter(full, start - 32'h1);
-+          hits('{full, full ^ 1, full ^ 1, full});
-+        end
-+      endcase
-+      expect_count(full, 32'hFFFF_FFFF << bit_index, $sformatf("one clear bit (%0d)", bit_index));
++    // Every count with one clear bit must increment, from each source. Bits 7 to 1 of a source follow
++    // one another on one counter, each higher bit takes a write of its own, and six counters are
++    // written, hit and read back in each pass. Bit 0 has no case, because its count plus one is all
++    // ones whether or not it saturates.
++    for (int first = 0; first < 100; first += 6) begin
++      burst.delete();
++      indexes.delete();
++      finals.delete();
++      whats.delete();
++      for (int item = first; item < first + 6 && item < 100; item++) begin
++        high = item < 4 ? 7 : 7 + item / 4;
++        low = item < 4 ? 1 : high;
++        spacing = 1 + item % 4;
++        index = spread[item % 6];
++        set_counter(index, ~(32'h1 << high) - 32'h1);
++        clear_bit_hits(index, high, low, spacing, burst);
++        bits = high == low ? $sformatf("bit %0d", low) : $sformatf("bits %0d to %0d", high, low);
++        source = spacing == 4 ? "SRAM" : $sformatf("age %0d", spacing);
++        indexes.push_back(index);
++        finals.push_back(32'hFFFF_FFFF << low);
++        whats.push_back($sformatf("one clear bit (%s, %s)", bits, source));
++      end
++      hits(burst);
++      foreach (indexes[position]) expect_count(indexes[position], finals[position], whats[position]);
 +    end
-+    check_counters('{0, 1, 2, 3, 256, 257});
 +
 +    // register accesses between hits, and saturation where release 1.0.1 wrapped
      set_counter(0, 32'hFFFF_FFFE);
      hits('{0, 0, 0});
      check_counter(0);
-@@ -1098,23 +1193,23 @@
+@@ -1098,23 +1217,23 @@
      check_counter(257);
      drain();
      check_counters('{0, 1, 2, 3, 256, 257});
@@ -183,7 +207,7 @@
      set_counter(2, initial_a);
      set_counter(3, initial_pair);
  
-@@ -1147,28 +1242,33 @@
+@@ -1147,28 +1266,33 @@
      drain();
  
      if (write) begin
