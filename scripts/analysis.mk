@@ -1,4 +1,6 @@
-ANALYSIS := $(BUILD)/analysis
+# an ECO's results go in its own build folder
+ANALYSIS := $(BUILD)$(if $(ECO),/$(ECO))/analysis
+ANALYSIS_DESIGN := designs/$(or $(ECO),castlebar_lpm).json
 ANALYSIS_THREADS := 4
 ANALYSIS_RUN = $(PNR) -exit -no_init -threads $(ANALYSIS_THREADS)
 ANALYSIS_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
@@ -69,7 +71,7 @@ top-estimate:
 # its power per access a cycle over the run's power window.
 SRAM_POWER := $(ANALYSIS)/sram
 sram-power: $(SRAM_POWER)/sram_power.tsv
-$(SRAM_POWER)/sram_power.tsv: designs/castlebar_lpm.json $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
+$(SRAM_POWER)/sram_power.tsv: $(ANALYSIS_DESIGN) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
   scripts/ir/sram_access_probe.sv scripts/ir/sram_power.py
 	rm -rf $(SRAM_POWER)
 	mkdir -p $(SRAM_POWER)
@@ -161,10 +163,12 @@ tile-ir:
 	exit $$fail
 
 # drop maps of the flat analysis, each rail in its worse bank case at the judged load
-IR_MAPS := doc/images/ir_flat_VDD.png doc/images/ir_flat_VSS.png
+# An ECO's maps stay beside its flat analysis, and the documents keep the frozen top's.
+IR_MAPS_DIR := $(if $(ECO),$(ANALYSIS)/ir_flat,doc/images)
+IR_MAPS := $(IR_MAPS_DIR)/ir_flat_VDD.png $(IR_MAPS_DIR)/ir_flat_VSS.png
 .PHONY: ir-maps
 ir-maps: $(IR_MAPS)
-$(IR_MAPS): doc/images/ir_flat_%.png: scripts/ir/ir_map.py $(ANALYSIS)/ir_flat/flat_blocks.tsv \
+$(IR_MAPS): $(IR_MAPS_DIR)/ir_flat_%.png: scripts/ir/ir_map.py $(ANALYSIS)/ir_flat/flat_blocks.tsv \
   $(foreach case,bank0 bank1,$(ANALYSIS)/ir_flat/flat_$(case)_%_x$(IR_SCALE).csv)
 	python3 scripts/ir/ir_map.py --rail $* --supply $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) \
 	  --blocks $(ANALYSIS)/ir_flat/flat_blocks.tsv --out $@ \

@@ -3,13 +3,25 @@
 TILE_BUILD ?= $(BUILD)/lpm_tile
 TOP_BUILD ?= $(BUILD)/castlebar_lpm
 TILE_VIEWS ?= $(TILE_BUILD)/views
-CHECKS_BUILD := $(BUILD)/checks
+CHECKS_BUILD := $(BUILD)$(if $(ECO),/$(ECO))/checks
 CHECKS_THREADS := 4
 CHECKS_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECKS_SRAM_LEFS = $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_128x64.lef
 CHECKS_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+# sources of the bench runs
+# An ECO's runs read its own design description and its patched copies, which
+# the power scripts put in place of the frozen files of the same name.
+ifeq ($(ECO),)
 CHECKS_SRAM_MODELS := tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_128x64.sv
+CHECKS_BENCH_SOURCES = designs/castlebar_lpm.json $(wildcard rtl/*.sv tb/*.sv tb/macros/*.sv)
+else
+CHECKS_SRAM_MODELS = $(SIM_MODELS)
+CHECKS_BENCH_SOURCES = designs/$(ECO).json $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+endif
+CHECKS_BENCH_ENV = $(if $(ECO), POWER_DESIGN=designs/$(ECO).json POWER_SOURCES="$(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)")
+
 CHECKS_CELLS := $(CHECKS_BUILD)/cells/asap7_typical.v
 CHECKS_CLOCK_GATES := $(foreach vt,L R SL,$(foreach drive,1 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC,ICGx$(drive)_ASAP7_75t_$(vt)))
 
@@ -98,10 +110,10 @@ scan-shift-cut: $(CHECKS_BUILD)/scan_cut/pass
 # power of every bench run on the tile's netlist
 POWER_RUNS_FILES := scripts/power_runs/power_runs.py scripts/power_runs/power.tcl scripts/power_runs/saif_main.cpp
 $(CHECKS_BUILD)/power/pass: $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_RUNS_FILES) \
-  designs/castlebar_lpm.json $(wildcard rtl/*.sv tb/*.sv tb/macros/*.sv) $(TILE_SDC_FILES) signoff/lpm_tile.toml
+  $(CHECKS_BENCH_SOURCES) $(TILE_SDC_FILES) signoff/lpm_tile.toml
 	rm -f $@
 	POWER_LEFS="$(abspath $(CHECKS_LEFS))" POWER_LIBS="$(TYPICAL_LIBS)" POWER_SDC=$(abspath $(TILE_SDC)) \
-	  POWER_THREADS=$(CHECKS_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  POWER_THREADS=$(CHECKS_THREADS) FLOW_HOME=$(FLOW_HOME)$(CHECKS_BENCH_ENV) \
 	  python3 scripts/power_runs/power_runs.py $(@D) $(CHECKS_TILE_NETLIST) $(CHECKS_BUILD)/netlists/lpm_tile.def \
 	  $(CHECKS_CELLS)
 	touch $@
@@ -118,9 +130,9 @@ POWER_NETLIST_TILES ?= u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u
 POWER_TOP_TABLE ?= $(TOP_BUILD)/signoff_full/power/instances.tsv
 POWER_TILE_TABLE ?= $(TILE_BUILD)/signoff_full/power/instances.tsv
 $(CHECKS_BUILD)/power_windows/pass: $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_WINDOWS_FILES) \
-  designs/castlebar_lpm.json $(wildcard rtl/*.sv tb/*.sv tb/macros/*.sv)
+  $(CHECKS_BENCH_SOURCES)
 	rm -f $@
-	POWER_THREADS=$(POWER_WINDOWS_THREADS) POWER_NETLIST_TILES="$(POWER_NETLIST_TILES)" \
+	POWER_THREADS=$(POWER_WINDOWS_THREADS) POWER_NETLIST_TILES="$(POWER_NETLIST_TILES)"$(CHECKS_BENCH_ENV) \
 	  python3 scripts/power_runs/power_windows.py $(@D) $(CHECKS_TOP_NETLIST) \
 	  $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_TOP_TABLE) $(POWER_TILE_TABLE)
 	touch $@
@@ -136,8 +148,23 @@ CHECKS_FORCE:
 targets:
 	@mkdir -p $(CHECKS_BUILD)
 	python3 scripts/targets/targets.py --tile $(TILE_BUILD)/reports/final_figures.rpt \
-	  --top $(TOP_BUILD)/reports/final_figures.rpt --flat $(BUILD)/analysis/flat_timing/figures.rpt \
+	  --top $(TOP_BUILD)/reports/final_figures.rpt --flat $(ANALYSIS)/flat_timing/figures.rpt \
 	  > $(CHECKS_BUILD)/targets.rpt; status=$$?; cat $(CHECKS_BUILD)/targets.rpt; exit $$status
 
 targets-test:
 	bash tests/targets/run.sh
+
+# floorplan and scan targets of an ECO's routed top
+# The layout is read where it stands, not named as a prerequisite, so that the
+# check never starts the ECO's stage. The flow's settings find the tile's
+# abstract through TILE_VIEWS.
+ifneq ($(ECO),)
+.PHONY: top-layout-check
+top-layout-check:
+	@test -s $(TOP_BUILD)/final.def || { echo "FAIL missing input $(TOP_BUILD)/final.def"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)
+	TILE_VIEWS=$(abspath $(TILE_VIEWS)) openroad -python -exit scripts/check_layout.py castlebar_lpm \
+	  $(TOP_BUILD)/final.def $(TOP_CONFIG) > $(CHECKS_BUILD)/layout_check.log 2>&1 \
+	  || { grep -E '^FAIL|CHECK' $(CHECKS_BUILD)/layout_check.log; exit 1; }
+	grep -E '^(pass|CHECK)' $(CHECKS_BUILD)/layout_check.log
+endif

@@ -1,6 +1,8 @@
 # hand-off views of both levels, the integrator's timing check and the tile picture
 
-HANDOFF := $(BUILD)/handoff
+# an ECO's hand-off and its checks go in its own build folder
+HANDOFF_ROOT := $(BUILD)$(if $(ECO),/$(ECO))
+HANDOFF := $(HANDOFF_ROOT)/handoff
 HANDOFF_RUN ?= unrecorded
 HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain --untracked-files=no),+modified)
 HANDOFF_TILE_REPORT ?= $(TILE_BUILD)/signoff_full/report.json
@@ -18,7 +20,6 @@ TILE_MODE_SDC := constraints/lpm_tile_func.sdc constraints/lpm_tile_shift.sdc co
 .PHONY: handoff handoff-check handoff-check-test handoff-sdc handoff-sdc-test slice-views handoff-picture abstract-test
 handoff: $(HANDOFF)/manifest.tsv
 slice-views: $(SLICE_VIEWS)/castlebar_lpm.lef
-handoff-picture: doc/images/lpm_tile.png
 
 # abstract and timing views of the routed top, one session a corner
 $(SLICE_VIEWS)/inputs.stamp: FORCE
@@ -47,7 +48,7 @@ abstract-test:
 	bash tests/open_abstract/run.sh
 
 # run-time copies of the kit's sequential libraries, as sign-off's timing reads them
-HANDOFF_LIBERTY := $(BUILD)/handoff_liberty
+HANDOFF_LIBERTY := $(HANDOFF_ROOT)/handoff_liberty
 handoff_libs = $(call gate_free_libs,$(HANDOFF_LIBERTY),$(call CORNER_LIBS,$(1)))
 $(HANDOFF_LIBERTY)/stamp:
 	rm -rf $(@D)
@@ -59,7 +60,7 @@ $(HANDOFF_LIBERTY)/stamp:
 # reads: the routed layout, the corner's parasitics and then the mode's
 # constraints. See scripts/handoff/mean_arrival.tcl for how they differ from
 # the committed constraints, which sign-off reads and which stay as they are.
-HANDOFF_SDC := $(BUILD)/handoff_sdc
+HANDOFF_SDC := $(HANDOFF_ROOT)/handoff_sdc
 HANDOFF_SDC_THREADS := 1
 HANDOFF_SDC_LEVELS := lpm_tile castlebar_lpm
 sdc_def_lpm_tile = $(TILE_BUILD)/final.def
@@ -130,7 +131,7 @@ $(HANDOFF)/manifest.tsv: slice-views handoff-sdc FORCE
 # and no file of the sign-off tool. Its worst slacks must equal the level's
 # sign-off report's within 1 ps. HANDOFF_CHECK_VIEWS names another hand-off
 # folder, for the check's own test.
-HANDOFF_CHECK ?= $(BUILD)/handoff_check
+HANDOFF_CHECK ?= $(HANDOFF_ROOT)/handoff_check
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
 HANDOFF_CHECK_TOLERANCE_NS := 0.001
 HANDOFF_CHECK_LEVELS ?= lpm_tile castlebar_lpm
@@ -162,7 +163,7 @@ handoff-check: $(HANDOFF_LIBERTY)/stamp
 # the integrator's check caught on hand-off constraints that still call the
 # helper: a copy of the hand-off folder whose top constraints are the
 # committed ones, under the hand-off names
-HANDOFF_CHECK_TEST := $(BUILD)/handoff_check_test
+HANDOFF_CHECK_TEST := $(HANDOFF_ROOT)/handoff_check_test
 handoff-check-test:
 	@test -s $(HANDOFF)/manifest.tsv || { echo "FAIL no hand-off folder $(HANDOFF)"; exit 1; }
 	rm -rf $(HANDOFF_CHECK_TEST)
@@ -184,8 +185,11 @@ handoff-check-test:
 	@echo "handoff-check test PASS: the check fails on constraints that call the helper, in the file check and in all 4 sessions"
 
 # picture of the routed tile's M6 for the integration notes, under 150 kB
-HANDOFF_PICTURE := $(BUILD)/handoff_picture
-doc/images/lpm_tile.png: scripts/handoff/tile_picture.tcl FORCE
+# An ECO leaves the tile as it is, and its copy of the picture stays in its build folder.
+HANDOFF_PICTURE := $(HANDOFF_ROOT)/handoff_picture
+TILE_PICTURE := $(if $(ECO),$(HANDOFF_PICTURE),doc/images)/lpm_tile.png
+handoff-picture: $(TILE_PICTURE)
+$(TILE_PICTURE): scripts/handoff/tile_picture.tcl FORCE
 	@test -s $(TILE_BUILD)/final.def || { echo "FAIL missing input $(TILE_BUILD)/final.def"; exit 1; }
 	mkdir -p $(HANDOFF_PICTURE)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_BUILD)/final.def PICTURE=$(abspath $(HANDOFF_PICTURE))/lpm_tile_m6.png \

@@ -37,10 +37,26 @@ def run(command, log, **options):
         return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, **options).returncode
 
 
+def load_design():
+    # An ECO's runs name its patched copies in POWER_SOURCES, and each takes the
+    # place of the file of the same name in the design's description.
+    with open(os.environ.get("POWER_DESIGN", "designs/castlebar_lpm.json")) as handle:
+        design = json.load(handle)
+    copies = {os.path.basename(path): path for path in os.environ.get("POWER_SOURCES", "").split()}
+
+    def placed(paths):
+        return [copies.get(os.path.basename(path), path) for path in paths]
+
+    design["files"] = placed(design["files"])
+    design["bench"]["files"] = placed(design["bench"]["files"])
+    for macro in design["macros"]:
+        macro["model"] = placed(macro["model"])
+    return design
+
+
 def build_bench(build, tile, top_netlist, tile_netlist, cells, sram_probe):
     """One bench with the top's netlist and the tile's netlist in this tile alone."""
-    with open("designs/castlebar_lpm.json") as handle:
-        design = json.load(handle)
+    design = load_design()
     models = [path for macro in design["macros"] for path in macro["model"]]
     os.makedirs(build, exist_ok=True)
     control = os.path.join(build, "trace.vlt")
@@ -256,8 +272,7 @@ def main():
     build = os.path.abspath(build)
     threads = int(os.environ.get("POWER_THREADS", "8"))
     faults = []
-    with open("designs/castlebar_lpm.json") as handle:
-        design = json.load(handle)
+    design = load_design()
     period_ns = design["clocks"][0]["period_ns"]
     workload = "test=virus"
 
