@@ -91,13 +91,26 @@ ci-signoff-tile ci-signoff-top: ci-signoff-%:
 	signoff run signoff/$(if $(filter tile,$*),lpm_tile,castlebar_lpm).toml -j $(SIGNOFF_JOBS) \
 	  --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff_$*
 
+# release 1.1's patched copy: the model's tests there, the tests of the ECO's
+# own checks, and sign-off of its sources and bench; its mutants, coverage and
+# layout need the 1.0.1 build and run in make signoff
+.PHONY: ci-eco ci-signoff-eco
+ci-eco: eco1-source
+	cd $(ECO1_SOURCE) && python3 -m unittest discover -s model -p 'test_*.py' && python3 model/make_cases.py --check
+	bash tests/release_digest/run.sh
+	bash tests/eco_netlist/run.sh
+
+ci-signoff-eco: eco1-source
+	signoff run signoff/$(ECO1).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/signoff_eco1
+
 # content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a stage
-# is redone for a real change and not for a newer file time.
+# is redone for a real change and not for a newer file time. Each make process
+# writes its own temporary file, so that two of them can judge one stamp at once.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 $(TILE_BUILD)/synth.stamp: FORCE
@@ -209,20 +222,27 @@ doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 	convert $< -strip -resize 800x400 $@
 
 # every level from the sources to GDS, its whole sign-off run, then the project's own checks
-# The top's layout runs beside the tile's sign-off, and the checks that read
-# only routed views run beside the top's. The sign-off runs are started
-# directly, not through make, so that no two make processes redo the same
-# content stamps at once. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The top's layout runs beside the tile's sign-off. Release 1.1's ECO is then
+# built on the rebuilt 1.0.1 top, and the sign-off runs of the top and of the
+# ECO go side by side with the checks that read only routed views. The checks
+# that read a sign-off run follow, in two streams for each configuration, since
+# the power of the bench runs takes longest. The sign-off runs are started
+# directly, not through make. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_TOP_JOBS ?= 10
+SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_BESIDE := tile-figures top-figures tile-layout-check flat-timing scan-shift signoff-equivalence \
   readme-picture handoff-picture handoff-sdc
-SIGNOFF_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs power-windows handoff handoff-check \
+SIGNOFF_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs handoff handoff-check \
   handoff-check-test
+SIGNOFF_WINDOWS := power-windows
+SIGNOFF_ECO_OWN := eco1-netlist-check eco1-netlist-equivalence eco1-equivalence-test eco1-picture eco1-bench-test
+SIGNOFF_ECO_BESIDE := top-figures top-layout-check flat-timing scan-shift top-synth-equivalence handoff-sdc
+SIGNOFF_ECO_AFTER := targets flat-ir ir-banks virus-power power-runs handoff handoff-check handoff-check-test
 define signoff_run
 	signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/$(1)/signoff_full $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/$(1)/signoff_full.log 2>&1; echo $$? > $(BUILD)/signoff_$(1).status
 endef
+signoff_commit = HANDOFF_COMMIT=$$(cat $(BUILD)/signoff_commit.txt)
 
 .PHONY: signoff
 signoff:
@@ -233,12 +253,21 @@ signoff:
 	( $(call signoff_run,lpm_tile,$(FLOW_CORES)) ) & \
 	  $(MAKE) top-final top-views; status=$$?; wait; exit $$status
 	tail -12 $(BUILD)/lpm_tile/signoff_full.log
+	$(MAKE) release-check; echo $$? > $(BUILD)/signoff_checks_release.status
+	$(MAKE) eco1-source eco1-final && $(MAKE) ECO=$(ECO1) top-synth top-views; echo $$? > $(BUILD)/signoff_checks_eco_build.status
 	( $(call signoff_run,castlebar_lpm,$(SIGNOFF_TOP_JOBS)) ) & \
-	  $(MAKE) -k $(SIGNOFF_BESIDE) HANDOFF_COMMIT=$$(cat $(BUILD)/signoff_commit.txt); \
-	  echo $$? > $(BUILD)/signoff_checks_beside.status; wait
+	  ( $(call signoff_run,$(ECO1),$(SIGNOFF_TOP_JOBS)) ) & \
+	  $(MAKE) -k $(SIGNOFF_BESIDE) $(signoff_commit); echo $$? > $(BUILD)/signoff_checks_beside.status; \
+	  $(MAKE) -k $(SIGNOFF_ECO_OWN); echo $$? > $(BUILD)/signoff_checks_eco_own.status; \
+	  $(MAKE) -k ECO=$(ECO1) $(SIGNOFF_ECO_BESIDE) $(signoff_commit); \
+	  echo $$? > $(BUILD)/signoff_checks_eco_beside.status; wait
 	tail -12 $(BUILD)/castlebar_lpm/signoff_full.log
-	$(MAKE) -k $(SIGNOFF_AFTER) HANDOFF_COMMIT=$$(cat $(BUILD)/signoff_commit.txt); \
-	  echo $$? > $(BUILD)/signoff_checks_after.status
+	tail -12 $(BUILD)/$(ECO1)/signoff_full.log
+	( $(MAKE) -k $(SIGNOFF_WINDOWS); echo $$? > $(BUILD)/signoff_checks_windows.status ) & \
+	  ( $(MAKE) -k ECO=$(ECO1) $(SIGNOFF_WINDOWS); echo $$? > $(BUILD)/signoff_checks_eco_windows.status ) & \
+	  ( $(MAKE) -k ECO=$(ECO1) $(SIGNOFF_ECO_AFTER) $(signoff_commit); \
+	    echo $$? > $(BUILD)/signoff_checks_eco_after.status ) & \
+	  $(MAKE) -k $(SIGNOFF_AFTER) $(signoff_commit); echo $$? > $(BUILD)/signoff_checks_after.status; wait
 	@grep -H . $(BUILD)/signoff_*.status
 	@! grep -L -x 0 $(BUILD)/signoff_*.status | grep -q . || { echo "sign-off did not pass at every level"; exit 1; }
-	@echo "sign-off passed at every level, and every check of the project passed"
+	@echo "sign-off passed at every level and configuration, and every check of the project passed"

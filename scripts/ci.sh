@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 lanes=(
   "ci-model targets-test abstract-test power-windows-test handoff-sdc-test tile-checks tile-equivalence tile-layout-check layout-check-test tile-early top-early"
   "ci-signoff-top:SIGNOFF_JOBS=7"
-  "ci-signoff-tile:SIGNOFF_JOBS=5"
+  "ci-signoff-tile:SIGNOFF_JOBS=5 ci-eco ci-signoff-eco:SIGNOFF_JOBS=5"
 )
 
 logs=build/ci_logs

@@ -7,13 +7,9 @@ synth = "build/castlebar_lpm_eco1/synth.v"
 def = "build/castlebar_lpm_eco1/final.def"
 gds = "build/castlebar_lpm_eco1/final.gds"
 
-# The ECO removes the fill before it places the new cells and the flow's fill
-# step fills again, so fill cells are left out of the placement compare.
 [frozen]
 start = "build/castlebar_lpm/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are removed before the new cells are placed and placed again by the flow's fill step"
 
 # size of the change, from the design of the patch: per bank 44 cells of
 # all-ones detect, 7 of select and enable, 4 buffers and 32 OR gates; 64 count
