@@ -191,3 +191,120 @@ the named paths at SS (key fan-out and compare about 0.51 ns, counter loop about
 0.50 ns, SRAM read into SEC-DED about 0.80 ns), SRAM hold at FF (3 to 5 buffers), pin
 counts per edge, the reserved third of M6 against about 125 bus bits, the top's IR
 share against the sheet resistance of M8 and M9, and two scan chains per tile.
+
+Release 1.1 change review
+=========================
+
+The change request for saturating hit counters was reviewed before any design
+work by one pass that had no part in the change and was given only the
+requirements, the plan and the request. It found E1 to E13 below. Each row names
+the design's answer and the run or check that covers it. The figures are those of
+closing run S03.
+
+.. list-table:: Findings on the change
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Saturation taken from the SRAM word alone misses a count that is forwarded.
+       Counter A at 0xFFFFFFFE hit in two slots in a row wraps to 0 on the second
+       hit, and so do A,B,A and A,B,C,A at ages 2 and 3, and a hit one slot after a
+       write of 0xFFFFFFFF.
+     - high
+     - All ones is detected on each source (the SRAM word and ages 1 to 3) and
+       selected by the same forwarding priority as the count.
+     - ``test=counters`` (each source from 0xFFFFFFFE and from a written
+       0xFFFFFFFF), the model's unit tests, ``eco1-netlist-equivalence``
+   * - E2
+     - A flag applied after the write-data mux forces a write to all ones, so
+       clearing a saturated counter with 0 reads back 0xFFFFFFFF.
+     - high
+     - The flag is ORed into the incremented count only. A register write enters
+       the history with the written value, as in 1.0.1.
+     - ``test=counters`` (clears with 0 and 5, then hits), ``test=counter_race``
+       (writes of 0, 5, 0xFFFFFFFE and 0xFFFFFFFF among hits)
+   * - E3
+     - A register read captured before forwarding returns 0xFFFFFFFE for a read
+       one slot after the hit that saturated the counter.
+     - medium
+     - No change. A register read travels the counter pipeline and returns the
+       forwarded count at K16 since release 1.0, as the plan states (Hit counters
+       and forwarding).
+     - ``test=counter_race``, ``test=counters`` (reads after the hits drained)
+   * - E4
+     - A flag formed on the word or on the wrong half saturates or wraps the other
+       counter of the word.
+     - high
+     - Every source holds the addressed half only, and the history matches the
+       whole counter number, bit 0 included.
+     - ``test=counters`` (the request's case with each half as the saturated one,
+       the neighbour counting on)
+   * - E5
+     - An edit of bank 0 alone leaves bank 1 wrapping: counter 257 at 0xFFFFFFFE
+       gives 0x00000001 after three hits.
+     - high
+     - The RTL change sits in the per-bank loop. The layout script requires 32
+       count registers of each kind in each bank and stops otherwise.
+     - ``test=counters`` (counter 257), ``eco1-netlist-check`` (64 D pins changed)
+   * - E6
+     - A detect that misses bit 17 passes a case that starts at 0xFFFFFFFD:
+       0xFFFDFFFF plus one hit must give 0xFFFE0000.
+     - medium
+     - No design change. The bench tests every bit at every source.
+     - ``test=counters`` (one clear bit at a time, at the SRAM and at ages 1 to 3),
+       the model's unit tests
+   * - E7
+     - The loop must close at 889 ps with the placement frozen. Added stages in
+       series with the increment could make it miss.
+     - medium
+     - The detects work in parallel with the forwarding mux and the increment, so
+       one OR gate and the enable's fan-out are added after the increment, in free
+       sites beside the count registers.
+     - sign-off slack and flat timing; the ECO stage's loop report (S03 record)
+   * - E8
+     - A flag flop per age would add clock sinks to the frozen tree and cells to the
+       scan chains.
+     - medium
+     - The change adds combinational cells only.
+     - ``frozen`` (clock tree), ``eco1-netlist-check``, scan shift on the ECO's top
+   * - E9
+     - Edits found by resynthesis replace far more cells than the change needs.
+     - medium
+     - The edits are written from the RTL change: 174 cells added, none removed,
+       and 64 D pins moved, against goals of 200, 0 and 560 rerouted nets set
+       before the run.
+     - ``goals``, ``eco1-netlist-check``, ``eco1-equivalence-test`` (the proof
+       fails with 1.0.1's netlist)
+   * - E10
+     - A shared increment made to saturate would stop the ECC counters too.
+     - low
+     - The ECC counters are in another module, which the patch leaves unchanged,
+       and the specification states that they keep wrapping.
+     - the model's unit tests (both ECC counters wrap), ``eco1-netlist-check``
+   * - E11
+     - A flag that gates the write enable makes the write controls unknown on a hit
+       of a never-written counter.
+     - low
+     - The flag changes the data only, never the write enable or mask.
+     - ``sim-xcheck`` on the copy, which runs ``test=lookups`` only; a hit on a
+       never-written counter in four states is not run
+   * - E12
+     - A read issued near a hit has two right answers, so a fixed expectation fails
+       at random or hides a fault.
+     - low
+     - The new reads come after the hits have drained, so one value is right.
+     - ``test=counters``
+   * - E13
+     - CI runs nothing of the ECO, so a broken patch or query shows first in the
+       closing run.
+     - low
+     - CI applies the patches, runs the copy's model tests, the tests of the ECO's
+       own checks and sign-off's lock, design and bench checks on the copy. The
+       layout script's queries run only in ``make signoff``, which needs the 1.0.1
+       build.
+     - ``ci-eco``, ``ci-signoff-eco``
