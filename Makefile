@@ -109,8 +109,8 @@ ci-signoff-eco: eco1-source
 # writes its own temporary file, so that two of them can judge one stamp at once.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 $(TILE_BUILD)/synth.stamp: FORCE
