@@ -69,3 +69,17 @@ Nothing of release 1.0.1 changes. The RTL, bench, model, vectors and scripts in 
 repository stay as they are, so ``make`` still rebuilds the databases of
 ``build/lpm_tile`` and ``build/castlebar_lpm`` exactly, and the top's ECO uses the
 tiles' 1.0.1 views and GDS.
+
+``make signoff`` rebuilds release 1.0.1, compares its layouts, netlists and views
+with the release's digests (``make release-check``), runs the ECO's layout stage on
+the rebuilt top and signs off ``signoff/castlebar_lpm_eco1.toml``, whose ``[frozen]``
+table holds the ports, pins, pin order, outline, clock tree and placement of 1.0.1's
+top. It then runs the ECO's own checks (``eco1-netlist-check``,
+``eco1-netlist-equivalence``, ``eco1-equivalence-test``, ``eco1-bench-test``) and the
+project's checks on the ECO's slice with ``ECO=castlebar_lpm_eco1``.
+
+Continuous integration applies the patches and runs the copy's model tests, the
+tests of ``release-check`` and ``eco1-netlist-check`` on bad inputs (``ci-eco``),
+and the sign-off command's lock, design and bench checks of the ECO configuration
+(``ci-signoff-eco``). The layout stage, its object queries and the ECO's mutants and
+coverage need the 1.0.1 build and run only in ``make signoff``.
