@@ -237,7 +237,8 @@ SIGNOFF_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs
 SIGNOFF_WINDOWS := power-windows
 SIGNOFF_ECO_OWN := eco1-netlist-check eco1-netlist-equivalence eco1-equivalence-test eco1-picture eco1-bench-test
 SIGNOFF_ECO_BESIDE := top-figures top-layout-check flat-timing scan-shift top-synth-equivalence handoff-sdc
-SIGNOFF_ECO_AFTER := targets flat-ir ir-banks virus-power power-runs handoff handoff-check handoff-check-test
+SIGNOFF_ECO_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs handoff handoff-check \
+  handoff-check-test
 define signoff_run
 	signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/$(1)/signoff_full $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/$(1)/signoff_full.log 2>&1; echo $$? > $(BUILD)/signoff_$(1).status

@@ -10,16 +10,18 @@ ECO1_COPIED := rtl tb model tests/cases
 
 .PHONY: eco1-source
 eco1-source: $(ECO1_BUILD)/source.stamp
+# Two make processes can ask for the copy at once, so it is made under a lock.
 $(ECO1_BUILD)/source.stamp: FORCE
-	rm -rf $(ECO1_BUILD)/src.new
-	mkdir -p $(ECO1_BUILD)/src.new $(ECO1_SOURCE)
-	cp -r --parents $(ECO1_COPIED) $(ECO1_BUILD)/src.new/
+	mkdir -p $(ECO1_BUILD)
+	exec 9> $(ECO1_BUILD)/source.lock; flock 9; \
+	rm -rf $(ECO1_BUILD)/src.new && mkdir -p $(ECO1_BUILD)/src.new $(ECO1_SOURCE) && \
+	cp -r --parents $(ECO1_COPIED) $(ECO1_BUILD)/src.new/ && \
 	for patch in $(ECO1_PATCHES); do \
 	  patch -p1 -F0 -s --no-backup-if-mismatch -d $(ECO1_BUILD)/src.new < $$patch \
 	    || { echo "patch $$patch does not apply"; exit 1; }; \
-	done
-	find $(ECO1_BUILD)/src.new -name '*.rej' -o -name '*.orig' | grep . && exit 1 || true
-	rsync -r --checksum --delete $(ECO1_BUILD)/src.new/ $(ECO1_SOURCE)/
+	done && \
+	if find $(ECO1_BUILD)/src.new -name '*.rej' -o -name '*.orig' | grep .; then exit 1; fi && \
+	rsync -r --checksum --delete $(ECO1_BUILD)/src.new/ $(ECO1_SOURCE)/ && \
 	rm -rf $(ECO1_BUILD)/src.new
 	$(call content_stamp,$(shell find $(ECO1_COPIED) -type f | sort) $(ECO1_PATCHES),)
 
