@@ -8,7 +8,8 @@ the Castlebar-LPM specification.
 
 This edition describes release 1.1. Its ports, timing and register map are those of
 release 1.0.1, and only the hit counters differ: from release 1.1 a hit on a counter
-that holds 0xFFFFFFFF leaves it there, where 1.0.1 wrapped it to 0 (section "Lookups"). The ECC event counters wrap in both releases.
+that holds 0xFFFFFFFF leaves it there, where 1.0.1 wrapped it to 0 (section
+"Lookups"). The ECC event counters wrap in both releases.
 
 Inputs are sampled at the rising edge of their clock, and outputs are launched from
 flops on that edge. An edge number such as "edge n + 17" counts rising edges of
