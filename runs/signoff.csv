@@ -18,6 +18,25 @@ castlebar_lpm,setup_slack_ns,0.070953
 castlebar_lpm,synth_cells,5013
 castlebar_lpm,timed_endpoints,9232
 castlebar_lpm,wire_length_um,160203
+castlebar_lpm_eco1,bench_latency_cycles,17
+castlebar_lpm_eco1,bench_lookups_per_cycle_pct,100
+castlebar_lpm_eco1,bench_virus_setup_cycles,5275
+castlebar_lpm_eco1,bench_virus_total_cycles,7412
+castlebar_lpm_eco1,bench_virus_window_end_ns,6474.31
+castlebar_lpm_eco1,bench_virus_window_start_ns,4710.77
+castlebar_lpm_eco1,cell_area_um2,1447.72
+castlebar_lpm_eco1,core_area_um2,21166.8
+castlebar_lpm_eco1,die_area_um2,80000
+castlebar_lpm_eco1,excepted_endpoints,360
+castlebar_lpm_eco1,exceptions,13
+castlebar_lpm_eco1,hold_slack_ns,0.009054
+castlebar_lpm_eco1,max_delays_ns,10.889
+castlebar_lpm_eco1,period_ns,0.889
+castlebar_lpm_eco1,power_mw,96.1556
+castlebar_lpm_eco1,setup_slack_ns,0.057231
+castlebar_lpm_eco1,synth_cells,5095
+castlebar_lpm_eco1,timed_endpoints,9232
+castlebar_lpm_eco1,wire_length_um,161154
 lpm_tile,bench_latency_cycles,17
 lpm_tile,bench_lookups_per_cycle_pct,100
 lpm_tile,bench_virus_setup_cycles,5275
