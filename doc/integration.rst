@@ -18,9 +18,27 @@ and read them back as an integrator would, and every one of these checks passed.
 top's insertion delays are taken from its routed clock report, not from its Liberty
 views. Sizes, the bump pattern, budgets and corners are fixed by the specification.
 
-These notes describe release 1.0.1. Against release 1.0 (run S01) the block keeps
-its outline, bump sites, supply pins, tile placement and the tile's pins. The
-following changed:
+These notes describe release 1.1, whose hit counters saturate (Castlebar-LPM
+interface specification, section "Lookups"). Release 1.1 is release 1.0.1 with a
+functional ECO on the routed top, built and signed off in closing run S03 from
+commit ac1f226. Its tiles, their views and GDS are those of 1.0.1, and S03 rebuilt
+1.0.1 equal to S02 in every layout, netlist and view. Against 1.0.1 the block keeps
+its ports, pins and their order, outline, bumps, supply pins, clock tree and the
+place of every cell, so a chip routed to 1.0.1 needs no new routing. The ECO added
+174 cells in free sites among the counter registers and rerouted 514 nets. The
+following changed from 1.0.1:
+
+- The top's netlist, DEF, GDS, parasitics and Liberty views, and the hand-off
+  constraints, which are written from the new layout. The hand-off folder of release
+  1.1 is ``build/castlebar_lpm_eco1/handoff`` of S03.
+- The top's worst setup slack at SS, now +57.2 ps in the counter loop of bank 1
+  (+71.0 ps in 1.0.1). Hold at FF stays +9.1 ps. In S03 the integrator's check of the
+  1.1 views gave all 16 figures equal to the sign-off's to 0.01 ps.
+
+Every other figure in these notes is that of S02, which S03 reproduced for 1.0.1,
+and holds for 1.1 unless the section names S03. The changes of release 1.0.1 against
+release 1.0 (run S01) were these. The block kept its outline, bump sites, supply
+pins, tile placement and the tile's pins, and the following changed:
 
 - The constraints are delivered as plain SDC, one file a mode and corner, which an
   integrator's timer reads as they are (section "Hand-off views").

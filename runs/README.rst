@@ -411,6 +411,17 @@ produced that figure. Runs with a record of their own are linked below the table
      - 0
      - 3,209.9 / 1,431.2
      - SIGNOFF PASS at both levels and every check, exit 0, commit 50f5b89
+   * - S03
+     - both, ECO
+     - make signoff from a clean checkout, release 1.1's ECO
+     - +60.5 / +71.0 / +57.2
+     - 0
+     - +14.9 / +9.1 / +9.1
+     - 0 / 3 / -
+     - 0
+     - 3,209.9 / 1,431.2 / 1,447.7
+     - 1.0.1 rebuilt equal to S02; SIGNOFF PASS for the tile, the 1.0.1 top and
+       ``castlebar_lpm_eco1``; commit ac1f226 (``S03_closing_run.rst``)
 
 Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
@@ -418,7 +429,7 @@ Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04
 ``P03_top_route.rst`` (P02 to P04), ``P05_top_clock.rst``, ``P06_top_signoff.rst``,
 ``P07_top_signoff.rst`` (P07, P08),
 ``F01_slice_analyses.rst`` (F01 to F05), ``F06_flow_merge.rst``, ``E01_final_equivalence.rst``, ``F09_ir_banks.rst``, ``H01_handoff_views.rst``, ``T11_scan_restitch.rst`` (T11, P09), ``H02_open_abstract.rst``, ``M02_bench_tests.rst``, ``F07_power_accounts.rst``, ``F08_power_windows.rst``, ``F10_slice_windows.rst``, ``S01_closing_run.rst``, ``H03_handoff_constraints.rst``,
-``F11_eco_extraction.rst``, ``S02_closing_run.rst``.
+``F11_eco_extraction.rst``, ``S02_closing_run.rst``, ``S03_closing_run.rst``.
 
 Releases
 --------
@@ -460,3 +471,10 @@ not repeated below.
        holds them; the ECO's repair session times the tile's port budgets against
        another register than sign-off; the typical-corner hand-off constraints are
        not compared
+   * - 1.1
+     - ac1f226 (tiles as in 1.0.1)
+     - the commit that adds this row
+     - S03
+     - PASS, 27 passed / PASS, 30 passed (``castlebar_lpm_eco1``)
+     - PASS, 28 passed / not completed: stopped at the session's end with 24 checks passed and none failed
+     - make signoff did not pass in S03: the ECO checks' copy race (fixed in af0bb1c; flat IR, IR banks and virus power passed on rerun), and the power per run and power windows of both tops and the ECO's release bars were stopped unfinished at the session's end
