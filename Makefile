@@ -227,7 +227,8 @@ doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 # ECO go side by side with the checks that read only routed views. The checks
 # that read a sign-off run follow, in two streams for each configuration, since
 # the power of the bench runs takes longest. The sign-off runs are started
-# directly, not through make. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# directly, not through make. SIGNOFF_FLAGS=--record renews runs/signoff.csv;
+# SIGNOFF_FLAGS=--release makes all three runs the release bars' runs.
 SIGNOFF_FLAGS ?=
 SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_BESIDE := tile-figures top-figures tile-layout-check flat-timing scan-shift signoff-equivalence \
@@ -235,6 +236,10 @@ SIGNOFF_BESIDE := tile-figures top-figures tile-layout-check flat-timing scan-sh
 SIGNOFF_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs handoff handoff-check \
   handoff-check-test
 SIGNOFF_WINDOWS := power-windows
+# Each power-windows check compiles one bench a worker. Two of them at 8
+# workers, beside the other streams, ran out of memory in S03 (compilers killed
+# by signal 9), so here each has 4.
+SIGNOFF_WINDOWS_LOAD := POWER_WINDOWS_THREADS=4
 SIGNOFF_ECO_OWN := eco1-netlist-check eco1-netlist-equivalence eco1-equivalence-test eco1-picture eco1-bench-test
 SIGNOFF_ECO_BESIDE := top-figures top-layout-check flat-timing scan-shift top-synth-equivalence handoff-sdc
 SIGNOFF_ECO_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs handoff handoff-check \
@@ -264,8 +269,9 @@ signoff:
 	  echo $$? > $(BUILD)/signoff_checks_eco_beside.status; wait
 	tail -12 $(BUILD)/castlebar_lpm/signoff_full.log
 	tail -12 $(BUILD)/$(ECO1)/signoff_full.log
-	( $(MAKE) -k $(SIGNOFF_WINDOWS); echo $$? > $(BUILD)/signoff_checks_windows.status ) & \
-	  ( $(MAKE) -k ECO=$(ECO1) $(SIGNOFF_WINDOWS); echo $$? > $(BUILD)/signoff_checks_eco_windows.status ) & \
+	( $(MAKE) -k $(SIGNOFF_WINDOWS) $(SIGNOFF_WINDOWS_LOAD); echo $$? > $(BUILD)/signoff_checks_windows.status ) & \
+	  ( $(MAKE) -k ECO=$(ECO1) $(SIGNOFF_WINDOWS) $(SIGNOFF_WINDOWS_LOAD); \
+	    echo $$? > $(BUILD)/signoff_checks_eco_windows.status ) & \
 	  ( $(MAKE) -k ECO=$(ECO1) $(SIGNOFF_ECO_AFTER) $(signoff_commit); \
 	    echo $$? > $(BUILD)/signoff_checks_eco_after.status ) & \
 	  $(MAKE) -k $(SIGNOFF_AFTER) $(signoff_commit); echo $$? > $(BUILD)/signoff_checks_after.status; wait

@@ -125,7 +125,8 @@ $(CHECKS_BUILD)/power/pass: $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_RUNS_
 # virus window, and each SRAM's power from its accesses.
 POWER_WINDOWS_FILES := scripts/power_runs/power_windows.py scripts/power_runs/window_table.py \
   scripts/power_runs/saif_main.cpp scripts/ir/sram_access_probe.sv scripts/ir/sram_power.py
-POWER_WINDOWS_THREADS := 8
+# make signoff runs two such checks at once and gives each 4
+POWER_WINDOWS_THREADS ?= 8
 POWER_NETLIST_TILES ?= u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 POWER_TOP_TABLE ?= $(TOP_BUILD)/signoff_full/power/instances.tsv
 POWER_TILE_TABLE ?= $(TILE_BUILD)/signoff_full/power/instances.tsv
