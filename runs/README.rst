@@ -429,7 +429,7 @@ Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04
 ``P03_top_route.rst`` (P02 to P04), ``P05_top_clock.rst``, ``P06_top_signoff.rst``,
 ``P07_top_signoff.rst`` (P07, P08),
 ``F01_slice_analyses.rst`` (F01 to F05), ``F06_flow_merge.rst``, ``E01_final_equivalence.rst``, ``F09_ir_banks.rst``, ``H01_handoff_views.rst``, ``T11_scan_restitch.rst`` (T11, P09), ``H02_open_abstract.rst``, ``M02_bench_tests.rst``, ``F07_power_accounts.rst``, ``F08_power_windows.rst``, ``F10_slice_windows.rst``, ``S01_closing_run.rst``, ``H03_handoff_constraints.rst``,
-``F11_eco_extraction.rst``, ``S02_closing_run.rst``, ``S03_closing_run.rst``.
+``F11_eco_extraction.rst``, ``S02_closing_run.rst``, ``S03_closing_run.rst``, ``S04_closing_run.rst``.
 
 Releases
 --------
@@ -477,4 +477,4 @@ not repeated below.
      - S03
      - PASS, 27 passed / PASS, 30 passed (``castlebar_lpm_eco1``)
      - PASS, 28 passed / not completed: stopped at the session's end with 24 checks passed and none failed
-     - make signoff did not pass in S03: the ECO checks' copy race (fixed in af0bb1c; flat IR, IR banks and virus power passed on rerun), and the power per run and power windows of both tops and the ECO's release bars were stopped unfinished at the session's end
+     - S03 did not finish; S04 (commit 60d9153, make signoff SIGNOFF_FLAGS=--release) passed with exit 0: release bars PASS for lpm_tile (28), castlebar_lpm (30) and castlebar_lpm_eco1 (31), and every project check passed
