@@ -33,12 +33,20 @@ CORNER_TAG_slow := SS
 CORNER_TAG_fast := FF
 CORNER_TAG_typical := TT
 
+# speed grade
+# GRADE=1250 builds the 1.25 GHz grade of release 1.2 in folders of its own,
+# from its own constraints and flow settings. Release 1.1's patch leaves the
+# tile's sources as they are, so both grades' tiles read rtl/.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+
 # tile
-TILE_BUILD := $(BUILD)/lpm_tile
+TILE_LEVEL := lpm_tile$(GRADE_SUFFIX)
+TILE_BUILD := $(BUILD)/$(TILE_LEVEL)
 TILE_RTL = rtl/lpm_clock_gate.sv $(sort $(wildcard rtl/lpm_tile*.sv))
-TILE_SDC := constraints/lpm_tile_func.sdc
+TILE_SDC := constraints/$(TILE_LEVEL)_func.sdc
 TILE_SDC_FILES = $(TILE_SDC) $(wildcard constraints/lpm_tile_common.sdc)
-TILE_CONFIG := flow/lpm_tile/config.mk
+TILE_CONFIG := flow/$(TILE_LEVEL)/config.mk
 TILE_KEEP_NETS := *key_isolated*
 TILE_FLOORPLAN_SCRIPTS := flow/scripts/lpm_tile_pins.tcl flow/scripts/lpm_tile_pdn.tcl \
   flow/scripts/lpm_tile_post_floorplan.tcl flow/scripts/scan_swap.tcl
@@ -49,7 +57,7 @@ TILE_GRT_SCRIPTS := flow/scripts/lpm_tile_grt_report.tcl
 ECO_SCRIPT := flow/scripts/eco.tcl
 ECO_FIGURES_SCRIPT := flow/scripts/eco_figures.tcl
 TILE_ECO_SCRIPTS := $(ECO_SCRIPT) $(ECO_FIGURES_SCRIPT) flow/scripts/extract.tcl flow/scripts/via_resistance.tcl \
-  constraints/lpm_tile_shift.sdc
+  constraints/$(TILE_LEVEL)_shift.sdc
 TILE_CORNERS := slow fast typical
 TILE_VIEWS := $(TILE_BUILD)/views
 
@@ -179,24 +187,15 @@ $(TILE_BUILD)/layout_check.pass: $(TILE_BUILD)/3_place.odb scripts/check_layout.
 	touch $@
 
 # early sign-off of the placed tile's constraints and taps
-$(TILE_BUILD)/early.pass: $(TILE_BUILD)/3_place.odb $(TILE_SDC_FILES) signoff/lpm_tile.toml
+$(TILE_BUILD)/early.pass: $(TILE_BUILD)/3_place.odb $(TILE_SDC_FILES) signoff/$(TILE_LEVEL).toml
 	rm -f $@
-	signoff run signoff/lpm_tile.toml --early $(TILE_BUILD)/3_place.def > $(TILE_BUILD)/early.log 2>&1 \
+	signoff run signoff/$(TILE_LEVEL).toml --early $(TILE_BUILD)/3_place.def > $(TILE_BUILD)/early.log 2>&1 \
 	  || { tail -20 $(TILE_BUILD)/early.log; exit 1; }
-	touch $@
-
-# early sign-off of the top's constraints on its synthesized netlist
-top-early: $(BUILD)/castlebar_lpm/early.pass
-$(BUILD)/castlebar_lpm/early.pass: $(BUILD)/castlebar_lpm/synth.v signoff/castlebar_lpm.toml \
-  constraints/castlebar_lpm_func.sdc constraints/castlebar_lpm_shift.sdc constraints/castlebar_lpm_common.sdc
-	rm -f $@
-	signoff run signoff/castlebar_lpm.toml --early $< > $(@D)/early.log 2>&1 \
-	  || { tail -20 $(@D)/early.log; exit 1; }
 	touch $@
 
 # sign-off of the routed tile
 tile-signoff: $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def $(TILE_BUILD)/synth.v
-	signoff run signoff/lpm_tile.toml -j $(FLOW_CORES) --out $(TILE_BUILD)/signoff_full > $(TILE_BUILD)/signoff_full.log 2>&1; \
+	signoff run signoff/$(TILE_LEVEL).toml -j $(FLOW_CORES) --out $(TILE_BUILD)/signoff_full > $(TILE_BUILD)/signoff_full.log 2>&1; \
 	  status=$$?; tail -40 $(TILE_BUILD)/signoff_full.log; exit $$status
 
 # layout picture of the routed tile
@@ -213,8 +212,17 @@ include tools/eco.mk
 include scripts/analysis.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/grade.mk
 
 FORCE:
+
+# early sign-off of the top's constraints on its synthesized netlist
+top-early: $(TOP_BUILD)/early.pass
+$(TOP_BUILD)/early.pass: $(TOP_BUILD)/synth.v signoff/$(TOP_LEVEL).toml $(TOP_MODE_SDC)
+	rm -f $@
+	signoff run signoff/$(TOP_LEVEL).toml --early $< > $(@D)/early.log 2>&1 \
+	  || { tail -20 $(@D)/early.log; exit 1; }
+	touch $@
 
 # small picture of the routed top for the README
 readme-picture: doc/images/castlebar_lpm.png

@@ -9,12 +9,11 @@ source [file join [file dirname [info script]] top_clock_report.tcl]
 
 # constraints of the mode, as sign-off reads them
 set ::clock_tree_built 1
-set constraints [file dirname $::env(TOP_SDC)]
 if {$mode eq "func"} {
   set ::env(SCAN_EN) 0
-  read_sdc $constraints/castlebar_lpm_func.sdc
+  read_sdc $::env(TOP_SDC)
 } else {
-  read_sdc $constraints/castlebar_lpm_shift.sdc
+  read_sdc [regsub {_func\.sdc$} $::env(TOP_SDC) _shift.sdc]
 }
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl

@@ -1,0 +1,5 @@
+# scan shift of the 1.25 GHz grade, at 100 MHz as in the 1.125 GHz one
+set clock_period 10000
+set scan_budget {2000 2000}
+set scan_en_value 1
+source [file join [file dirname [info script]] lpm_tile_common.sdc]

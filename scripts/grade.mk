@@ -1,0 +1,36 @@
+# diagnosis of the 1.25 GHz grade on release 1.1's routed levels
+# Each level, mode and corner is timed at 800 ps in a session of its own, on
+# the parasitics that a sign-off run extracted (GRADE_DIAGNOSIS_SIGNOFF names
+# its folders), and every endpoint within 30 ps is grouped by the blocks that
+# its worst path runs between.
+GRADE_DIAGNOSIS := $(BUILD)/grade_diagnosis
+GRADE_DIAGNOSIS_SIGNOFF ?= $(BUILD)/diag
+GRADE_DIAGNOSIS_THREADS := 2
+GRADE_SRAM_LEFS := $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_128x64.lef
+GRADE_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+diagnosis_libs_tile = $(call gate_free_libs,$(GRADE_DIAGNOSIS)/liberty,$(call CORNER_LIBS,$(1)))
+diagnosis_libs_top = $(call diagnosis_libs_tile,$(1)) $(GRADE_SRAM_LIBS) \
+  $(BUILD)/lpm_tile/views/lpm_tile_$(if $(filter SS,$(1)),slow,fast).lib
+diagnosis_lefs_tile = $(EXTRACT_LEFS)
+diagnosis_lefs_top = $(EXTRACT_LEFS) $(GRADE_SRAM_LEFS) $(BUILD)/lpm_tile/views/lpm_tile.lef
+diagnosis_def_tile = $(BUILD)/lpm_tile/final.def
+diagnosis_def_top = $(BUILD)/castlebar_lpm_eco1/final.def
+diagnosis_sdc_tile = constraints/lpm_tile_1250_$(1).sdc
+diagnosis_sdc_top = constraints/castlebar_lpm_1250_$(1).sdc
+
+.PHONY: grade-diagnosis
+grade-diagnosis: scripts/grade/path_report.tcl scripts/grade/path_classes.py
+	rm -rf $(GRADE_DIAGNOSIS)
+	$(call gate_free_copies,$(GRADE_DIAGNOSIS)/liberty,$(SLOW_LIBS) $(FAST_LIBS))
+	fail=0; $(foreach level,tile top,$(foreach mode,func shift,$(foreach corner,SS FF,\
+	  PATHS_LIBS="$(call diagnosis_libs_$(level),$(corner))" PATHS_LEFS="$(diagnosis_lefs_$(level))" \
+	  PATHS_DEF=$(diagnosis_def_$(level)) PATHS_SPEF=$(GRADE_DIAGNOSIS_SIGNOFF)/$(level)/parasitics/$(corner).spef \
+	  PATHS_MODE=$(mode) PATHS_SDC=$(call diagnosis_sdc_$(level),$(mode)) PATHS_WINDOW=30 \
+	  PATHS_OUT=$(GRADE_DIAGNOSIS)/$(level)_$(mode)_$(corner).setup \
+	  openroad -exit -no_init -no_splash -threads $(GRADE_DIAGNOSIS_THREADS) scripts/grade/path_report.tcl \
+	  > $(GRADE_DIAGNOSIS)/$(level)_$(mode)_$(corner).log 2>&1 & ))) \
+	for job in $$(jobs -p); do wait $$job || fail=1; done; \
+	test $$fail = 0 || { tail -5 $(GRADE_DIAGNOSIS)/*.log; exit 1; }
+	python3 scripts/grade/path_classes.py $(GRADE_DIAGNOSIS)/*.setup > $(GRADE_DIAGNOSIS)/classes.rpt
+	cat $(GRADE_DIAGNOSIS)/classes.rpt
