@@ -120,7 +120,7 @@ MODE_VARS_shift :=
 
 # engineering change on the routed tile
 $(TILE_BUILD)/5_3_eco.odb: $(TILE_BUILD)/eco.stamp
-	$(call eco,$(TILE_BUILD),$(TILE_CONFIG),$(TILE_SDC),$(SLOW_LIBS),$(FAST_LIBS),constraints/lpm_tile,$(EXTRACT_LEFS))
+	$(call eco,$(TILE_BUILD),$(TILE_CONFIG),$(TILE_SDC),$(SLOW_LIBS),$(FAST_LIBS),constraints/$(TILE_LEVEL),$(EXTRACT_LEFS))
 
 # fill, final reports and the GDS merge
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/final.stamp

@@ -1,17 +1,25 @@
-# ECO=name points the top's targets at that ECO's build and patched sources
-ifeq ($(ECO),)
+# ECO=name points the top's targets at that ECO's build and patched sources.
+# GRADE=1250 builds the speed grade's top from release 1.1's patched sources.
+ifneq ($(GRADE),)
+TOP_LEVEL := castlebar_lpm$(GRADE_SUFFIX)
+TOP_BUILD := $(BUILD)/$(TOP_LEVEL)
+TOP_RTL = $(sort $(wildcard $(BUILD)/castlebar_lpm_eco1/src/rtl/*.sv))
+else ifeq ($(ECO),)
+TOP_LEVEL := castlebar_lpm
 TOP_BUILD := $(BUILD)/castlebar_lpm
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
 else
+TOP_LEVEL := $(ECO)
 TOP_BUILD := $(BUILD)/$(ECO)
 TOP_RTL = $(sort $(wildcard $(TOP_BUILD)/src/rtl/*.sv))
 endif
-TOP_SDC := constraints/castlebar_lpm_func.sdc
+TOP_CONSTRAINTS := constraints/castlebar_lpm$(GRADE_SUFFIX)
+TOP_SDC := $(TOP_CONSTRAINTS)_func.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/castlebar_lpm_common.sdc
-TOP_FLOW_SDC := flow/castlebar_lpm/castlebar_lpm_flow.sdc
-TOP_MODE_SDC := constraints/castlebar_lpm_func.sdc constraints/castlebar_lpm_shift.sdc \
+TOP_FLOW_SDC := flow/castlebar_lpm$(GRADE_SUFFIX)/castlebar_lpm_flow.sdc
+TOP_MODE_SDC := $(TOP_CONSTRAINTS)_func.sdc $(TOP_CONSTRAINTS)_shift.sdc \
   constraints/castlebar_lpm_common.sdc
-TOP_CONFIG := flow/castlebar_lpm/config.mk
+TOP_CONFIG := flow/castlebar_lpm$(GRADE_SUFFIX)/config.mk
 TOP_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/lpm_tile_slow.lib
 TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_geometry.tcl flow/scripts/scan_swap.tcl \
@@ -144,7 +152,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/route.stamp
 # engineering change on the routed top
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call eco,$(TOP_BUILD),$(TOP_CONFIG),$(TOP_FLOW_SDC),$(SLOW_LIBS) $(TOP_MACRO_LIBS),$\
-	  $(FAST_LIBS) $(filter-out %_slow.lib,$(TOP_MACRO_LIBS)) $(TILE_VIEWS)/lpm_tile_fast.lib,constraints/castlebar_lpm,$\
+	  $(FAST_LIBS) $(filter-out %_slow.lib,$(TOP_MACRO_LIBS)) $(TILE_VIEWS)/lpm_tile_fast.lib,$(TOP_CONSTRAINTS),$\
 	  $(EXTRACT_LEFS) $(TOP_EXTRACT_LEFS))
 
 # fill, final reports and the GDS merge with the tile's layout
@@ -195,7 +203,7 @@ $(TOP_BUILD)/reports/final_figures.rpt: $(TOP_VIEWS)/castlebar_lpm.v
 
 # sign-off of the routed top
 top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/synth.v
-	signoff run signoff/castlebar_lpm.toml --out $(TOP_BUILD)/signoff_full > $(TOP_BUILD)/signoff_full.log 2>&1; \
+	signoff run signoff/$(TOP_LEVEL).toml --out $(TOP_BUILD)/signoff_full > $(TOP_BUILD)/signoff_full.log 2>&1; \
 	  status=$$?; tail -40 $(TOP_BUILD)/signoff_full.log; exit $$status
 
 # checks of the placed top
