@@ -422,6 +422,17 @@ produced that figure. Runs with a record of their own are linked below the table
      - 3,209.9 / 1,431.2 / 1,447.7
      - 1.0.1 rebuilt equal to S02; SIGNOFF PASS for the tile, the 1.0.1 top and
        ``castlebar_lpm_eco1``; commit ac1f226 (``S03_closing_run.rst``)
+   * - S04
+     - both, ECO
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release bars PASS for lpm_tile (28), castlebar_lpm (30) and castlebar_lpm_eco1
+       (31), every project check passed, exit 0, commit 60d9153
 
 Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
@@ -431,50 +442,6 @@ Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04
 ``F01_slice_analyses.rst`` (F01 to F05), ``F06_flow_merge.rst``, ``E01_final_equivalence.rst``, ``F09_ir_banks.rst``, ``H01_handoff_views.rst``, ``T11_scan_restitch.rst`` (T11, P09), ``H02_open_abstract.rst``, ``M02_bench_tests.rst``, ``F07_power_accounts.rst``, ``F08_power_windows.rst``, ``F10_slice_windows.rst``, ``S01_closing_run.rst``, ``H03_handoff_constraints.rst``,
 ``F11_eco_extraction.rst``, ``S02_closing_run.rst``, ``S03_closing_run.rst``, ``S04_closing_run.rst``.
 
-Releases
---------
-
-A release names the commit its layouts were built from and the commit of its
-documents. Later commits up to the documents' commit change only documents, run
-records, recorded figures, generated pictures and the list of pending items. A git
-tag may mark a release too, but these commits are the reference. Items open at every
-release so far (sign-off DRC on sampled windows, typical-only SRAM views, the two
-top mutant survivors) stand in the README's list of what was not checked and are
-not repeated below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 11 15 8 18 18 22
-
-   * - Release
-     - Layouts from
-     - Documents at
-     - Closing run
-     - Sign-off, tile / top
-     - Release bars, tile / top
-     - Open at the release
-   * - 1.0
-     - 1674cc6
-     - 110d935
-     - S01
-     - PASS, 27 passed / PASS, 29 passed
-     - PASS, 28 passed / PASS, 30 passed
-     - the hand-off check (1.14 ps over its tolerance at FF), so ``make signoff``
-       exited 2; the ECO stage timed on the router's extraction
-   * - 1.0.1
-     - 50f5b89
-     - the commit that adds this row, after cf6d8fd
-     - S02
-     - PASS, 27 passed / PASS, 29 passed
-     - PASS, 28 passed / PASS, 30 passed
-     - none in ``signoff/pending``; the top's pins moved against 1.0 and no pin table
-       holds them; the ECO's repair session times the tile's port budgets against
-       another register than sign-off; the typical-corner hand-off constraints are
-       not compared
-   * - 1.1
-     - ac1f226 (tiles as in 1.0.1)
-     - the commit that adds this row
-     - S03
-     - PASS, 27 passed / PASS, 30 passed (``castlebar_lpm_eco1``)
-     - PASS, 28 passed / not completed: stopped at the session's end with 24 checks passed and none failed
-     - S03 did not finish; S04 (commit 60d9153, make signoff SIGNOFF_FLAGS=--release) passed with exit 0: release bars PASS for lpm_tile (28), castlebar_lpm (30) and castlebar_lpm_eco1 (31), and every project check passed
+The releases, with the commits of their layouts and documents, their closing runs,
+verdicts and open items, and the figures of each release's closing run, are in
+``releases.rst``.
