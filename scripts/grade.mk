@@ -1,10 +1,11 @@
 # diagnosis of the 1.25 GHz grade on release 1.1's routed levels
-# Each level, mode and corner is timed at 800 ps in a session of its own, on
-# the parasitics that a sign-off run extracted (GRADE_DIAGNOSIS_SIGNOFF names
-# its folders), and every endpoint within 30 ps is grouped by the blocks that
-# its worst path runs between.
+# Sign-off times release 1.1's routed tile and top under the grade's
+# configurations, pointed at 1.1's files, and extracts their parasitics. Each
+# level, mode and corner is then timed at 800 ps in a session of its own on
+# those parasitics, and every endpoint within 30 ps is grouped by the blocks
+# that its worst path runs between.
 GRADE_DIAGNOSIS := $(BUILD)/grade_diagnosis
-GRADE_DIAGNOSIS_SIGNOFF ?= $(BUILD)/diag
+GRADE_DIAGNOSIS_SIGNOFF := $(GRADE_DIAGNOSIS)/signoff
 GRADE_DIAGNOSIS_THREADS := 2
 GRADE_SRAM_LEFS := $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_128x64.lef
 GRADE_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
@@ -20,8 +21,16 @@ diagnosis_sdc_tile = constraints/lpm_tile_1250_$(1).sdc
 diagnosis_sdc_top = constraints/castlebar_lpm_1250_$(1).sdc
 
 .PHONY: grade-diagnosis
-grade-diagnosis: scripts/grade/path_report.tcl scripts/grade/path_classes.py
+grade-diagnosis: scripts/grade/path_report.tcl scripts/grade/path_classes.py signoff/lpm_tile_1250.toml \
+  signoff/castlebar_lpm_1250.toml
 	rm -rf $(GRADE_DIAGNOSIS)
+	mkdir -p $(GRADE_DIAGNOSIS_SIGNOFF)
+	sed 's|build/lpm_tile_1250/|build/lpm_tile/|' signoff/lpm_tile_1250.toml > $(GRADE_DIAGNOSIS_SIGNOFF)/tile.toml
+	sed -e '/^\[frozen\]/,/^keep/d' -e 's|build/castlebar_lpm_1250/|build/castlebar_lpm_eco1/|' \
+	  -e 's|build/lpm_tile_1250/|build/lpm_tile/|' signoff/castlebar_lpm_1250.toml > $(GRADE_DIAGNOSIS_SIGNOFF)/top.toml
+	$(foreach level,tile top,signoff run $(GRADE_DIAGNOSIS_SIGNOFF)/$(level).toml -j 4 --only slack,clocks \
+	  --out $(GRADE_DIAGNOSIS_SIGNOFF)/$(level) > $(GRADE_DIAGNOSIS_SIGNOFF)/$(level).log 2>&1 & ) wait
+	tail -n 12 $(GRADE_DIAGNOSIS_SIGNOFF)/tile.log $(GRADE_DIAGNOSIS_SIGNOFF)/top.log
 	$(call gate_free_copies,$(GRADE_DIAGNOSIS)/liberty,$(SLOW_LIBS) $(FAST_LIBS))
 	fail=0; $(foreach level,tile top,$(foreach mode,func shift,$(foreach corner,SS FF,\
 	  PATHS_LIBS="$(call diagnosis_libs_$(level),$(corner))" PATHS_LEFS="$(diagnosis_lefs_$(level))" \
