@@ -1,4 +1,4 @@
-include $(dir $(lastword $(MAKEFILE_LIST)))../lpm_tile/config.mk
-
-export SDC_FILE ?= $(PROJECT_ROOT)/constraints/lpm_tile_1250_func.sdc
-TILE_BUILD ?= $(PROJECT_ROOT)/build/lpm_tile_1250
+GRADE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TILE_BUILD ?= $(GRADE_ROOT)/build/lpm_tile_1250
+export SDC_FILE ?= $(GRADE_ROOT)/constraints/lpm_tile_1250_func.sdc
+include $(GRADE_ROOT)/flow/lpm_tile/config.mk
