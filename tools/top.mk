@@ -29,6 +29,11 @@ TOP_PLACE_SCRIPTS := flow/scripts/top_scan_stitch.tcl flow/scripts/top_place_rep
   flow/scripts/lpm_tile_place_report.tcl
 TOP_CTS_SCRIPTS := flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/scan_restitch.tcl
 TOP_GRT_SCRIPTS := flow/scripts/top_grt_report.tcl
+ifneq ($(GRADE),)
+TOP_PIN_TABLE := flow/castlebar_lpm$(GRADE_SUFFIX)/pin_table.tsv
+TOP_FLOORPLAN_SCRIPTS += flow/scripts/top_post_pdn_table.tcl flow/scripts/top_pins_table.tcl $(TOP_PIN_TABLE)
+TOP_PLACE_SCRIPTS += flow/scripts/top_pins_table.tcl $(TOP_PIN_TABLE)
+endif
 TOP_ECO_SCRIPTS := $(ECO_SCRIPT) $(ECO_FIGURES_SCRIPT) flow/scripts/extract.tcl flow/scripts/via_resistance.tcl $(TOP_MODE_SDC)
 TOP_CORNERS := slow fast typical
 TOP_VIEWS := $(TOP_BUILD)/views
