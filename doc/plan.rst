@@ -791,3 +791,166 @@ repair buffers.
 
 The slice is therefore planned at about 16,700 placed cells a tile, 11,200 for the
 top's own logic and 145,000 in all.
+
+Speed grade 1.25 GHz
+====================
+
+Release 1.2 adds a speed grade at 1.25 GHz beside release 1.1 at 1.125 GHz. The grade
+has the function of release 1.1, the same ports, pins, outline and bump map, and
+differs only in the core clock, 0.800 ns in ``func``. Every other clock, mode,
+uncertainty, derate, port delay, layer rule, skew limit, SLVT limit, scan rule and IR
+limit is as at 1.125 GHz. Its levels are ``lpm_tile_1250`` (module ``lpm_tile``) and
+``castlebar_lpm_1250`` (module ``castlebar_lpm``, eight ``lpm_tile_1250``), each with a
+configuration of its own. Both are synthesized and laid out again from release 1.1's
+RTL, and the 17-cycle latency is unchanged.
+
+Timed at 800 ps, release 1.1's routed levels miss setup at SS by 28.5 ps in the tile
+and 31.8 ps in the top (run G01). Every failing path is cell delay. The tile's outputs
+take 195 ps against the 153 ps left to them, and the tile's read-back mux, the top's
+counter loop and its SEC-DED cone were mapped for 889 ps. Hold and the FF corner pass.
+
+Port budgets at 800 ps
+----------------------
+
+The external delays stay as the specification gives them in nanoseconds, so the part
+left inside each level shrinks by 89 ps.
+
+.. list-table:: Port budgets of the grade
+   :header-rows: 1
+   :widths: 14 22 20 44
+
+   * - Level
+     - Ports
+     - External delay
+     - Left inside, after 27 ps uncertainty
+   * - top
+     - ``key_*`` in
+     - 0.355 ns
+     - 0.418 ns from the west pins to the K0 registers
+   * - top
+     - ``res_*`` out (10 fF)
+     - 0.400 ns
+     - 0.373 ns from the K17 clock to the east pins
+   * - top
+     - ``rp_*`` and ``scan_*``
+     - as at 1.125 GHz
+     - as at 1.125 GHz
+   * - tile
+     - every input
+     - 0.45 ns
+     - 0.323 ns to the edge register
+   * - tile
+     - every output
+     - 0.62 ns
+     - 0.153 ns from the output flop's clock
+
+The tile's output budget cannot shrink. The top's part of the longest path across the
+tile edge, from a tile's ``hit_index`` through the eight-way select to the K13
+register, measured 577 ps in G01 (524.5 ps of cells, 22.0 ps of wire and a setup time
+of 30.5 ps). The 620 ps budget leaves 43 ps of that for the offset between the levels'
+mean arrivals and the port registers' spread. The tile keeps 153 ps. An output flop
+takes 65 to 70 ps from its clock to ``QN`` at SS, and the output stage must then drive
+35 fF in about 50 ps, which an SLVT inverter and an SLVT ``BUFx12f`` do in 54 ps. The
+stage then takes about 120 ps and leaves about 33 ps for the output flop's clock lead
+over the mean arrival, within the 30 ps to which port registers are held.
+
+The input budget stays at 0.45 ns. The tile keeps 323 ps for a wire of a few microns
+and the setup of its edge register, which need well under 100 ps.
+
+Threshold voltages
+------------------
+
+Synthesis and repair choose among LVT, RVT and SLVT cells by slack. SLVT is expected
+on the failing classes of G01: the tile's output stages (two cells on each of 42
+outputs), the clock buffers of both levels, where it shortens insertion, and the deepest
+cones of the read-back mux, the counter loop and SEC-DED. The limit is 28% of the
+cells at each level, about 4,400 cells of a tile and 3,100 of the top. At 1.125 GHz
+the routed levels had 0.1% (tile) and 5.9% (top).
+
+At TT an SLVT ``INVx1`` leaks 5.06 nW against 0.49 nW for LVT (the kit's Liberty). A
+tile with 1,000 SLVT cells, most of them larger than ``INVx1``, leaks under 50 uW more
+than with LVT, below 1% of its virus power. The leakage is therefore not a limit on the
+share, and the virus power is taken as dynamic below.
+
+Clock tree and hold
+-------------------
+
+The tree targets are unchanged: at most 80 ps of skew in a tile and 100 ps across the
+slice, tile register arrivals within 40 ps of the top's, and port registers within
+30 ps of their level's mean. The top keeps its tree builder bounded to 40 ps of skew
+(``-max_skew 40``), which held the tile offset in 1.0.1.
+
+SLVT clock buffers and SLVT data cells both speed up at FF, so hold does not gain from
+the faster clock. Hold inside a tile reads 4 to 6 ps worse in the flat timing of the
+slice than alone, so the tile's repair keeps its 10 ps margin, the top's its 5 ps, and
+a tile that signs off with under 6 ps of hold is judged again in the flat timing.
+
+Power and IR drop
+-----------------
+
+Dynamic power scales with the clock, by 0.889 / 0.800 = 1.111. The SRAMs' figures in
+the locked limits scale the same way: 4.45 mW a ``fakeram_256x64`` at one read a cycle
+and 6.67 mW a ``fakeregfile_128x64`` read and written every cycle. The estimate below
+scales the virus account of run S04 (release 1.1) and leaves the grade's SLVT leakage
+out, as above. The measured figures replace it once the grade is signed off.
+
+.. list-table:: Virus power, estimated from S04 (mW)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - 1.125 GHz (S04)
+     - 1.25 GHz
+   * - each tile
+     - 6.640
+     - 7.38
+   * - eight tiles
+     - 53.12
+     - 59.02
+   * - top's own cells
+     - 4.387
+     - 4.87
+   * - SRAMs, by the virus run's access rates
+     - 9.99
+     - 11.10
+   * - slice
+     - 67.49
+     - 75.0
+   * - slice at 1.2 times
+     - 80.99
+     - 90.0
+
+Static drop is linear in current, so each drop scales with the power that feeds it.
+
+.. list-table:: IR drop at 1.2 times the virus power, estimated from S04
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Analysis
+     - 1.125 GHz
+     - 1.25 GHz
+     - Limit
+   * - flat, worse bank, VDD
+     - 0.644%
+     - 0.72%
+     - 3%
+   * - flat, worse bank, VSS
+     - 0.618%
+     - 0.69%
+     - 3%
+   * - tile alone, worst alignment, VDD
+     - 0.660%
+     - 0.73%
+     - 3%
+   * - tile alone, worst alignment, VSS
+     - 0.633%
+     - 0.70%
+     - 3%
+
+Sign-off's shares of 2.5% at 1.0 times become about 0.26% for the tile against its
+1.0% and about 1.21% for the top against its 1.5%, from 0.233% and 1.087% at
+1.125 GHz. The top's share is the closest, at 81% of its limit.
+
+The virus run must stay the highest of every run's busiest windows at each level. The
+clock scales every run alike, so the margins of S04 (tile 2.73 times, top 1.09 times,
+slice 2.13 times) are expected to hold to first order. The top's margin is the thin one.
