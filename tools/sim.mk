@@ -4,14 +4,25 @@ SIM_THREADS := 4
 SIM_PERIOD_NS := 0.889
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 
-# ECO=name runs the bench on that ECO's patched copy, which the copy's stamp brings up to date
-ifeq ($(ECO),)
+# ECO=name runs the bench on that ECO's patched copy, which the copy's stamp
+# brings up to date. GRADE=1250 runs release 1.1's patched copy at the grade's
+# clock period.
+ifneq ($(GRADE),)
+SIM_PERIOD_NS := 0.8
+SIM_SOURCE := $(BUILD)/castlebar_lpm_eco1/src
+SIM_SOURCE_STAMP := $(BUILD)/castlebar_lpm_eco1/source.stamp
+SIM_BUILD := $(BUILD)/$(TOP_LEVEL)/sim
+SIM_DESIGN := designs/$(TOP_LEVEL).json
+SIM_MODELS := $(SIM_SOURCE)/tb/macros/fakeram_256x64.sv $(SIM_SOURCE)/tb/macros/fakeregfile_128x64.sv
+SIM_BENCH := $(SIM_SOURCE)/tb/lpm_tb.sv
+else ifeq ($(ECO),)
 SIM_BUILD := $(BUILD)/sim
 SIM_DESIGN := designs/castlebar_lpm.json
 SIM_MODELS := tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_128x64.sv
 SIM_BENCH := tb/lpm_tb.sv
 else
 SIM_SOURCE := $(BUILD)/$(ECO)/src
+SIM_SOURCE_STAMP := $(BUILD)/$(ECO)/source.stamp
 SIM_BUILD := $(BUILD)/$(ECO)/sim
 SIM_DESIGN := designs/$(ECO).json
 SIM_MODELS := $(SIM_SOURCE)/tb/macros/fakeram_256x64.sv $(SIM_SOURCE)/tb/macros/fakeregfile_128x64.sv
@@ -26,8 +37,8 @@ SIM_RUNS := $(addprefix sim-,$(SIM_TESTS))
 
 sim: $(SIM_RUNS) sim-tile-ports
 
-ifneq ($(ECO),)
-$(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH): $(BUILD)/$(ECO)/source.stamp ;
+ifneq ($(SIM_SOURCE_STAMP),)
+$(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH): $(SIM_SOURCE_STAMP) ;
 endif
 
 sim-build: $(SIM_BUILD)/obj/lpm_tb
@@ -55,10 +66,11 @@ $(SIM_RUNS): sim-%: $(SIM_BUILD)/obj/lpm_tb
 	fi
 
 # the tile's own bench, on its ports alone
-SIM_TILE_RTL = $(call design_files,designs/lpm_tile.json)
+SIM_TILE_DESIGN := designs/$(TILE_LEVEL).json
+SIM_TILE_RTL = $(call design_files,$(SIM_TILE_DESIGN))
 SIM_TILE_BENCH := tb/lpm_tile_monitor.sv tb/lpm_tile_tb.sv
 
-$(SIM_BUILD)/tile_obj/lpm_tile_tb: designs/lpm_tile.json $(SIM_TILE_RTL) $(SIM_TILE_BENCH)
+$(SIM_BUILD)/tile_obj/lpm_tile_tb: $(SIM_TILE_DESIGN) $(SIM_TILE_RTL) $(SIM_TILE_BENCH)
 	mkdir -p $(SIM_BUILD)
 	verilator --binary --timing -j $(SIM_THREADS) --top-module lpm_tile_tb --timescale 1ns/1ps \
 	  --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
