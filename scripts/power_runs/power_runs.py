@@ -21,7 +21,8 @@ def run(command, log, **options):
 
 
 def settings():
-    with open("signoff/lpm_tile.toml", "rb") as handle:
+    # the grade names its own tile's configuration
+    with open(os.environ.get("POWER_SIGNOFF", "signoff/lpm_tile.toml"), "rb") as handle:
         configuration = tomllib.load(handle)
     with open(configuration["include"], "rb") as handle:
         limits = tomllib.load(handle)

@@ -5,7 +5,7 @@ usage: power_windows.py BUILD_DIR TOP_NETLIST TILE_NETLIST CELL_MODELS TOP_POWER
 
 Each cell's dynamic power is taken to scale with the toggles on its pins, at the
 energy per toggle that its figure in the sign-off table of the virus window gives.
-The SRAMs draw the specification's power per access a cycle.
+The SRAMs draw the power per access a cycle that the top's locked limits give.
 """
 
 import concurrent.futures
@@ -22,7 +22,7 @@ from window_table import judge, write_table
 
 here = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(here, "..", "ir"))
-from sram_power import ACCESS_MW, MACROS as SRAM_MACROS  # noqa: E402
+from sram_power import FROZEN_LIMITS, MACROS as SRAM_MACROS, access_mw  # noqa: E402
 ALL_TILES = [f"u_tile{index}" for index in range(8)]
 # One bench is built for each measured tile, with that tile alone as a netlist
 # and the others as RTL. The slice is judged only when all eight are measured.
@@ -231,8 +231,8 @@ def bench_run(build, label, plusargs, period_ns, segment_ns, phase_ns=0.0):
     return passed, opened, ends, figures, accesses, time.time() - start
 
 
-def sram_energy(accesses, opened, ends, period_ns):
-    """Energy of the SRAMs in each segment, in W ns like the cells', at the specification's power per access a cycle."""
+def sram_energy(accesses, opened, ends, period_ns, power):
+    """Energy of the SRAMs in each segment, in W ns like the cells', at the limits' power per access a cycle."""
     energy = numpy.zeros(len(ends))
     edges = numpy.array(ends) / 1000.0
     for line in accesses:
@@ -243,7 +243,7 @@ def sram_energy(accesses, opened, ends, period_ns):
         when = float(fields[2])
         number = int(numpy.searchsorted(edges, when, side="right"))
         if when >= opened / 1000.0 and number < len(ends):
-            energy[number] += ACCESS_MW[SRAM_MACROS[macro]] * 1e-3 * period_ns
+            energy[number] += power[SRAM_MACROS[macro]] * 1e-3 * period_ns
     return energy
 
 
@@ -274,6 +274,7 @@ def main():
     faults = []
     design = load_design()
     period_ns = design["clocks"][0]["period_ns"]
+    sram_mw = access_mw(os.environ.get("POWER_LIMITS", FROZEN_LIMITS))
     workload = "test=virus"
 
     # one bench a measured tile, side by side, one thread each
@@ -352,7 +353,7 @@ def main():
         if any(results[(name, tile)][1:3] != first[1:3] for tile in TILES):
             faults.append(f"{name}: the builds' segments differ")
             continue
-        runs[name] = (label, first[1], first[2], sram_energy(first[3], first[1], first[2], period_ns))
+        runs[name] = (label, first[1], first[2], sram_energy(first[3], first[1], first[2], period_ns, sram_mw))
         for number in range(len(first[2])):
             vector = numpy.zeros(len(names))
             for tile in TILES:
