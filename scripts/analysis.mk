@@ -1,6 +1,7 @@
-# an ECO's results go in its own build folder
-ANALYSIS := $(BUILD)$(if $(ECO),/$(ECO))/analysis
-ANALYSIS_DESIGN := designs/$(or $(ECO),castlebar_lpm).json
+# an ECO's results and the grade's go in the top's own build folder
+ANALYSIS := $(BUILD)$(if $(GRADE)$(ECO),/$(TOP_LEVEL))/analysis
+ANALYSIS_DESIGN := $(SIM_DESIGN)
+ANALYSIS_LIMITS := signoff/castlebar_lpm$(GRADE_SUFFIX).limits.toml
 ANALYSIS_THREADS := 4
 ANALYSIS_RUN = $(PNR) -exit -no_init -threads $(ANALYSIS_THREADS)
 ANALYSIS_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
@@ -29,7 +30,7 @@ define flat_timing
 	  FLAT_CORNER=$(corner) FLAT_MODE=$(mode) FLAT_REPORT=$(abspath $(1))/$(mode)_$(corner).rpt \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_TILE_NETLIST=$(TILE_VIEWS)/lpm_tile.v FLAT_TILE_SPEF=$(TILE_VIEWS)/lpm_tile_$(corner).spef \
-	  FLAT_SDC=constraints/castlebar_lpm_$(mode).sdc \
+	  FLAT_SDC=$(TOP_CONSTRAINTS)_$(mode).sdc \
 	  FLAT_LIBS="$(call CORNER_LIBS,$(CORNER_TAG_$(corner))) $(ANALYSIS_SRAM_LIBS)" \
 	  $(ANALYSIS_RUN) scripts/flat_timing/flat_timing.tcl > $(1)/$(mode)_$(corner).log 2>&1 || fail=1; \
 	  grep -h -E '^(PASS|FAIL)' $(1)/$(mode)_$(corner).log || tail -3 $(1)/$(mode)_$(corner).log;)) \
@@ -60,7 +61,7 @@ top-estimate:
 	  $(ANALYSIS_RUN) scripts/flat_timing/top_estimate.tcl > $(TOP_ESTIMATE)/netlist.log 2>&1 \
 	  || { tail -5 $(TOP_ESTIMATE)/netlist.log; exit 1; }
 	ESTIMATE_ODB=$(TOP_ESTIMATE_ODB) ESTIMATE_POWER=$(TOP_ESTIMATE)/power.tsv FLOW_HOME=$(FLOW_HOME) \
-	  ESTIMATE_SDC=constraints/castlebar_lpm_func.sdc \
+	  ESTIMATE_SDC=$(TOP_SDC) \
 	  ESTIMATE_LIBS="$(TYPICAL_LIBS) $(ANALYSIS_SRAM_LIBS) $(TILE_VIEWS)/lpm_tile_typical.lib" \
 	  $(ANALYSIS_RUN) scripts/ir/top_power_estimate.tcl > $(TOP_ESTIMATE)/power.log 2>&1 \
 	  || { tail -5 $(TOP_ESTIMATE)/power.log; exit 1; }
@@ -68,11 +69,14 @@ top-estimate:
 
 # SRAM power of the virus run
 # The bench runs with a probe bound into each SRAM model, and each macro draws
-# its power per access a cycle over the run's power window.
+# its power per access a cycle over the run's power window. The power comes
+# from the top's locked limits, which the script reads from the frozen top's
+# file unless the grade names its own.
 SRAM_POWER := $(ANALYSIS)/sram
+SRAM_POWER_LIMITS := $(if $(GRADE), --limits $(ANALYSIS_LIMITS))
 sram-power: $(SRAM_POWER)/sram_power.tsv
 $(SRAM_POWER)/sram_power.tsv: $(ANALYSIS_DESIGN) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
-  scripts/ir/sram_access_probe.sv scripts/ir/sram_power.py
+  scripts/ir/sram_access_probe.sv scripts/ir/sram_power.py $(ANALYSIS_LIMITS)
 	rm -rf $(SRAM_POWER)
 	mkdir -p $(SRAM_POWER)
 	verilator --binary --timing -j $(ANALYSIS_THREADS) --top-module lpm_tb --timescale 1ns/1ps \
@@ -82,7 +86,7 @@ $(SRAM_POWER)/sram_power.tsv: $(ANALYSIS_DESIGN) $(SIM_RTL) $(SIM_MODELS) $(SIM_
 	  > $(SRAM_POWER)/build.log 2>&1 || { grep -m 20 '%Error' $(SRAM_POWER)/build.log; exit 1; }
 	$(SRAM_POWER)/obj/lpm_tb +verilator+seed+1 +test=virus +period_ns=$(SIM_PERIOD_NS) > $(SRAM_POWER)/virus.log 2>&1 \
 	  || { tail -5 $(SRAM_POWER)/virus.log; exit 1; }
-	python3 scripts/ir/sram_power.py $(SRAM_POWER)/virus.log --period-ns $(SIM_PERIOD_NS) --out $@
+	python3 scripts/ir/sram_power.py $(SRAM_POWER)/virus.log --period-ns $(SIM_PERIOD_NS)$(SRAM_POWER_LIMITS) --out $@
 
 # static drop
 # Power is the virus run's at the typical corner, with the supply at 0.7 V. The
@@ -163,8 +167,9 @@ tile-ir:
 	exit $$fail
 
 # drop maps of the flat analysis, each rail in its worse bank case at the judged load
-# An ECO's maps stay beside its flat analysis, and the documents keep the frozen top's.
-IR_MAPS_DIR := $(if $(ECO),$(ANALYSIS)/ir_flat,doc/images)
+# An ECO's maps and the grade's stay beside their flat analysis, and the
+# documents keep the frozen top's.
+IR_MAPS_DIR := $(if $(GRADE)$(ECO),$(ANALYSIS)/ir_flat,doc/images)
 IR_MAPS := $(IR_MAPS_DIR)/ir_flat_VDD.png $(IR_MAPS_DIR)/ir_flat_VSS.png
 .PHONY: ir-maps
 ir-maps: $(IR_MAPS)
@@ -207,6 +212,6 @@ VIRUS_TILE_SIGNOFF ?= $(TILE_BUILD)/signoff_full
 VIRUS_TOP_SIGNOFF ?= $(TOP_BUILD)/signoff_full
 virus-power: $(IR_SRAM_POWER)
 	python3 scripts/power_runs/virus_power.py --tile-signoff $(VIRUS_TILE_SIGNOFF) --top-signoff $(VIRUS_TOP_SIGNOFF) \
-	  --limits signoff/castlebar_lpm.limits.toml --sram $(IR_SRAM_POWER) --sram-log $(SRAM_POWER)/virus.log \
+	  --limits $(ANALYSIS_LIMITS) --sram $(IR_SRAM_POWER) --sram-log $(SRAM_POWER)/virus.log \
 	  --flat-ir $(ANALYSIS)/ir_flat --tile-ir $(ANALYSIS)/ir_tiles --period-ns $(SIM_PERIOD_NS) \
 	  --out $(ANALYSIS)/virus_power.rpt
