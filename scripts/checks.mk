@@ -3,7 +3,7 @@
 TILE_BUILD ?= $(BUILD)/lpm_tile
 TOP_BUILD ?= $(BUILD)/castlebar_lpm
 TILE_VIEWS ?= $(TILE_BUILD)/views
-CHECKS_BUILD := $(BUILD)$(if $(ECO),/$(ECO))/checks
+CHECKS_BUILD := $(BUILD)$(if $(GRADE)$(ECO),/$(TOP_LEVEL))/checks
 CHECKS_THREADS := 4
 CHECKS_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECKS_SRAM_LEFS = $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_128x64.lef
@@ -11,16 +11,20 @@ CHECKS_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
 # sources of the bench runs
-# An ECO's runs read its own design description and its patched copies, which
-# the power scripts put in place of the frozen files of the same name.
-ifeq ($(ECO),)
+# An ECO's runs and the grade's read their own design description and release
+# 1.1's patched copies, which the power scripts put in place of the frozen files
+# of the same name. The grade's runs also take its tile's configuration and its
+# top's SRAM power.
+ifeq ($(GRADE)$(ECO),)
 CHECKS_SRAM_MODELS := tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_128x64.sv
 CHECKS_BENCH_SOURCES = designs/castlebar_lpm.json $(wildcard rtl/*.sv tb/*.sv tb/macros/*.sv)
 else
 CHECKS_SRAM_MODELS = $(SIM_MODELS)
-CHECKS_BENCH_SOURCES = designs/$(ECO).json $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+CHECKS_BENCH_SOURCES = $(SIM_DESIGN) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 endif
-CHECKS_BENCH_ENV = $(if $(ECO), POWER_DESIGN=designs/$(ECO).json POWER_SOURCES="$(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)")
+CHECKS_LIMITS := signoff/castlebar_lpm$(GRADE_SUFFIX).limits.toml
+CHECKS_BENCH_ENV = $(if $(GRADE)$(ECO), POWER_DESIGN=$(SIM_DESIGN) POWER_SOURCES="$(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)")$\
+  $(if $(GRADE), POWER_SIGNOFF=signoff/$(TILE_LEVEL).toml POWER_LIMITS=$(CHECKS_LIMITS))
 
 CHECKS_CELLS := $(CHECKS_BUILD)/cells/asap7_typical.v
 CHECKS_CLOCK_GATES := $(foreach vt,L R SL,$(foreach drive,1 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC,ICGx$(drive)_ASAP7_75t_$(vt)))
@@ -110,7 +114,7 @@ scan-shift-cut: $(CHECKS_BUILD)/scan_cut/pass
 # power of every bench run on the tile's netlist
 POWER_RUNS_FILES := scripts/power_runs/power_runs.py scripts/power_runs/power.tcl scripts/power_runs/saif_main.cpp
 $(CHECKS_BUILD)/power/pass: $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_RUNS_FILES) \
-  $(CHECKS_BENCH_SOURCES) $(TILE_SDC_FILES) signoff/lpm_tile.toml
+  $(CHECKS_BENCH_SOURCES) $(TILE_SDC_FILES) signoff/$(TILE_LEVEL).toml
 	rm -f $@
 	POWER_LEFS="$(abspath $(CHECKS_LEFS))" POWER_LIBS="$(TYPICAL_LIBS)" POWER_SDC=$(abspath $(TILE_SDC)) \
 	  POWER_THREADS=$(CHECKS_THREADS) FLOW_HOME=$(FLOW_HOME)$(CHECKS_BENCH_ENV) \
@@ -131,7 +135,7 @@ POWER_NETLIST_TILES ?= u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u
 POWER_TOP_TABLE ?= $(TOP_BUILD)/signoff_full/power/instances.tsv
 POWER_TILE_TABLE ?= $(TILE_BUILD)/signoff_full/power/instances.tsv
 $(CHECKS_BUILD)/power_windows/pass: $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_WINDOWS_FILES) \
-  $(CHECKS_BENCH_SOURCES)
+  $(CHECKS_BENCH_SOURCES) $(CHECKS_LIMITS)
 	rm -f $@
 	POWER_THREADS=$(POWER_WINDOWS_THREADS) POWER_NETLIST_TILES="$(POWER_NETLIST_TILES)"$(CHECKS_BENCH_ENV) \
 	  python3 scripts/power_runs/power_windows.py $(@D) $(CHECKS_TOP_NETLIST) \
@@ -155,11 +159,15 @@ targets:
 targets-test:
 	bash tests/targets/run.sh
 
-# floorplan and scan targets of an ECO's routed top
+# floorplan and scan targets of an ECO's routed top, and of the grade's
 # The layout is read where it stands, not named as a prerequisite, so that the
 # check never starts the ECO's stage. The flow's settings find the tile's
-# abstract through TILE_VIEWS.
-ifneq ($(ECO),)
+# abstract through TILE_VIEWS. The grade's top must also hold release 1.1's
+# signal pins as its pin table gives them. TOP_PIN_TABLE names the table, and
+# an empty name leaves that check out.
+ifneq ($(GRADE)$(ECO),)
+TOP_PIN_TABLE := $(if $(GRADE),flow/$(TOP_LEVEL)/pin_table.tsv)
+TOP_PIN_CHECK := scripts/pins/check_pin_table.py
 .PHONY: top-layout-check
 top-layout-check:
 	@test -s $(TOP_BUILD)/final.def || { echo "FAIL missing input $(TOP_BUILD)/final.def"; exit 1; }
@@ -168,4 +176,6 @@ top-layout-check:
 	  $(TOP_BUILD)/final.def $(TOP_CONFIG) > $(CHECKS_BUILD)/layout_check.log 2>&1 \
 	  || { grep -E '^FAIL|CHECK' $(CHECKS_BUILD)/layout_check.log; exit 1; }
 	grep -E '^(pass|CHECK)' $(CHECKS_BUILD)/layout_check.log
+	$(if $(TOP_PIN_TABLE),python3 $(TOP_PIN_CHECK) --table $(TOP_PIN_TABLE) $(TOP_BUILD)/final.def \
+	  > $(CHECKS_BUILD)/pin_table.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/pin_table.log; exit $$status)
 endif
