@@ -1,7 +1,7 @@
 # hand-off views of both levels, the integrator's timing check and the tile picture
 
-# an ECO's hand-off and its checks go in its own build folder
-HANDOFF_ROOT := $(BUILD)$(if $(ECO),/$(ECO))
+# an ECO's hand-off and its checks go in its own build folder, and so do the grade's
+HANDOFF_ROOT := $(BUILD)$(if $(GRADE)$(ECO),/$(TOP_LEVEL))
 HANDOFF := $(HANDOFF_ROOT)/handoff
 HANDOFF_RUN ?= unrecorded
 HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain --untracked-files=no),+modified)
@@ -12,7 +12,7 @@ HANDOFF_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 SLICE_VIEWS := $(TOP_BUILD)/slice_views
 LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-TILE_MODE_SDC := constraints/lpm_tile_func.sdc constraints/lpm_tile_shift.sdc constraints/lpm_tile_common.sdc
+TILE_MODE_SDC := constraints/$(TILE_LEVEL)_func.sdc constraints/$(TILE_LEVEL)_shift.sdc constraints/lpm_tile_common.sdc
 
 # The rules below read other stages' results without naming them as
 # prerequisites, so that no hand-off step starts a layout run. A missing
@@ -32,7 +32,7 @@ $(SLICE_VIEWS)/castlebar_lpm.lef: $(SLICE_VIEWS)/inputs.stamp
 	$(foreach sdc,$(TOP_MODE_SDC),grep -v set_driving_cell $(sdc) > $(SLICE_VIEWS)/constraints/$(notdir $(sdc));)
 	$(foreach corner,$(TOP_CORNERS),\
 	  VIEW_CORNER=$(corner) VIEW_DIR=$(abspath $(SLICE_VIEWS)) VIEW_ODB=$(TOP_BUILD)/6_final.odb \
-	  VIEW_SPEF=$(TOP_VIEWS)/castlebar_lpm_$(corner).spef VIEW_SDC=$(SLICE_VIEWS)/constraints/castlebar_lpm_func.sdc \
+	  VIEW_SPEF=$(TOP_VIEWS)/castlebar_lpm_$(corner).spef VIEW_SDC=$(SLICE_VIEWS)/constraints/$(notdir $(TOP_SDC)) \
 	  VIEW_LIBS="$(call CORNER_LIBS,$(CORNER_TAG_$(corner))) $(HANDOFF_SRAM_LIBS) $(TILE_VIEWS)/lpm_tile_$(corner).lib" \
 	  VIEW_LEF=$(if $(filter typical,$(corner)),1,0) \
 	  $(PNR) -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff/top_views.tcl \
@@ -60,9 +60,13 @@ $(HANDOFF_LIBERTY)/stamp:
 # reads: the routed layout, the corner's parasitics and then the mode's
 # constraints. See scripts/handoff/mean_arrival.tcl for how they differ from
 # the committed constraints, which sign-off reads and which stay as they are.
+# The hand-off names each level by its module, and the grade's files are
+# written from the grade's constraints.
 HANDOFF_SDC := $(HANDOFF_ROOT)/handoff_sdc
 HANDOFF_SDC_THREADS := 1
 HANDOFF_SDC_LEVELS := lpm_tile castlebar_lpm
+sdc_source_lpm_tile = constraints/$(TILE_LEVEL)_$(1).sdc
+sdc_source_castlebar_lpm = $(TOP_CONSTRAINTS)_$(1).sdc
 sdc_def_lpm_tile = $(TILE_BUILD)/final.def
 sdc_lefs_lpm_tile = $(EXTRACT_LEFS)
 sdc_spef_lpm_tile = $(TILE_VIEWS)/lpm_tile_$(1).spef
@@ -85,7 +89,7 @@ $(HANDOFF_SDC)/stamp: $(HANDOFF_SDC)/inputs.stamp $(HANDOFF_LIBERTY)/stamp
 	@fail=0; $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,func shift,$(foreach corner,slow typical fast,\
 	  MEAN_SETTING=layout MEAN_LIBS="$(call sdc_libs_$(level),$(corner))" MEAN_DEF=$(call sdc_def_$(level)) \
 	  MEAN_LEFS="$(call sdc_lefs_$(level))" MEAN_SPEF=$(call sdc_spef_$(level),$(corner)) \
-	  MEAN_SDC=constraints/$(level)_$(mode).sdc MEAN_VARS="$(MODE_VARS_$(mode))" \
+	  MEAN_SDC=$(call sdc_source_$(level),$(mode)) MEAN_VARS="$(MODE_VARS_$(mode))" \
 	  MEAN_OUT=$(@D)/$(level)/$(level)_$(mode)_$(corner).reference \
 	  MEAN_WRITE_SDC=$(@D)/$(level)/$(level)_$(mode)_$(corner).sdc MEAN_COMMIT=$(HANDOFF_COMMIT) \
 	  MEAN_LABEL="$(level), mode $(mode), corner $(corner) ($(CORNER_TAG_$(corner)))" \
@@ -173,7 +177,7 @@ handoff-check-test:
 	rm $(HANDOFF_CHECK_TEST)/views/castlebar_lpm/*.sdc
 	cp constraints/castlebar_lpm_common.sdc $(HANDOFF_CHECK_TEST)/views/castlebar_lpm/
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
-	  cp constraints/castlebar_lpm_$(mode).sdc $(HANDOFF_CHECK_TEST)/views/castlebar_lpm/castlebar_lpm_$(mode)_$(corner).sdc;))
+	  cp $(TOP_CONSTRAINTS)_$(mode).sdc $(HANDOFF_CHECK_TEST)/views/castlebar_lpm/castlebar_lpm_$(mode)_$(corner).sdc;))
 	if $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_LEVELS=castlebar_lpm HANDOFF_CHECK_VIEWS=$(HANDOFF_CHECK_TEST)/views \
 	  HANDOFF_CHECK=$(HANDOFF_CHECK_TEST)/check > $(HANDOFF_CHECK_TEST)/check.log 2>&1; then \
 	  echo "handoff-check test FAIL: the check passed on constraints that call the helper"; exit 1; fi
@@ -185,9 +189,11 @@ handoff-check-test:
 	@echo "handoff-check test PASS: the check fails on constraints that call the helper, in the file check and in all 4 sessions"
 
 # picture of the routed tile's M6 for the integration notes, under 150 kB
-# An ECO leaves the tile as it is, and its copy of the picture stays in its build folder.
+# An ECO leaves the tile as it is, and its copy of the picture stays in its
+# build folder. The grade's tile is laid out anew, and its picture takes the
+# level's name.
 HANDOFF_PICTURE := $(HANDOFF_ROOT)/handoff_picture
-TILE_PICTURE := $(if $(ECO),$(HANDOFF_PICTURE),doc/images)/lpm_tile.png
+TILE_PICTURE := $(if $(ECO),$(HANDOFF_PICTURE)/lpm_tile.png,doc/images/$(TILE_LEVEL).png)
 handoff-picture: $(TILE_PICTURE)
 $(TILE_PICTURE): scripts/handoff/tile_picture.tcl FORCE
 	@test -s $(TILE_BUILD)/final.def || { echo "FAIL missing input $(TILE_BUILD)/final.def"; exit 1; }
@@ -198,3 +204,9 @@ $(TILE_PICTURE): scripts/handoff/tile_picture.tcl FORCE
 	  || { tail -5 $(HANDOFF_PICTURE)/picture.log; exit 1; }
 	convert $(HANDOFF_PICTURE)/lpm_tile_m6.png -strip -resize 720x -colors 16 PNG8:$@
 	@test $$(stat -c %s $@) -lt 153600 || { echo "FAIL $@ is 150 kB or more"; exit 1; }
+
+# small picture of the grade's routed top for the README, under the level's name
+ifneq ($(GRADE),)
+doc/images/$(TOP_LEVEL).png: $(TOP_BUILD)/castlebar_lpm.png
+	convert $< -strip -resize 800x400 $@
+endif
