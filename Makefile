@@ -111,6 +111,12 @@ ci-eco: eco1-source
 ci-signoff-eco: eco1-source
 	signoff run signoff/$(ECO1).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/signoff_eco1
 
+# the 1.25 GHz grade: early sign-off of the placed tile and of the top's
+# synthesized netlist, whose synthesis needs the routed tile's views
+.PHONY: ci-grade
+ci-grade: eco1-source
+	$(MAKE) GRADE=1250 tile-early top-early
+
 # content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a stage
 # is redone for a real change and not for a newer file time. Each make process
@@ -230,15 +236,20 @@ doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 	convert $< -strip -resize 800x400 $@
 
 # every level from the sources to GDS, its whole sign-off run, then the project's own checks
-# The top's layout runs beside the tile's sign-off. Release 1.1's ECO is then
-# built on the rebuilt 1.0.1 top, and the sign-off runs of the top and of the
-# ECO go side by side with the checks that read only routed views. The checks
-# that read a sign-off run follow, in two streams for each configuration, since
-# the power of the bench runs takes longest. The sign-off runs are started
-# directly, not through make. SIGNOFF_FLAGS=--record renews runs/signoff.csv;
-# SIGNOFF_FLAGS=--release makes all three runs the release bars' runs.
+# Both grades' tiles are laid out first, side by side. Two chains then run side
+# by side. In the first, release 1.0.1's top is laid out beside its tile's
+# sign-off, release 1.1's ECO is built on that top, and the sign-off runs of the
+# top and of the ECO go side by side with the checks that read only routed views.
+# In the second, the 1.25 GHz grade's top is laid out beside its tile's sign-off
+# and then signed off beside the same checks. In each chain the checks that read
+# a sign-off run follow, in two streams for each configuration, since the power
+# of the bench runs takes longest. The sign-off runs are started directly, not
+# through make. SIGNOFF_FLAGS=--record renews runs/signoff.csv; SIGNOFF_FLAGS=--release
+# makes all five runs the release bars' runs.
 SIGNOFF_FLAGS ?=
-SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_GRADE := 1250
+SIGNOFF_TILE_JOBS ?= 5
+SIGNOFF_TOP_JOBS ?= 5
 SIGNOFF_BESIDE := tile-figures top-figures tile-layout-check flat-timing scan-shift signoff-equivalence \
   readme-picture handoff-picture handoff-sdc
 SIGNOFF_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs handoff handoff-check \
@@ -246,25 +257,37 @@ SIGNOFF_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs
 SIGNOFF_WINDOWS := power-windows
 # Each power-windows check compiles one bench a worker. Two of them at 8
 # workers, beside the other streams, ran out of memory in S03 (compilers killed
-# by signal 9), so here each has 4.
-SIGNOFF_WINDOWS_LOAD := POWER_WINDOWS_THREADS=4
+# by signal 9). Three run here, so each has 3.
+SIGNOFF_WINDOWS_LOAD := POWER_WINDOWS_THREADS=3
 SIGNOFF_ECO_OWN := eco1-netlist-check eco1-netlist-equivalence eco1-equivalence-test eco1-picture eco1-bench-test
 SIGNOFF_ECO_BESIDE := top-figures top-layout-check flat-timing scan-shift top-synth-equivalence handoff-sdc
 SIGNOFF_ECO_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs handoff handoff-check \
   handoff-check-test
+SIGNOFF_GRADE_BESIDE := tile-figures top-figures tile-layout-check top-layout-check flat-timing scan-shift \
+  signoff-equivalence handoff-picture handoff-sdc pin-table-test
+SIGNOFF_GRADE_AFTER := $(SIGNOFF_AFTER)
 define signoff_run
 	signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/$(1)/signoff_full $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/$(1)/signoff_full.log 2>&1; echo $$? > $(BUILD)/signoff_$(1).status
 endef
 signoff_commit = HANDOFF_COMMIT=$$(cat $(BUILD)/signoff_commit.txt)
+grade = GRADE=$(SIGNOFF_GRADE)
 
-.PHONY: signoff
+.PHONY: signoff signoff-releases signoff-grade pin-table-test
 signoff:
 	rm -f $(BUILD)/signoff_*.status $(BUILD)/signoff_checks_*.status
 	mkdir -p $(BUILD)
 	echo '$(HANDOFF_COMMIT)' > $(BUILD)/signoff_commit.txt
-	$(MAKE) tile-final tile-views
-	( $(call signoff_run,lpm_tile,$(FLOW_CORES)) ) & \
+	$(MAKE) tile-final tile-views & tile=$$!; \
+	  $(MAKE) $(grade) tile-final tile-views; status=$$?; wait $$tile && exit $$status
+	$(MAKE) signoff-releases & releases=$$!; $(MAKE) signoff-grade; wait $$releases
+	@grep -H . $(BUILD)/signoff_*.status
+	@! grep -L -x 0 $(BUILD)/signoff_*.status | grep -q . || { echo "sign-off did not pass at every level"; exit 1; }
+	@echo "sign-off passed at every level and configuration, and every check of the project passed"
+
+# releases 1.0.1 and 1.1
+signoff-releases:
+	( $(call signoff_run,lpm_tile,$(SIGNOFF_TILE_JOBS)) ) & \
 	  $(MAKE) top-final top-views; status=$$?; wait; exit $$status
 	tail -12 $(BUILD)/lpm_tile/signoff_full.log
 	$(MAKE) release-check; echo $$? > $(BUILD)/signoff_checks_release.status
@@ -283,6 +306,22 @@ signoff:
 	  ( $(MAKE) -k ECO=$(ECO1) $(SIGNOFF_ECO_AFTER) $(signoff_commit); \
 	    echo $$? > $(BUILD)/signoff_checks_eco_after.status ) & \
 	  $(MAKE) -k $(SIGNOFF_AFTER) $(signoff_commit); echo $$? > $(BUILD)/signoff_checks_after.status; wait
-	@grep -H . $(BUILD)/signoff_*.status
-	@! grep -L -x 0 $(BUILD)/signoff_*.status | grep -q . || { echo "sign-off did not pass at every level"; exit 1; }
-	@echo "sign-off passed at every level and configuration, and every check of the project passed"
+
+# the 1.25 GHz grade, from release 1.1's patched sources
+signoff-grade:
+	( $(call signoff_run,lpm_tile_$(SIGNOFF_GRADE),$(SIGNOFF_TILE_JOBS)) ) & \
+	  { $(MAKE) eco1-source && $(MAKE) $(grade) top-final top-views; \
+	    echo $$? > $(BUILD)/signoff_checks_grade_build.status; }; wait
+	tail -12 $(BUILD)/lpm_tile_$(SIGNOFF_GRADE)/signoff_full.log
+	( $(call signoff_run,castlebar_lpm_$(SIGNOFF_GRADE),$(SIGNOFF_TOP_JOBS)) ) & \
+	  $(MAKE) -k $(grade) $(SIGNOFF_GRADE_BESIDE) $(signoff_commit); \
+	  echo $$? > $(BUILD)/signoff_checks_grade_beside.status; wait
+	tail -12 $(BUILD)/castlebar_lpm_$(SIGNOFF_GRADE)/signoff_full.log
+	( $(MAKE) -k $(grade) $(SIGNOFF_WINDOWS) $(SIGNOFF_WINDOWS_LOAD); \
+	    echo $$? > $(BUILD)/signoff_checks_grade_windows.status ) & \
+	  $(MAKE) -k $(grade) $(SIGNOFF_GRADE_AFTER) $(signoff_commit); \
+	  echo $$? > $(BUILD)/signoff_checks_grade_after.status; wait
+
+# the grade's top pins against the table, and the check's test on a moved and a removed pin
+pin-table-test:
+	bash tests/pin_table/run.sh $(BUILD)/$(ECO1)/final.def
