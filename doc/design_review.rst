@@ -308,3 +308,126 @@ closing run S03.
        layout script's queries run only in ``make signoff``, which needs the 1.0.1
        build.
      - ``ci-eco``, ``ci-signoff-eco``
+
+Release 1.2 speed grade review
+==============================
+
+The section "Speed grade 1.25 GHz" of the specification was reviewed before layout
+work on the grade, in one pass that had no part in writing it and was given only the
+requirements, the plan and the change request. It found V1 to V14. The section was
+then revised with the measurements of run G02, and the last column names the check or
+run that covers each finding.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The path from a tile's ``hit_index`` through the eight-way select to K13 takes
+       120 ps in the tile, 577 ps in the top and 27 ps of uncertainty. With the 100 ps
+       of skew that the limits allow together it needs 824 ps of 800.
+     - high
+     - The path is judged by measurement at both corners, at the top through the
+       tile's views and flat, not by the sum of the limits. G02 passes it with over
+       160 ps at the top and 129.5 ps flat. The 1.125 GHz estimate of the top's part
+       is corrected with G01's figure.
+     - sign-off ``slack`` of ``castlebar_lpm_1250``, ``flat-timing``
+   * - V2
+     - The tile's output stage of 119 to 124 ps and a launching flop 30 ps late leave
+       no margin in 153 ps, before the late derate and the wire.
+     - high
+     - The stage is taken from G02 on sign-off's parasitics with the derates: 118.9 ps
+       with the flop's clock 4.4 ps after the mean, 25.8 ps of slack. A flop at the
+       30 ps limit would leave 0.2 ps. No further change.
+     - sign-off ``slack`` of ``lpm_tile_1250`` (``output_setup``)
+   * - V3
+     - The section did not say how the pins are held, so a new layout would move them
+       as it did between 1.0 and 1.0.1.
+     - high
+     - Subsection "Pins": a committed table from 1.1's routed top, placed after the
+       grid and again before global placement, where the flow placed them a second
+       time.
+     - sign-off ``frozen`` (ports, pins, pin order, outline against 1.1's routed top),
+       the grade's layout check, ``pin-table-test``
+   * - V4
+     - Hold at FF and the tile offset were not derived. Mixed threshold voltages in the
+       clock trees scale differently from SS to FF.
+     - medium
+     - The offset and hold are measured at both corners. G02: offset +13.6 ps at SS and
+       +15.6 ps at FF, hold +6.1 ps (tile), +5.4 ps (top), +3.9 ps flat. The repair
+       margins stay 10 ps (tile) and 5 ps (top).
+     - ``targets``, ``flat-timing``, sign-off ``slack`` and ``clocks``
+   * - V5
+     - A 195 ps stage against 153 ps is 42 ps, but the tile's miss was 28.5 ps, and
+       the split of each class was not given.
+     - medium
+     - The difference is the launching clock, 17.8 ps before the mean. G01 gives every
+       class's worst path split into skew, clock to output, cells, wires and setup.
+       No SRAM path was within 30 ps of failing.
+     - run G01 (``make grade-diagnosis``)
+   * - V6
+     - The select into the SRAM address and the 64-way encode had no planned fix, and
+       the SRAMs' period checks were not mentioned.
+     - medium
+     - Measured: the encode passes with 32.2 ps and the select into an SRAM address
+       with 152.1 ps in G02. Sign-off checks the SRAMs' period and pulse width, and
+       marks paths through them as estimates of typical-only views.
+     - run G02 (``make grade-classes``), sign-off ``slack``
+   * - V7
+     - The fixed tile outline leaves about 36 um2 at 52% for larger drivers, upsizing
+       and hold buffers.
+     - medium
+     - Measured: the routed tile fills 51.03% of its core.
+     - the grade's layout check (utilization), sign-off ``placement``
+   * - V8
+     - Leakage was left out on an assumed count and figure per cell.
+     - medium
+     - The tile's sign-off power gives 27.4 uW of leakage in 7.211 mW (G02). The
+       section gives the measured share and a bound at the 28% limit.
+     - sign-off ``power`` of both grade levels, ``virus-power``
+   * - V9
+     - Scaling by 1.111 assumes the same netlist, and the top's sign-off IR share is at
+       81% of its limit.
+     - medium
+     - The table is labelled an estimate, and the closing run's virus account and
+       sign-off IR replace it. G02 measured the tile at 7.211 mW against 7.38 mW.
+     - sign-off ``ir`` of ``castlebar_lpm_1250``, ``flat-ir``, ``virus-power``
+   * - V10
+     - The time base of the power windows at 800 ps and a fallback if another run's
+       window exceeds the virus run were not given.
+     - medium
+     - The grade's design descriptions give the bench clock 0.8 ns, so runs and windows
+       are taken at 800 ps. A miss would stand in the pending list as a weakness of the
+       locked bench.
+     - ``power-windows`` and ``power-runs`` on the grade
+   * - V11
+     - 28% of 16,694 cells is 4,674, not about 4,400.
+     - medium
+     - Corrected to the routed grade netlist: limit 4,755 of 16,985 cells in the tile,
+       1,118 used.
+     - ``targets`` (SLVT share at each level)
+   * - V12
+     - The plan's spare pipeline cycles cannot be used, since the locked bench fixes the
+       latency at 17.
+     - low
+     - Subsection "RTL": the latency stays 17, any change keeps each port's cycle
+       behaviour and is proven. No RTL change was needed.
+     - sign-off ``bench`` (``bench_latency_cycles``), ``equiv`` and ``rtl``
+   * - V13
+     - Scan at the grade was not covered.
+     - low
+     - Subsection "Scan".
+     - ``scan-shift`` on the grade's routed netlists, the layout check (chains)
+   * - V14
+     - The SRAM figures were not carried through sign-off, and the hot spot at the
+       counter SRAMs was not mentioned.
+     - low
+     - The section states that sign-off and both analyses use 4.45 and 6.67 mW, and
+       gives the density of about 24 W/mm2.
+     - sign-off ``power`` and ``ir`` of ``castlebar_lpm_1250``, ``flat-ir``,
+       ``ir-banks``

@@ -405,6 +405,8 @@ register. On the output side the top's eight-way select, its index mux and the b
 address mux, after about 200 um of wire, take 0.62 ns. The tile keeps 0.24 ns, so
 0.62 + 0.24 ns is the period less the setup uncertainty. The longest top part is
 ``hit_index`` from ``u_tile3`` to the K13 register, estimated at 0.43 to 0.50 ns.
+Run G01 measured it at 0.55 ns of cells and wire on release 1.1's layout, within the
+budget at 889 ps (section "Speed grade 1.25 GHz").
 
 The top's clock tree advances the tiles' ``clk`` pins by the tile's insertion delay,
 so the mean register arrivals of a tile and of the top differ by at most 40 ps. The
@@ -846,31 +848,61 @@ left inside each level shrinks by 89 ps.
 
 The tile's output budget cannot shrink. The top's part of the longest path across the
 tile edge, from a tile's ``hit_index`` through the eight-way select to the K13
-register, measured 577 ps in G01 (524.5 ps of cells, 22.0 ps of wire and a setup time
-of 30.5 ps). The 620 ps budget leaves 43 ps of that for the offset between the levels'
-mean arrivals and the port registers' spread. The tile keeps 153 ps. An output flop
-takes 65 to 70 ps from its clock to ``QN`` at SS, and the output stage must then drive
-35 fF in about 50 ps, which an SLVT inverter and an SLVT ``BUFx12f`` do in 54 ps. The
-stage then takes about 120 ps and leaves about 33 ps for the output flop's clock lead
-over the mean arrival, within the 30 ps to which port registers are held.
+register, measured 577 ps in G01 on release 1.1's layout (524.5 ps of cells, 22.0 ps
+of wire and a setup time of 30.5 ps), above the estimate of 0.43 to 0.50 ns in section
+"Port budgets". The 620 ps budget leaves 43 ps of that for the offset between the
+levels' mean arrivals and the spread of the launching and capturing port registers.
+That is less than the 100 ps that the skew limits would allow together, so this path is
+judged by measurement at both corners, in the top's sign-off through the tile's views
+and in the flat timing of the slice, not by the sum of the limits. In G02 it passes
+with over 160 ps at the top and 129.5 ps in the flat timing at SS.
+
+The tile keeps 153 ps from the mean register arrival. In G01 the output flop's clock
+arrived 17.8 ps before the mean, and the stage took 195.6 ps (70.4 ps from clock to
+``QN`` and 125.1 ps for an inverter and an RVT ``BUFx3`` into 35 fF), which missed by
+28.5 ps. The 35 fF is the load that the constraints put on every output, for about
+200 um of wire and the spine register's input. In G02 the repair built the stage from
+an SLVT ``INVx3`` and an SLVT ``BUFx12f``: 65.0 ps to ``QN``, 50.4 ps of cells and
+3.5 ps of wire at SS on sign-off's parasitics with the derates applied, 118.9 ps in
+all. With the flop's clock 4.4 ps after the mean, the outputs pass with 25.8 ps. A
+launching flop at the 30 ps limit would leave 0.2 ps. ``scan_out`` is timed
+in ``func`` with the same budget and passes with 25.8 ps as well.
 
 The input budget stays at 0.45 ns. The tile keeps 323 ps for a wire of a few microns
-and the setup of its edge register, which need well under 100 ps.
+and the setup of its edge register, which need well under 100 ps. In G02 the tile's
+input paths pass with over 160 ps.
+
+Pins
+----
+
+The grade is a drop-in for release 1.1, so its top keeps 1.1's ports, signal pin
+positions, layers and order, outline and bumps. The layout flow placed the top's pins
+itself until release 1.1, and its place stage places them a second time before global
+placement, which moved 211 of 248 pins between 1.0 and 1.0.1. The grade's pins come
+from a committed pin table, ``flow/castlebar_lpm_1250/pin_table.tsv``, which
+``scripts/pins/pin_table.py`` writes from 1.1's routed top. The grade's floorplan puts
+every signal pin where the table gives it, after the grid is built and again before
+global placement, and stops if a port and a row do not match one to one. The table
+holds signal pins only, and the supply pins come from the bump script as before.
+Sign-off's ``frozen`` check compares the grade's ports, pins, pin order and outline
+with 1.1's routed top, and the grade's layout check compares its routed pins with the
+table. Releases 1.0.1 and 1.1 are built as before.
 
 Threshold voltages
 ------------------
 
-Synthesis and repair choose among LVT, RVT and SLVT cells by slack. SLVT is expected
-on the failing classes of G01: the tile's output stages (two cells on each of 42
-outputs), the clock buffers of both levels, where it shortens insertion, and the deepest
-cones of the read-back mux, the counter loop and SEC-DED. The limit is 28% of the
-cells at each level, about 4,400 cells of a tile and 3,100 of the top. At 1.125 GHz
-the routed levels had 0.1% (tile) and 5.9% (top).
+Synthesis and repair choose among LVT, RVT and SLVT cells by slack. SLVT goes to the
+failing classes of G01: the tile's output stages (two cells on each of 42 outputs), the
+deepest cones of the read-back mux, the counter loop and SEC-DED, and some clock
+buffers of both levels, where the tree builder picks it to shorten insertion. The
+limit is 28% of the cells at each level, measured on the routed netlist. In G02 the
+routed tile has 1,118 SLVT cells of 16,985 (6.58%, limit 4,755), and the top 11.24% of
+10,711 (limit 2,999). At 1.125 GHz the routed levels had 0.1% and 5.9%.
 
-At TT an SLVT ``INVx1`` leaks 5.06 nW against 0.49 nW for LVT (the kit's Liberty). A
-tile with 1,000 SLVT cells, most of them larger than ``INVx1``, leaks under 50 uW more
-than with LVT, below 1% of its virus power. The leakage is therefore not a limit on the
-share, and the virus power is taken as dynamic below.
+At TT an SLVT ``INVx1`` leaks 5.06 nW against 0.49 nW for LVT and 0.05 nW for RVT (the
+kit's Liberty). The tile's sign-off power in G02 has 27.4 uW of leakage in 7.211 mW,
+0.4%. The leakage is therefore not a limit on the share. Even at the 28% limit and
+50 nW a cell, a tile would leak about 240 uW more, 3% of its virus power.
 
 Clock tree and hold
 -------------------
@@ -878,21 +910,40 @@ Clock tree and hold
 The tree targets are unchanged: at most 80 ps of skew in a tile and 100 ps across the
 slice, tile register arrivals within 40 ps of the top's, and port registers within
 30 ps of their level's mean. The top keeps its tree builder bounded to 40 ps of skew
-(``-max_skew 40``), which held the tile offset in 1.0.1.
+(``-max_skew 40``). The tree builder mixes LVT, RVT and SLVT buffers in both levels,
+and the delays of the three scale differently from SS to FF, so the offset is measured
+at both corners. In G02 the worst tile offset is +13.6 ps at SS and +15.6 ps at FF, the
+tile's skew 26.8 ps and the slice's 41.0 ps in the flat timing.
 
-SLVT clock buffers and SLVT data cells both speed up at FF, so hold does not gain from
-the faster clock. Hold inside a tile reads 4 to 6 ps worse in the flat timing of the
-slice than alone, so the tile's repair keeps its 10 ps margin, the top's its 5 ps, and
-a tile that signs off with under 6 ps of hold is judged again in the flat timing.
+Hold does not depend on the period, but SLVT data cells are faster at FF, so hold is
+judged at FF on the routed levels and flat. Hold inside a tile read 4 to 6 ps worse in
+the flat timing of release 1.0.1 than alone, so the tile's repair keeps its 10 ps
+margin and the top's its 5 ps, and the flat timing of the slice judges hold across the
+tile edge at FF. In G02 the tile holds +6.1 ps, the top +5.4 ps, and the flat slice
++3.9 ps on a scan input into a tile and +7.6 ps between registers. The routed tile, hold buffers
+included, fills 51.03% of its core, below the 52% target.
+
+Scan
+----
+
+Scan is built as at 1.125 GHz. The flops are swapped after the floorplan and stitched
+by location after global placement, and the chains are reordered by clock leaf after
+the clock tree, into 18 chains of at most 3,000 flops. Shift runs at 10 ns, so the
+grade changes only its hold at FF, which the flat timing judges in ``shift``. The scan
+shift simulation runs on the grade's routed netlists.
 
 Power and IR drop
 -----------------
 
 Dynamic power scales with the clock, by 0.889 / 0.800 = 1.111. The SRAMs' figures in
 the locked limits scale the same way: 4.45 mW a ``fakeram_256x64`` at one read a cycle
-and 6.67 mW a ``fakeregfile_128x64`` read and written every cycle. The estimate below
-scales the virus account of run S04 (release 1.1) and leaves the grade's SLVT leakage
-out, as above. The measured figures replace it once the grade is signed off.
+and 6.67 mW a ``fakeregfile_128x64`` read and written every cycle. The top's sign-off
+gives each of the four SRAMs these figures, and the flat IR and the virus account take
+the same figures at the access rates that the virus run measures. The estimate below
+scales the virus account of run S04 (release 1.1), with the same netlists. The grade is
+synthesized again and has more SLVT and larger output drivers, so the estimate is a
+guide only. G02 measured the tile at 7.211 mW, below the 7.38 mW of the estimate. The
+closing run's virus account replaces these figures.
 
 .. list-table:: Virus power, estimated from S04 (mW)
    :header-rows: 1
@@ -951,6 +1002,25 @@ Sign-off's shares of 2.5% at 1.0 times become about 0.26% for the tile against i
 1.0% and about 1.21% for the top against its 1.5%, from 0.233% and 1.087% at
 1.125 GHz. The top's share is the closest, at 81% of its limit.
 
+The SRAMs are the densest sources. A ``fakeregfile_128x64`` at 6.67 mW over its
+281 um2 gives about 24 W/mm2, against 21 W/mm2 at 1.125 GHz, and the flat analysis
+loads each bank in turn as before.
+
 The virus run must stay the highest of every run's busiest windows at each level. The
-clock scales every run alike, so the margins of S04 (tile 2.73 times, top 1.09 times,
-slice 2.13 times) are expected to hold to first order. The top's margin is the thin one.
+grade's design descriptions give the bench clock 0.8 ns, so every run, the virus
+window included, is simulated and its windows are taken at the grade's clock (in G02
+the tile's virus window ran from 4,698.4 to 6,283.6 ns). The clock scales every run
+alike, so the margins of S04 (tile 2.73 times, top 1.09 times, slice 2.13 times) are
+expected to hold to first order. The top's margin is the thin one, and the power
+windows check measures it on the grade's netlists. If another run's window exceeded
+the virus run at a level, the locked bench could not be changed. The miss would stand
+in ``signoff/pending`` with its figure and be listed as a weakness of the bench.
+
+RTL
+---
+
+The latency stays at 17 cycles, which the locked bench expects, so the grade can
+change the RTL only within the same cycles. A change would go in as a patch in the
+grade's own folder, keep every port's cycle behaviour, and be proven by the
+equivalence checker, with a retimed register listed in the configuration. G02 closed
+every class in the layout, so the grade has no RTL change.
