@@ -312,11 +312,12 @@ closing run S03.
 Release 1.2 speed grade review
 ==============================
 
-The section "Speed grade 1.25 GHz" of the specification was reviewed before layout
-work on the grade, in one pass that had no part in writing it and was given only the
-requirements, the plan and the change request. It found V1 to V14. The section was
-then revised with the measurements of run G02, and the last column names the check or
-run that covers each finding.
+The section "Speed grade 1.25 GHz" of the specification was reviewed in one pass that
+had no part in writing it and was given only the requirements, the plan and the change
+request. The pass ran beside the grade's first layout run (G02), so it saw none of
+that run's figures. It found V1 to V14. The section was then revised with the
+measurements of G02, and the last column names the check or run that covers each
+finding.
 
 .. list-table:: Findings
    :header-rows: 1
