@@ -55,3 +55,21 @@ lpm_tile,setup_slack_ns,0.060496
 lpm_tile,synth_cells,14542
 lpm_tile,timed_endpoints,20374
 lpm_tile,wire_length_um,112180
+lpm_tile_1250,bench_latency_cycles,17
+lpm_tile_1250,bench_lookups_per_cycle_pct,100
+lpm_tile_1250,bench_virus_setup_cycles,5855
+lpm_tile_1250,bench_virus_total_cycles,8008
+lpm_tile_1250,bench_virus_window_end_ns,6283.6
+lpm_tile_1250,bench_virus_window_start_ns,4698.4
+lpm_tile_1250,cell_area_um2,3183.67
+lpm_tile_1250,core_area_um2,6291.47
+lpm_tile_1250,die_area_um2,6643.01
+lpm_tile_1250,excepted_endpoints,0
+lpm_tile_1250,exceptions,1
+lpm_tile_1250,hold_slack_ns,0.006059
+lpm_tile_1250,period_ns,0.8
+lpm_tile_1250,power_mw,7.21092
+lpm_tile_1250,setup_slack_ns,0.025801
+lpm_tile_1250,synth_cells,14507
+lpm_tile_1250,timed_endpoints,20374
+lpm_tile_1250,wire_length_um,116622
