@@ -49,6 +49,50 @@ pins, tile placement and the tile's pins, and the following changed:
 - The top's timing views, abstract and clock insertion delays changed with the new
   layout (sections "Clocks" and "Not checked").
 
+Speed grades
+============
+
+Release 1.2 ships the block in two speed grades with the same function, that of
+release 1.1. Both are delivered, and an integrator picks one by its clock.
+
+.. list-table:: What differs between the grades
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - 1.125 GHz (release 1.1)
+     - 1.25 GHz (release 1.2)
+   * - ``clk`` in ``func``
+     - 0.889 ns
+     - 0.800 ns
+   * - levels and configurations
+     - ``castlebar_lpm_eco1`` with 1.0.1's ``lpm_tile``
+     - ``castlebar_lpm_1250`` with ``lpm_tile_1250``
+   * - how the layout was made
+     - functional ECO on 1.0.1's routed top
+     - synthesized and laid out again at 800 ps
+   * - hand-off folder
+     - ``build/castlebar_lpm_eco1/handoff``
+     - ``build/castlebar_lpm_1250/handoff``
+   * - SRAM power in sign-off and IR
+     - 4.0 mW a ``fakeram_256x64``, 6.0 mW a ``fakeregfile_128x64``
+     - 4.45 mW and 6.67 mW
+   * - hand-off constraints
+     - ``castlebar_lpm_{func,shift}_{slow,typical,fast}.sdc``
+     - the same names, with ``clk`` at 0.800 ns in ``func``
+
+The ports, signal pins with their layers, positions and order, the outline, the bumps
+and supply pins, the routing layers, the reset and scan behaviour and the register
+map are the same in both grades. The grade's pins come from a committed table taken
+from release 1.1's routed top (Castlebar-LPM specification, section "Speed grade
+1.25 GHz"), and its sign-off compares its ports, pins, pin order and outline with
+1.1's routed top. A chip routed to 1.1 therefore takes the 1.25 GHz grade without new
+routing. The key (0.355 ns) and result (0.400 ns) delays are the same in nanoseconds,
+so at 1.25 GHz the parser and the next stage keep 89 ps less of their cycle. The views
+differ in every timing and power figure, and the grade's cells, nets and placement
+are its own. Unless a section names the grade, the figures in these notes are those
+of 1.1 at 1.125 GHz.
+
 Hand-off views
 ==============
 
