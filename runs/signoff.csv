@@ -18,6 +18,25 @@ castlebar_lpm,setup_slack_ns,0.070953
 castlebar_lpm,synth_cells,5013
 castlebar_lpm,timed_endpoints,9232
 castlebar_lpm,wire_length_um,160203
+castlebar_lpm_1250,bench_latency_cycles,17
+castlebar_lpm_1250,bench_lookups_per_cycle_pct,100
+castlebar_lpm_1250,bench_virus_setup_cycles,5855
+castlebar_lpm_1250,bench_virus_total_cycles,8008
+castlebar_lpm_1250,bench_virus_window_end_ns,6283.6
+castlebar_lpm_1250,bench_virus_window_start_ns,4698.4
+castlebar_lpm_1250,cell_area_um2,1423.31
+castlebar_lpm_1250,core_area_um2,21166.8
+castlebar_lpm_1250,die_area_um2,80000
+castlebar_lpm_1250,excepted_endpoints,360
+castlebar_lpm_1250,exceptions,13
+castlebar_lpm_1250,hold_slack_ns,0.005364
+castlebar_lpm_1250,max_delays_ns,10.8
+castlebar_lpm_1250,period_ns,0.8
+castlebar_lpm_1250,power_mw,105.528
+castlebar_lpm_1250,setup_slack_ns,0.097988
+castlebar_lpm_1250,synth_cells,5117
+castlebar_lpm_1250,timed_endpoints,9232
+castlebar_lpm_1250,wire_length_um,158894
 castlebar_lpm_eco1,bench_latency_cycles,17
 castlebar_lpm_eco1,bench_lookups_per_cycle_pct,100
 castlebar_lpm_eco1,bench_virus_setup_cycles,5275
