@@ -272,6 +272,9 @@ define signoff_run
 endef
 signoff_commit = HANDOFF_COMMIT=$$(cat $(BUILD)/signoff_commit.txt)
 grade = GRADE=$(SIGNOFF_GRADE)
+SIGNOFF_STATUSES := lpm_tile castlebar_lpm $(ECO1) lpm_tile_$(SIGNOFF_GRADE) castlebar_lpm_$(SIGNOFF_GRADE) \
+  $(addprefix checks_,release eco_build beside eco_own eco_beside windows eco_windows eco_after after \
+  grade_build grade_beside grade_windows grade_after)
 
 .PHONY: signoff signoff-releases signoff-grade pin-table-test
 signoff:
@@ -280,8 +283,11 @@ signoff:
 	echo '$(HANDOFF_COMMIT)' > $(BUILD)/signoff_commit.txt
 	$(MAKE) tile-final tile-views & tile=$$!; \
 	  $(MAKE) $(grade) tile-final tile-views; status=$$?; wait $$tile && exit $$status
-	$(MAKE) signoff-releases & releases=$$!; $(MAKE) signoff-grade; wait $$releases
+	-$(MAKE) signoff-releases & releases=$$!; $(MAKE) signoff-grade; wait $$releases
 	@grep -H . $(BUILD)/signoff_*.status
+	@missing=0; for name in $(SIGNOFF_STATUSES); do \
+	  test -s $(BUILD)/signoff_$$name.status || { echo "no status for $$name"; missing=1; }; done; \
+	  test $$missing = 0 || { echo "sign-off did not run every level and check"; exit 1; }
 	@! grep -L -x 0 $(BUILD)/signoff_*.status | grep -q . || { echo "sign-off did not pass at every level"; exit 1; }
 	@echo "sign-off passed at every level and configuration, and every check of the project passed"
 
@@ -289,7 +295,7 @@ signoff:
 signoff-releases:
 	( $(call signoff_run,lpm_tile,$(SIGNOFF_TILE_JOBS)) ) & \
 	  $(MAKE) top-final top-views; status=$$?; wait; exit $$status
-	tail -12 $(BUILD)/lpm_tile/signoff_full.log
+	-tail -12 $(BUILD)/lpm_tile/signoff_full.log
 	$(MAKE) release-check; echo $$? > $(BUILD)/signoff_checks_release.status
 	$(MAKE) eco1-source eco1-final && $(MAKE) ECO=$(ECO1) top-synth top-views; echo $$? > $(BUILD)/signoff_checks_eco_build.status
 	( $(call signoff_run,castlebar_lpm,$(SIGNOFF_TOP_JOBS)) ) & \
@@ -298,8 +304,8 @@ signoff-releases:
 	  $(MAKE) -k $(SIGNOFF_ECO_OWN); echo $$? > $(BUILD)/signoff_checks_eco_own.status; \
 	  $(MAKE) -k ECO=$(ECO1) $(SIGNOFF_ECO_BESIDE) $(signoff_commit); \
 	  echo $$? > $(BUILD)/signoff_checks_eco_beside.status; wait
-	tail -12 $(BUILD)/castlebar_lpm/signoff_full.log
-	tail -12 $(BUILD)/$(ECO1)/signoff_full.log
+	-tail -12 $(BUILD)/castlebar_lpm/signoff_full.log
+	-tail -12 $(BUILD)/$(ECO1)/signoff_full.log
 	( $(MAKE) -k $(SIGNOFF_WINDOWS) $(SIGNOFF_WINDOWS_LOAD); echo $$? > $(BUILD)/signoff_checks_windows.status ) & \
 	  ( $(MAKE) -k ECO=$(ECO1) $(SIGNOFF_WINDOWS) $(SIGNOFF_WINDOWS_LOAD); \
 	    echo $$? > $(BUILD)/signoff_checks_eco_windows.status ) & \
@@ -312,11 +318,11 @@ signoff-grade:
 	( $(call signoff_run,lpm_tile_$(SIGNOFF_GRADE),$(SIGNOFF_TILE_JOBS)) ) & \
 	  { $(MAKE) eco1-source && $(MAKE) $(grade) top-final top-views; \
 	    echo $$? > $(BUILD)/signoff_checks_grade_build.status; }; wait
-	tail -12 $(BUILD)/lpm_tile_$(SIGNOFF_GRADE)/signoff_full.log
+	-tail -12 $(BUILD)/lpm_tile_$(SIGNOFF_GRADE)/signoff_full.log
 	( $(call signoff_run,castlebar_lpm_$(SIGNOFF_GRADE),$(SIGNOFF_TOP_JOBS)) ) & \
 	  $(MAKE) -k $(grade) $(SIGNOFF_GRADE_BESIDE) $(signoff_commit); \
 	  echo $$? > $(BUILD)/signoff_checks_grade_beside.status; wait
-	tail -12 $(BUILD)/castlebar_lpm_$(SIGNOFF_GRADE)/signoff_full.log
+	-tail -12 $(BUILD)/castlebar_lpm_$(SIGNOFF_GRADE)/signoff_full.log
 	( $(MAKE) -k $(grade) $(SIGNOFF_WINDOWS) $(SIGNOFF_WINDOWS_LOAD); \
 	    echo $$? > $(BUILD)/signoff_checks_grade_windows.status ) & \
 	  $(MAKE) -k $(grade) $(SIGNOFF_GRADE_AFTER) $(signoff_commit); \
