@@ -245,7 +245,8 @@ doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 # a sign-off run follow, in two streams for each configuration, since the power
 # of the bench runs takes longest. The sign-off runs are started directly, not
 # through make. SIGNOFF_FLAGS=--record renews runs/signoff.csv; SIGNOFF_FLAGS=--release
-# makes all five runs the release bars' runs.
+# makes all five runs the release bars' runs. The patched copy of release 1.1
+# is made first, because the grade's tile sign-off runs its bench.
 SIGNOFF_FLAGS ?=
 SIGNOFF_GRADE := 1250
 SIGNOFF_TILE_JOBS ?= 5
@@ -281,6 +282,7 @@ signoff:
 	rm -f $(BUILD)/signoff_*.status $(BUILD)/signoff_checks_*.status
 	mkdir -p $(BUILD)
 	echo '$(HANDOFF_COMMIT)' > $(BUILD)/signoff_commit.txt
+	$(MAKE) eco1-source
 	$(MAKE) tile-final tile-views & tile=$$!; \
 	  $(MAKE) $(grade) tile-final tile-views; status=$$?; wait $$tile && exit $$status
 	-$(MAKE) signoff-releases & releases=$$!; $(MAKE) signoff-grade; wait $$releases
