@@ -433,6 +433,27 @@ produced that figure. Runs with a record of their own are linked below the table
      - -
      - release bars PASS for lpm_tile (28), castlebar_lpm (30) and castlebar_lpm_eco1
        (31), every project check passed, exit 0, commit 60d9153
+   * - G01
+     - 1.1's tile / top at 800 ps
+     - sign-off timing of release 1.1's routed levels
+     - -28.5 / -31.8
+     - -626 / -317
+     - +14.9 / +9.1
+     - -
+     - -
+     - -
+     - failing paths grouped by class, all cell delay, commit ef08a21
+   * - G02
+     - grade tile / top
+     - signoff (tile whole, top timing), flat timing
+     - +25.8 / +98.0
+     - 0
+     - +6.1 / +5.4
+     - 0 / 8
+     - 0 / 0
+     - 3,183.7 / -
+     - synthesized at 800 ps, top pins from the table; flat +62.1 / +3.9 ps;
+       commit 704c21f
 
 Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
@@ -440,7 +461,8 @@ Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04
 ``P03_top_route.rst`` (P02 to P04), ``P05_top_clock.rst``, ``P06_top_signoff.rst``,
 ``P07_top_signoff.rst`` (P07, P08),
 ``F01_slice_analyses.rst`` (F01 to F05), ``F06_flow_merge.rst``, ``E01_final_equivalence.rst``, ``F09_ir_banks.rst``, ``H01_handoff_views.rst``, ``T11_scan_restitch.rst`` (T11, P09), ``H02_open_abstract.rst``, ``M02_bench_tests.rst``, ``F07_power_accounts.rst``, ``F08_power_windows.rst``, ``F10_slice_windows.rst``, ``S01_closing_run.rst``, ``H03_handoff_constraints.rst``,
-``F11_eco_extraction.rst``, ``S02_closing_run.rst``, ``S03_closing_run.rst``, ``S04_closing_run.rst``.
+``F11_eco_extraction.rst``, ``S02_closing_run.rst``, ``S03_closing_run.rst``, ``S04_closing_run.rst``,
+``G01_grade_diagnosis.rst``, ``G02_grade_first_build.rst``.
 
 The releases, with the commits of their layouts and documents, their closing runs,
 verdicts and open items, and the figures of each release's closing run, are in
