@@ -231,7 +231,7 @@ $(TOP_BUILD)/early.pass: $(TOP_BUILD)/synth.v signoff/$(TOP_LEVEL).toml $(TOP_MO
 	touch $@
 
 # small picture of the routed top for the README
-readme-picture: doc/images/castlebar_lpm.png
+readme-picture: doc/images/castlebar_lpm$(GRADE_SUFFIX).png
 doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 	convert $< -strip -resize 800x400 $@
 
@@ -265,7 +265,7 @@ SIGNOFF_ECO_BESIDE := top-figures top-layout-check flat-timing scan-shift top-sy
 SIGNOFF_ECO_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs handoff handoff-check \
   handoff-check-test
 SIGNOFF_GRADE_BESIDE := tile-figures top-figures tile-layout-check top-layout-check flat-timing scan-shift \
-  signoff-equivalence handoff-picture handoff-sdc pin-table-test
+  signoff-equivalence readme-picture handoff-picture handoff-sdc pin-table-test
 SIGNOFF_GRADE_AFTER := $(SIGNOFF_AFTER)
 define signoff_run
 	signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/$(1)/signoff_full $(SIGNOFF_FLAGS) \
@@ -316,11 +316,14 @@ signoff-releases:
 	  $(MAKE) -k $(SIGNOFF_AFTER) $(signoff_commit); echo $$? > $(BUILD)/signoff_checks_after.status; wait
 
 # the 1.25 GHz grade, from release 1.1's patched sources
+# The top's sign-off and the pin table's test compare with release 1.1's routed
+# top, so they wait, up to three hours, until the other chain has built it.
 signoff-grade:
 	( $(call signoff_run,lpm_tile_$(SIGNOFF_GRADE),$(SIGNOFF_TILE_JOBS)) ) & \
 	  { $(MAKE) eco1-source && $(MAKE) $(grade) top-final top-views; \
 	    echo $$? > $(BUILD)/signoff_checks_grade_build.status; }; wait
 	-tail -12 $(BUILD)/lpm_tile_$(SIGNOFF_GRADE)/signoff_full.log
+	for wait in $$(seq 540); do test -s $(BUILD)/signoff_checks_eco_build.status && break; sleep 20; done
 	( $(call signoff_run,castlebar_lpm_$(SIGNOFF_GRADE),$(SIGNOFF_TOP_JOBS)) ) & \
 	  $(MAKE) -k $(grade) $(SIGNOFF_GRADE_BESIDE) $(signoff_commit); \
 	  echo $$? > $(BUILD)/signoff_checks_grade_beside.status; wait
