@@ -93,6 +93,34 @@ differ in every timing and power figure, and the grade's cells, nets and placeme
 are its own. Unless a section names the grade, the figures in these notes are those
 of 1.1 at 1.125 GHz.
 
+.. list-table:: The grade's figures for an integrator, closing run S05
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 1.125 GHz
+     - 1.25 GHz
+   * - top's worst setup at SS / hold at FF
+     - +57.2 / +9.1 ps
+     - +98.0 / +5.4 ps
+   * - flat slice, setup at SS / hold at FF
+     - +56.7 / +9.1 ps
+     - +62.1 / +3.9 ps
+   * - virus power of the slice at TT
+     - 67.491 mW
+     - 73.715 mW
+   * - flat IR at 1.2 times, worse bank, VDD / VSS
+     - 0.644% / 0.618%
+     - 0.637% / 0.640%
+   * - integrator's check of the hand-off views
+     - 16 of 16 equal to sign-off
+     - 16 of 16 equal to sign-off
+
+The grade's worst hold at FF in the flat timing is +3.9 ps, from the register port
+input ``rp_wdata[0]`` to ``u_regport.held_wdata[0]``, against the hold-side budget of
+0 ps from the mean ``reg_clk`` arrival, which the driver of the register port must
+keep.
+
 Hand-off views
 ==============
 

@@ -920,7 +920,7 @@ judged at FF on the routed levels and flat. Hold inside a tile read 4 to 6 ps wo
 the flat timing of release 1.0.1 than alone, so the tile's repair keeps its 10 ps
 margin and the top's its 5 ps, and the flat timing of the slice judges hold across the
 tile edge at FF. In G02 the tile holds +6.1 ps, the top +5.4 ps, and the flat slice
-+3.9 ps on a scan input into a tile and +7.6 ps between registers. The routed tile, hold buffers
++3.9 ps from the register port input ``rp_wdata[0]`` and +7.6 ps between registers. The routed tile, hold buffers
 included, fills 51.03% of its core, below the 52% target.
 
 Scan
