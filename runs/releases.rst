@@ -51,21 +51,27 @@ not repeated below.
        castlebar_lpm_eco1 (31), and every project check passed; S04's record was
        written from its log and status files only
    * - 1.2
-     - not built
-     - -
+     - 873feb4 (S05)
+     - the commit that records S05
      - S05
-     - not yet run
-     - not yet run
-     - in progress, closing run S05 not yet run
+     - PASS, 28 passed / PASS, 31 passed (``lpm_tile_1250`` / ``castlebar_lpm_1250``),
+       release bars
+     - PASS, 28 passed / PASS, 31 passed
+     - none in ``signoff/pending``; the grade's flat hold is +3.9 ps on a scan input;
+       the top's virus margin over other runs' windows is 1.05 times; S05 also rebuilt 1.0.1
+       unchanged and signed off 1.1 again with the release bars
 
 Release 1.2
 -----------
 
 Release 1.2 is the 1.25 GHz grade of release 1.1's function, in the configurations
-``lpm_tile_1250`` and ``castlebar_lpm_1250``. Their locked limits were added in
-commit 155a4a0 (``signoff/lpm_tile_1250.limits.toml`` and
-``signoff/castlebar_lpm_1250.limits.toml``). Nothing of the grade has been built, and
-its figures will come from closing run S05.
+``lpm_tile_1250`` and ``castlebar_lpm_1250``, with their locked limits. Release 1.1's
+routed levels missed setup at 800 ps by 28.5 ps (tile) and 31.8 ps (top), all in cell
+delay (run G01). Synthesized and laid out again at 800 ps, with release 1.1's pins
+from a committed pin table, both levels signed off with no RTL change (run G02).
+Closing run S05 (commit 873feb4) rebuilt 1.0.1 unchanged, applied 1.1's ECO and built
+the grade, and every configuration passed the release bars (``S05_closing_run.rst``).
+The README gives the figures of both shipped grades from S05.
 
 Release 1.1
 -----------
