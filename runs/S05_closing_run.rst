@@ -48,7 +48,7 @@ in each chain, the ECO's own checks and the power windows of the three tops.
 
 - Release 1.0.1 rebuilt unchanged: ``16 of 16 files equal the release's``. Release
   1.1's ECO again added 174 cells, removed and moved none and rerouted 514 nets.
-- The grade's figures equal those of run G02 in every item compared below, so its
+- The grade's figures equal those of run G02 in every figure that G02 gives, so its
   layout rebuilt unchanged from a clean checkout.
 - The grade's ``frozen`` check found its ports, pins, pin order and outline equal to
   release 1.1's routed top, and its layout check found all 248 signal pins equal to
