@@ -1,5 +1,6 @@
 # ECO=name points the top's targets at that ECO's build and patched sources.
-# GRADE=1250 builds the speed grade's top from release 1.1's patched sources.
+# GRADE=1250 (the speed grade) and GRADE=lp (the power-recovered slice) build
+# their tops from release 1.1's patched sources.
 ifneq ($(GRADE),)
 TOP_LEVEL := castlebar_lpm$(GRADE_SUFFIX)
 TOP_BUILD := $(BUILD)/$(TOP_LEVEL)
