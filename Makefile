@@ -33,10 +33,11 @@ CORNER_TAG_slow := SS
 CORNER_TAG_fast := FF
 CORNER_TAG_typical := TT
 
-# speed grade
-# GRADE=1250 builds the 1.25 GHz grade of release 1.2 in folders of its own,
-# from its own constraints and flow settings. Release 1.1's patch leaves the
-# tile's sources as they are, so both grades' tiles read rtl/.
+# configurations of release 1.1's function
+# GRADE=1250 builds the 1.25 GHz grade of release 1.2, and GRADE=lp the
+# power-recovered slice of release 1.3, each in folders of its own, from its
+# own constraints and flow settings. Release 1.1's patch leaves the tile's
+# sources as they are, so every tile reads rtl/.
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 
@@ -111,11 +112,15 @@ ci-eco: eco1-source
 ci-signoff-eco: eco1-source
 	signoff run signoff/$(ECO1).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/signoff_eco1
 
-# the 1.25 GHz grade: early sign-off of the placed tile and of the top's
-# synthesized netlist, whose synthesis needs the routed tile's views
-.PHONY: ci-grade
+# the 1.25 GHz grade and the power-recovered slice: early sign-off of the placed
+# tile and of the top's synthesized netlist, whose synthesis needs the routed
+# tile's views
+.PHONY: ci-grade ci-lp
 ci-grade: eco1-source
 	$(MAKE) GRADE=1250 tile-early top-early
+
+ci-lp: eco1-source
+	$(MAKE) GRADE=lp tile-early top-early
 
 # content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a stage
@@ -236,21 +241,23 @@ doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 	convert $< -strip -resize 800x400 $@
 
 # every level from the sources to GDS, its whole sign-off run, then the project's own checks
-# Both grades' tiles are laid out first, side by side. Two chains then run side
+# The three tiles are laid out first, side by side. Three chains then run side
 # by side. In the first, release 1.0.1's top is laid out beside its tile's
 # sign-off, release 1.1's ECO is built on that top, and the sign-off runs of the
 # top and of the ECO go side by side with the checks that read only routed views.
 # In the second, the 1.25 GHz grade's top is laid out beside its tile's sign-off
-# and then signed off beside the same checks. In each chain the checks that read
-# a sign-off run follow, in two streams for each configuration, since the power
-# of the bench runs takes longest. The sign-off runs are started directly, not
-# through make. SIGNOFF_FLAGS=--record renews runs/signoff.csv; SIGNOFF_FLAGS=--release
-# makes all five runs the release bars' runs. The patched copy of release 1.1
-# is made first, because the grade's tile sign-off runs its bench.
+# and then signed off beside the same checks, and the third does the same for
+# the power-recovered slice. In each chain the checks that read a sign-off run
+# follow, in two streams for each configuration, since the power of the bench
+# runs takes longest. The sign-off runs are started directly, not through make.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv; SIGNOFF_FLAGS=--release makes
+# all seven runs the release bars' runs. The patched copy of release 1.1 is made
+# first, because the other configurations' tile sign-off runs its bench.
 SIGNOFF_FLAGS ?=
 SIGNOFF_GRADE := 1250
-SIGNOFF_TILE_JOBS ?= 5
-SIGNOFF_TOP_JOBS ?= 5
+SIGNOFF_LP := lp
+SIGNOFF_TILE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 4
 SIGNOFF_BESIDE := tile-figures top-figures tile-layout-check flat-timing scan-shift signoff-equivalence \
   readme-picture handoff-picture handoff-sdc
 SIGNOFF_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs handoff handoff-check \
@@ -258,7 +265,7 @@ SIGNOFF_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs
 SIGNOFF_WINDOWS := power-windows
 # Each power-windows check compiles one bench a worker. Two of them at 8
 # workers, beside the other streams, ran out of memory in S03 (compilers killed
-# by signal 9). Three run here, so each has 3.
+# by signal 9). Four run here, so each has 3.
 SIGNOFF_WINDOWS_LOAD := POWER_WINDOWS_THREADS=3
 SIGNOFF_ECO_OWN := eco1-netlist-check eco1-netlist-equivalence eco1-equivalence-test eco1-picture eco1-bench-test
 SIGNOFF_ECO_BESIDE := top-figures top-layout-check flat-timing scan-shift top-synth-equivalence handoff-sdc
@@ -273,19 +280,23 @@ define signoff_run
 endef
 signoff_commit = HANDOFF_COMMIT=$$(cat $(BUILD)/signoff_commit.txt)
 grade = GRADE=$(SIGNOFF_GRADE)
+lp = GRADE=$(SIGNOFF_LP)
 SIGNOFF_STATUSES := lpm_tile castlebar_lpm $(ECO1) lpm_tile_$(SIGNOFF_GRADE) castlebar_lpm_$(SIGNOFF_GRADE) \
+  lpm_tile_$(SIGNOFF_LP) castlebar_lpm_$(SIGNOFF_LP) \
   $(addprefix checks_,release eco_build beside eco_own eco_beside windows eco_windows eco_after after \
-  grade_build grade_beside grade_windows grade_after)
+  grade_build grade_beside grade_windows grade_after lp_build lp_beside lp_windows lp_after)
 
-.PHONY: signoff signoff-releases signoff-grade pin-table-test
+.PHONY: signoff signoff-releases signoff-grade signoff-lp pin-table-test
 signoff:
 	rm -f $(BUILD)/signoff_*.status $(BUILD)/signoff_checks_*.status
 	mkdir -p $(BUILD)
 	echo '$(HANDOFF_COMMIT)' > $(BUILD)/signoff_commit.txt
 	$(MAKE) eco1-source
-	$(MAKE) tile-final tile-views & tile=$$!; \
-	  $(MAKE) $(grade) tile-final tile-views; status=$$?; wait $$tile && exit $$status
-	-$(MAKE) signoff-releases & releases=$$!; $(MAKE) signoff-grade; wait $$releases
+	$(MAKE) tile-final tile-views & tile=$$!; $(MAKE) $(lp) tile-final tile-views & lp=$$!; \
+	  $(MAKE) $(grade) tile-final tile-views; status=$$?; \
+	  wait $$tile || status=1; wait $$lp || status=1; exit $$status
+	-$(MAKE) signoff-releases & releases=$$!; $(MAKE) signoff-lp & lp=$$!; $(MAKE) signoff-grade; \
+	  wait $$releases; wait $$lp
 	@grep -H . $(BUILD)/signoff_*.status
 	@missing=0; for name in $(SIGNOFF_STATUSES); do \
 	  test -s $(BUILD)/signoff_$$name.status || { echo "no status for $$name"; missing=1; }; done; \
@@ -333,6 +344,24 @@ signoff-grade:
 	  $(MAKE) -k $(grade) $(SIGNOFF_GRADE_AFTER) $(signoff_commit); \
 	  echo $$? > $(BUILD)/signoff_checks_grade_after.status; wait
 
-# the grade's top pins against the table, and the check's test on a moved and a removed pin
+# the power-recovered slice, from release 1.1's patched sources
+# Like the grade's, its top's sign-off and the pin table's test wait for release
+# 1.1's routed top.
+signoff-lp:
+	( $(call signoff_run,lpm_tile_$(SIGNOFF_LP),$(SIGNOFF_TILE_JOBS)) ) & \
+	  { $(MAKE) eco1-source && $(MAKE) $(lp) top-final top-views; \
+	    echo $$? > $(BUILD)/signoff_checks_lp_build.status; }; wait
+	-tail -12 $(BUILD)/lpm_tile_$(SIGNOFF_LP)/signoff_full.log
+	for wait in $$(seq 540); do test -s $(BUILD)/signoff_checks_eco_build.status && break; sleep 20; done
+	( $(call signoff_run,castlebar_lpm_$(SIGNOFF_LP),$(SIGNOFF_TOP_JOBS)) ) & \
+	  $(MAKE) -k $(lp) $(SIGNOFF_GRADE_BESIDE) $(signoff_commit); \
+	  echo $$? > $(BUILD)/signoff_checks_lp_beside.status; wait
+	-tail -12 $(BUILD)/castlebar_lpm_$(SIGNOFF_LP)/signoff_full.log
+	( $(MAKE) -k $(lp) $(SIGNOFF_WINDOWS) $(SIGNOFF_WINDOWS_LOAD); \
+	    echo $$? > $(BUILD)/signoff_checks_lp_windows.status ) & \
+	  $(MAKE) -k $(lp) $(SIGNOFF_GRADE_AFTER) $(signoff_commit); \
+	  echo $$? > $(BUILD)/signoff_checks_lp_after.status; wait
+
+# a configuration's top pins against its table, and the check's test on a moved and a removed pin
 pin-table-test:
-	bash tests/pin_table/run.sh $(BUILD)/$(ECO1)/final.def
+	bash tests/pin_table/run.sh $(BUILD)/$(ECO1)/final.def $(TOP_PIN_TABLE)

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Four lanes run side by side, each at a pinned thread count, so that the
+# Five lanes run side by side, each at a pinned thread count, so that the
 # layout steps repeat the flow's own results. Steps within a lane run in order,
 # because each needs the database of the one before it.
 lanes=(
@@ -11,6 +11,7 @@ lanes=(
   "ci-signoff-top:SIGNOFF_JOBS=7"
   "ci-signoff-tile:SIGNOFF_JOBS=5 ci-eco ci-signoff-eco:SIGNOFF_JOBS=5"
   "ci-grade"
+  "ci-lp"
 )
 
 logs=build/ci_logs

@@ -26,7 +26,8 @@ def settings():
         configuration = tomllib.load(handle)
     with open(configuration["include"], "rb") as handle:
         limits = tomllib.load(handle)
-    power = configuration.get("power", {})
+    # a window in the limits holds where the configuration sets none
+    power = {**limits["power"], **configuration.get("power", {})}
     return limits["power"]["workload"], power.get("from_ns"), power.get("to_ns")
 
 

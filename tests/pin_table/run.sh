@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # The pin table check passes on release 1.1's routed top, from which the table was
 # taken, and fails on a copy with one pin moved and one pin removed, naming both, and
-# on an empty, a missing and a cut DEF. The routed DEF may be given as the argument.
+# on an empty, a missing and a cut DEF. The routed DEF and the table may be given as
+# the arguments.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 def=${1:-build/castlebar_lpm_eco1/final.def}
-table=flow/castlebar_lpm_1250/pin_table.tsv
+table=${2:-flow/castlebar_lpm_1250/pin_table.tsv}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 fail=0
