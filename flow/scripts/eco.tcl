@@ -3,23 +3,28 @@ set report_dir $::env(ECO_REPORTS)
 file mkdir $report_dir
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# slow and fast corners on the routed level
-define_corners slow fast
-foreach lib $::env(ECO_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(ECO_FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(ECO_INPUT)
+set signoff_budgets [expr {[info exists ::env(ECO_SIGNOFF_BUDGETS)] && $::env(ECO_SIGNOFF_BUDGETS) eq "1"}]
 
-# Port budgets count from the mean clock arrival of the routed tree, so the
-# constraints are read with the tree marked as built.
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
+# slow and fast corners on the routed level
+if {$signoff_budgets} {
+  foreach lib [concat $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS)] {
+    read_liberty $lib
+  }
+  read_db $::env(ECO_INPUT)
+  set_mode fast
+  set_mode slow
+  define_scene slow -mode slow -liberty $::env(ECO_SLOW_LIBS)
+  define_scene fast -mode fast -liberty $::env(ECO_FAST_LIBS)
+} else {
+  define_corners slow fast
+  foreach lib $::env(ECO_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(ECO_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+  read_db $::env(ECO_INPUT)
+}
 
 # The routed level is extracted as for the views and sign-off: OpenROAD's
 # extraction of the DEF, with each via's resistance from the platform's RC
@@ -65,8 +70,36 @@ proc router_markers {report} {
   return $count
 }
 
+# constraints
+# Port budgets count from the mean clock arrival of the routed tree, so the
+# constraints are read with the tree marked as built. With sign-off's
+# budgets the wires are extracted first, as sign-off reads them, so that the
+# reference register is chosen on the routed tree.
+set ::clock_tree_built 1
+if {$signoff_budgets} {
+  extract_routed $report_dir/route.spef
+  foreach mode {slow fast} {
+    read_sdc -mode $mode $::env(ECO_SDC)
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode slow
+  write_sdc -no_timestamp $report_dir/eco_constraints.sdc
+  source [file join [file dirname $eco_script] signoff_budgets.tcl]
+  foreach mode {slow fast} {
+    signoff_output_budgets $mode $mode $report_dir/eco_budgets_$mode.rpt
+  }
+} else {
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+}
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
 # figures of the routed level
-extract_routed $report_dir/route.spef
+if {!$signoff_budgets} {
+  extract_routed $report_dir/route.spef
+}
 set before [timing_figures before]
 set markers_before [router_markers $::env(ECO_DRC_INPUT)]
 set setup_short [expr {[dict get $before setup_wns_ps] < $::env(SETUP_SLACK_MARGIN)}]
@@ -121,7 +154,11 @@ if {$repaired || $markers_before > 0} {
 }
 write_db $::env(ECO_OUTPUT)
 write_def $::env(ECO_DEF_OUTPUT)
-write_sdc -no_timestamp $::env(ECO_SDC_OUTPUT)
+if {$signoff_budgets} {
+  file copy -force $report_dir/eco_constraints.sdc $::env(ECO_SDC_OUTPUT)
+} else {
+  write_sdc -no_timestamp $::env(ECO_SDC_OUTPUT)
+}
 if {$repaired || $markers_before > 0} {
   extract_routed $report_dir/eco.spef
   file copy -force $report_dir/eco.spef $report_dir/eco_final.spef

@@ -29,4 +29,17 @@ puts $out "hold_slack_${label}_ps [format %.2f [expr {[sta::worst_slack_cmd min]
 close $out
 report_checks -path_delay max -digits 1 > [file rootname $::env(FIG_OUT)]_setup.rpt
 report_checks -path_delay min -digits 1 > [file rootname $::env(FIG_OUT)]_hold.rpt
+
+# stop on a miss
+# Where the stage must end on figures that agree with sign-off, a negative
+# slack here fails it, and the stage's database is removed.
+if {[info exists ::env(ECO_STOP_ON_SLACK)] && $::env(ECO_STOP_ON_SLACK) eq "1"} {
+  foreach side {max min} {
+    set slack [sta::worst_slack_cmd $side]
+    if {$slack < 0} {
+      puts stderr "FAIL $label [expr {$side eq "max" ? "setup" : "hold"}] slack [format %.2f [expr {$slack * 1e12}]] ps"
+      exit 1
+    }
+  }
+}
 puts "DONE $label"
