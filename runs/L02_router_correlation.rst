@@ -140,8 +140,9 @@ Releases 1.0.1, 1.1 and 1.2
 Their configurations set neither variable, so their ECO stage reads the constraints
 before the extraction in one two-corner mode, repairs against the router's reading
 of the output budgets and does not stop on the one-corner figures, exactly as
-released. The stage runs the same commands in the same order for them, and their
-layouts are expected to rebuild unchanged. That rebuild was not run.
+released. The changed stage, run without the variables on 1.1's routed database in a
+scratch folder, wrote the same DEF, constraints and summary as S05's ECO stage. The
+levels themselves were not rebuilt.
 
 Not checked
 -----------
