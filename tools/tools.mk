@@ -97,6 +97,7 @@ define eco
 	  SETUP_SLACK_MARGIN=$(call level_setting,$(2),SETUP_SLACK_MARGIN) \
 	  HOLD_SLACK_MARGIN=$(call level_setting,$(2),HOLD_SLACK_MARGIN) \
 	  ECO_SLOW_LIBS="$(4)" ECO_FAST_LIBS="$(5)" FLOW_HOME=$(FLOW_HOME) ECO_LEFS="$(7)" ECO_EXTRACT_THREADS=$(EXTRACT_THREADS) \
+	  ECO_SIGNOFF_BUDGETS=$(call level_setting,$(2),ECO_SIGNOFF_BUDGETS) \
 	  $(PNR_SCRIPT) $(ECO_SCRIPT) > $(1)/eco.log 2>&1 \
 	  || { rm -f $(1)/5_3_eco.odb; tail -30 $(1)/eco.log; exit 1; }
 	$(call gate_free_copies,$(1)/eco_liberty,$(4) $(5))
@@ -105,6 +106,7 @@ define eco
 	  FIG_LIBS="$(call gate_free_libs,$(1)/eco_liberty,$(if $(filter slow,$(corner)),$(4),$(5)))" \
 	  FIG_DEF=$(1)/5_3_eco.def FIG_LEFS="$(7)" FIG_SPEF=$(1)/reports/eco_final.spef FIG_SDC=$(6)_$(mode).sdc \
 	  FIG_VARS="$(MODE_VARS_$(mode))" FIG_LABEL=$(mode)_$(CORNER_TAG_$(corner)) \
+	  ECO_STOP_ON_SLACK=$(call level_setting,$(2),ECO_STOP_ON_SLACK) \
 	  FIG_OUT=$(abspath $(1))/reports/eco_figures_$(mode)_$(CORNER_TAG_$(corner)).txt \
 	  openroad -exit -no_init -no_splash -threads $(ECO_FIGURE_THREADS) $(ECO_FIGURES_SCRIPT) \
 	  > $(1)/reports/eco_figures_$(mode)_$(CORNER_TAG_$(corner)).log 2>&1 & )) \
