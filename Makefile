@@ -54,10 +54,14 @@ TILE_FLOORPLAN_SCRIPTS := flow/scripts/lpm_tile_pins.tcl flow/scripts/lpm_tile_p
 TILE_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/lpm_tile_place_report.tcl
 TILE_CTS_SCRIPTS := flow/scripts/lpm_tile_pre_cts.tcl flow/scripts/lpm_tile_post_cts.tcl \
   flow/scripts/scan_restitch.tcl
+ifeq ($(GRADE),lp)
+TILE_CTS_SCRIPTS += flow/scripts/lpm_tile_lp_post_cts.tcl flow/scripts/signoff_budgets.tcl
+endif
 TILE_GRT_SCRIPTS := flow/scripts/lpm_tile_grt_report.tcl
 ECO_SCRIPT := flow/scripts/eco.tcl
 ECO_FIGURES_SCRIPT := flow/scripts/eco_figures.tcl
 TILE_ECO_SCRIPTS := $(ECO_SCRIPT) $(ECO_FIGURES_SCRIPT) flow/scripts/extract.tcl flow/scripts/via_resistance.tcl \
+  flow/scripts/signoff_budgets.tcl \
   constraints/$(TILE_LEVEL)_shift.sdc
 TILE_CORNERS := slow fast typical
 TILE_VIEWS := $(TILE_BUILD)/views
