@@ -432,3 +432,99 @@ finding.
        gives the density of about 24 W/mm2.
      - sign-off ``power`` and ``ir`` of ``castlebar_lpm_1250``, ``flat-ir``,
        ``ir-banks``
+
+Release 1.3 power recovery review
+=================================
+
+The section "Power recovery at 1.125 GHz" of the specification was reviewed in one
+pass that had no part in writing it and was given only the requirements, the plan and
+the change request. It ran after the account (L01) and the correlation run (L02), and
+before the new levels' first layout run. A test of the new tile's repair hook on a
+scratch build ran before it and decided nothing. It found P1 to P11, and the section
+was revised before the layout runs.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With the mask as a third input of each isolation gate, a table of fully masked
+       entries (the virus run's) goes quiet, while full masks with keys alternating
+       between a match and a miss keep the compare switching: about 6.2 mW a tile
+       against 3.9 mW for the patched virus run, so the virus run no longer bounds the
+       power that the IR analyses scale.
+     - high
+     - The mask lever is not taken. The RTL lever is a clock gate ahead of the entry
+       store's gates, whose saving does not depend on the table's contents.
+     - ``power-windows`` (virus run highest at each level)
+   * - P2
+     - Downsizing to the flow's margin with sign-off's output reading can leave the
+       path from a tile output through the top's eight-way select to the K13 register
+       with about 55 ps for up to 70 ps of clock offset between the levels.
+     - high
+     - The path is judged whole, in the top's sign-off through the tile's views and in
+       the slice's flat timing at SS and FF, on every routed run.
+     - sign-off ``timing`` of ``castlebar_lpm_lp``, ``flat-timing``
+   * - P3
+     - The clock lever judged after the tree but before hold repair hides the hold
+       buffers that more skew costs (about 0.23 uW each in the virus run).
+     - medium
+     - Levers are judged after global route, with hold repair done, and the tree stays
+       bounded to 40 ps of skew.
+     - runs L04 to L06, power estimate by group
+   * - P4
+     - A tile tree using 80 ps unevenly about its mean, with its mean 40 ps late and a
+       top register 20 ps early, spans 115 ps across the slice.
+     - medium
+     - The tile tree is bounded to 40 ps, and the slice's skew is measured at both
+       corners.
+     - ``flat-timing`` (skew across the slice), sign-off ``clocks``
+   * - P5
+     - The mask input of a three-input isolation gate is redundant for the result, so
+       synthesis may drop it and equivalence still passes.
+     - medium
+     - Settled by P1: the lever is not taken.
+     - none needed
+   * - P6
+     - A power test driven from the tile's ports alone does not see the entries' masks
+       and valid bits, so the router would price stages 2 to 8 as nearly idle.
+     - medium
+     - Sizing is judged by the project's estimate, which simulates the whole bench on
+       the tile's netlist, and the router's pricing is taken only where that estimate
+       confirms it.
+     - ``power-runs`` estimate (100% of pins annotated)
+   * - P7
+     - A mask lever creates mutants that change no output.
+     - low
+     - Settled by P1. The new clock gate's enable has such mutants too, which sign-off
+       replaces when its proof shows no output change.
+     - sign-off ``mutants`` of ``lpm_tile_lp``
+   * - P8
+     - Proving the netlist against the patched RTL alone would pass a patch that changes
+       the function.
+     - low
+     - The patched tile's final netlist is also proven against release 1.1's RTL.
+     - equivalence of ``lpm_tile_lp`` with release 1.1's RTL
+   * - P9
+     - The input hold buffers waited on an input correlation that was not defined.
+     - low
+     - L02 found the input budgets read alike in both timers, so the input hold buffers
+       stay and the group is budgeted to move only with the tree.
+     - run L02
+   * - P10
+     - The budget did not sum to the goals, and the top's own cells had no budget.
+     - low
+     - The budget sums to 5.98 mW with the RTL lever, the top's cells are budgeted at
+       1.1's 4.387 mW, and the attempt expected to meet each goal is named.
+     - sign-off ``power`` of both levels
+   * - P11
+     - "Stops on a negative slack" could be read as ending the repair early.
+     - low
+     - The ECO stage repairs, then times the result one corner and mode a session and
+       fails if any figure is negative.
+     - ``tests/eco_stop``

@@ -1024,3 +1024,286 @@ change the RTL only within the same cycles. A change would go in as a patch in t
 grade's own folder, keep every port's cycle behaviour, and be proven by the
 equivalence checker, with a retimed register listed in the configuration. G02 closed
 every class in the layout, so the grade has no RTL change.
+
+Power recovery at 1.125 GHz
+===========================
+
+Release 1.3 is release 1.1's slice with its power recovered. Its levels are
+``lpm_tile_lp`` (module ``lpm_tile``) and ``castlebar_lpm_lp`` (module
+``castlebar_lpm``, eight ``lpm_tile_lp``). Both are laid out again from release 1.1's
+RTL at 889 ps, with 1.1's clocks, modes, port budgets, uncertainty, derates, outline,
+layers, bumps, IR shares, skew and SLVT limits, and the 17-cycle latency. The top is a
+drop-in for 1.1. Its signal pins come from the committed pin table
+``flow/castlebar_lpm_lp/pin_table.tsv``, written from 1.1's routed top as for the
+speed grade, and sign-off's ``frozen`` check compares its ports, pins, pin order and
+outline with 1.1's routed top. The tile keeps its outline, pins, layers and 52%
+utilization. The grid is not thinned.
+
+The goals stand in the levels' locked limits, on the sign-off command's ``power_mw`` at
+TT over the virus window that the bench prints. A tile may draw at most 6.00 mW
+(release 1.1: 6.640 mW) and the top at most 91.0 mW (96.156 mW). The top's figure
+counts the eight tiles, the top's own cells (4.387 mW) and the four SRAMs at their
+Liberty clock power and the specification's figure (38.651 mW together), so with the
+SRAMs fixed the tiles and the top's cells must fall from 57.51 to 52.35 mW. Eight tiles
+at 6.00 mW leave 4.35 mW for the top's cells, 0.8% under 1.1's.
+
+Account of release 1.1
+----------------------
+
+Run L01 groups sign-off's per-instance power of 1.1's routed tile (S05) by function and
+splits each group's switching power between wire and pin capacitance.
+
+.. list-table:: Tile power in the virus window, release 1.1 (run L01, mW)
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Group
+     - Total
+     - Internal
+     - Switching
+     - Wire fF
+     - Pin fF
+   * - clock root, up to the clock gates
+     - 0.673
+     - 0.210
+     - 0.463
+     - 147
+     - 693
+   * - clock gates
+     - 0.151
+     - 0.151
+     - 0
+     - 0
+     - 0
+   * - gated clock branches
+     - 0.494
+     - 0.168
+     - 0.325
+     - 208
+     - 383
+   * - flop clock pins
+     - 1.006
+     - 1.006
+     - 0
+     - 0
+     - 0
+   * - registers, data side
+     - 0.292
+     - 0.241
+     - 0.049
+     - 44
+     - 134
+   * - compare logic
+     - 1.959
+     - 1.572
+     - 0.387
+     - 292
+     - 1,113
+   * - key isolation gates
+     - 1.037
+     - 0.471
+     - 0.566
+     - 158
+     - 1,899
+   * - key distribution
+     - 0.794
+     - 0.074
+     - 0.720
+     - 552
+     - 2,063
+   * - hold buffers
+     - 0.151
+     - 0.120
+     - 0.031
+     - 17
+     - 95
+   * - repair buffers
+     - 0.051
+     - 0.025
+     - 0.026
+     - 6
+     - 87
+   * - other
+     - 0.030
+     - 0.011
+     - 0.020
+     - 12
+     - 60
+   * - tile
+     - 6.640
+     - 4.050
+     - 2.588
+     -
+     -
+
+Three quarters of the tile's power is in two places. The compare path (key
+distribution, isolation gates and compare logic) takes 3.79 mW, 57%, and the clock
+network with the flops' clock pins 2.32 mW, 35%. In the virus run every entry has a
+mask of 0, so every entry matches at every stage while the key toggles each bit every
+cycle. The isolation gates pass the key to the compare whenever the entry is still
+matching, and every XOR of every entry switches, although a masked bit's result is
+always a match. Of the clock's share, 1.0 mW is the clock pins of the match, key and
+result flops, which toggle every cycle, and 0.58 pF of the root's 0.84 pF is the clock
+pins of the 265 clock gates, which every cycle sees whether it passes the clock or not.
+Hold and repair buffers take 0.20 mW, 3%.
+
+Correlation of the router's timing
+----------------------------------
+
+Run L02 found why the router's session reads the tile's outputs 26 to 40 ps worse than
+sign-off. Both choose a reference register near the mean clock arrival, but sign-off
+takes its late arrival for setup and its early one for hold, while the router takes the
+early arrival for setup, with credit for the clock path that the reference shares with
+the launching register. The difference is the reference register's early-to-late
+spread (42.8 ps at SS) less that credit, so repair upsized the output paths for up to
+30 ps that sign-off does not ask. In the new tile's flow the output budgets are given to
+the router as plain delays against the clock edge, with the reference register's
+arrival taken off as sign-off takes it: the late arrival at SS for setup and the early
+one at FF for hold, after the tree and again in the ECO stage, where each corner has a
+mode of its own. The constraints themselves are unchanged, and sign-off reads the same
+budgets. Input budgets read alike in both timers (within 1 ps in L02) and are left as
+the constraints give them. After its repair the ECO stage times the layout one corner
+and one mode a session on sign-off's parasitics, which gives sign-off's figures, and
+fails, leaving no database, if any of them is negative. Releases 1.0.1, 1.1 and 1.2 keep
+their stages as released.
+
+Levers and budget
+-----------------
+
+Each lever is judged on the project's estimate of the virus run (``make power-runs`` on
+the tile's placement, grouped as in L01) after global route, so that the hold buffers
+that a clock change costs are counted with it, and is recorded with its gain.
+
+#. Correlation. The output paths are repaired against sign-off's budgets, so fewer
+   cells are upsized on the encoder and read-back outputs.
+#. Downsizing on paths with slack. After the repair that follows the tree, cells and
+   buffers on paths with slack beyond the flow's 10 ps margin are made smaller, while
+   setup and hold keep their margins.
+#. Clock tree. The tree's leaves aim at a 37.5 ps slew at the registers and drive 8 to
+   20 pins each, so the tile has 558 clock buffers, 423 of them leaves. A slew aim of
+   60 ps lets a leaf drive about twice the load, which takes out leaf buffers and their
+   wire. The tree stays bounded to 40 ps of skew, against 28.7 ps in 1.1.
+#. Hold buffers. The tile's repair keeps its 10 ps hold margin, for the 4 to 6 ps by
+   which the slice's flat timing reads hold inside a tile worse, since the flat hold of
+   release 1.1 is 9.1 ps. Two thirds of the hold buffers' power (0.106 mW) is on the
+   port inputs, whose budgets the router reads as sign-off does. This group is therefore
+   expected to move only with the tree.
+#. Key distribution. Each key bit drives 64 isolation gates across the entry array,
+   over 552 fF of wire. Its pins (2,063 fF) are fixed by the compare, so only the wire
+   and the buffers' sizes can fall.
+#. RTL. The account shows clock switching that the function does not need. The 192
+   clock gates of the entry store (value, mask and valid of each entry) are clocked every
+   cycle, although their enables are all low except in a cycle with an update write or
+   a reset. Their clock pins are 436 fF of the root's 693 fF, and the gates themselves
+   take 0.074 mW. A clock gate ahead of them, enabled by ``update_write`` or ``reset``,
+   lets the store's gates see the clock only in those cycles. Every store enable implies
+   that gate's enable, so no register loads differently. In ``shift`` both levels pass
+   the clock. The patch stands on a copy of release 1.1's patched RTL, and its saving
+   holds in every run in proportion to its share of cycles without an update.
+
+A second RTL lever was considered and is not taken. Giving each isolation gate the
+entry's mask bit as a third input would keep a masked bit's compare still, and would
+remove most of the compare and isolation power of the virus run, whose entries are all
+fully masked. An entry table with full masks and keys that alternate between a matching
+and a missing value keeps that switching, so such a workload would draw about 1.6 times
+the patched virus run, and the virus run would no longer bound the slice's power, which
+the IR analyses at 1.2 times rely on.
+
+.. list-table:: Budget of the tile in the virus window (mW)
+   :header-rows: 1
+   :widths: 34 12 14 14 26
+
+   * - Group
+     - 1.1
+     - Layout levers
+     - With the RTL lever
+     - Lever
+   * - clock root and clock gates
+     - 0.824
+     - 0.76
+     - 0.45
+     - clock tree; RTL
+   * - gated clock branches
+     - 0.494
+     - 0.40
+     - 0.40
+     - clock tree
+   * - flop clock pins
+     - 1.006
+     - 1.00
+     - 1.00
+     - none
+   * - registers, data side
+     - 0.292
+     - 0.29
+     - 0.29
+     - none
+   * - compare logic
+     - 1.959
+     - 1.90
+     - 1.90
+     - downsizing
+   * - key isolation gates
+     - 1.037
+     - 1.00
+     - 1.00
+     - downsizing
+   * - key distribution
+     - 0.794
+     - 0.72
+     - 0.72
+     - downsizing, placement
+   * - hold and repair buffers
+     - 0.202
+     - 0.19
+     - 0.19
+     - correlation, downsizing
+   * - other
+     - 0.030
+     - 0.03
+     - 0.03
+     -
+   * - tile
+     - 6.640
+     - 6.29
+     - 5.98
+     - goal 6.00
+
+The first attempt takes the layout levers together, and is expected near 6.29 mW, short
+of the goal. The second adds the RTL lever to the first attempt's layout settings, and
+is expected near 5.98 mW, which meets the goal with little to spare. A third attempt,
+if needed, goes to the largest group that still has a lever by then. Eight tiles at
+5.98 mW and the top's own cells at 1.1's 4.387 mW give 8 x 5.98 + 4.387 + 38.651 =
+90.88 mW at the top, under the goal of 91.0. The top is
+laid out again from release 1.1's RTL with 1.1's flow and pin table, and its own cells
+are budgeted at 1.1's 4.387 mW (clock network 1.168 mW, other cells 3.219 mW), so the
+tiles carry the top's goal.
+
+Costs
+-----
+
+* Timing. Downsizing spends slack down to the flow's 10 ps margin. The tile's output
+  stage then feeds the top's eight-way select with less slack than in 1.1, where the
+  router's reading kept about 30 ps more in the tile. That path is judged where it is
+  whole, in the top's sign-off through the tile's views and in the slice's flat timing
+  at SS and FF, on every run that is taken to routing.
+* Skew and offset. The tile's tree stays bounded to 40 ps, so a tile register is at
+  most 40 ps from another. The port registers stay within 30 ps of the tile's mean,
+  which sign-off checks, and the slice's 100 ps is measured in the flat timing at both
+  corners.
+* Hold. The margins stay at 10 ps in the tile and 5 ps at the top. The clock lever is
+  judged after hold repair, with the hold buffers that it adds. The new gate ahead of
+  the store's gates delays their clock, so hold is checked at their enables as well.
+* IR. The drop falls with the power. The flat and per-tile analyses keep 1.1's method
+  and the specification's 1.2 times the virus power.
+* SLVT. Downsizing does not choose lower thresholds. The limit of 28% is checked on
+  the routed netlists.
+* Virus margin. The levers lower every run alike, apart from the RTL lever, which
+  saves less in runs with many update writes, and those runs are far below the virus
+  run (1.1's margins: tile 2.68 times, top's own cells 1.09, slice 2.09). The top's own
+  cells keep 1.1's flow, so their margin over ``test=reg_reset`` is measured by the
+  power windows check rather than expected to move.
+* Area. Smaller cells and fewer buffers lower the tile's utilization from 1.1's 51.4%.
+  The tile keeps its outline, and the utilization is reported against the 52% target.
+* Function. The new clock gate changes no register's loading, the equivalence checker
+  proves the final tile netlist equal to the patched RTL, and the locked bench decides.
