@@ -465,6 +465,17 @@ produced that figure. Runs with a record of their own are linked below the table
      - -
      - release bars PASS for all five configurations; grade figures as in G02;
        commit 873feb4
+   * - L01
+     - 1.1's tile / top
+     - power by group, virus window, sign-off's tables
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - tile 6.640 mW, clock 35%, compare and isolation 45%; top cells 4.387 mW;
+       estimate -1.2%, clock wire missing
    * - L02
      - tile
      - router's port budgets against sign-off, 1.1's ECO layout
@@ -484,7 +495,7 @@ Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04
 ``F01_slice_analyses.rst`` (F01 to F05), ``F06_flow_merge.rst``, ``E01_final_equivalence.rst``, ``F09_ir_banks.rst``, ``H01_handoff_views.rst``, ``T11_scan_restitch.rst`` (T11, P09), ``H02_open_abstract.rst``, ``M02_bench_tests.rst``, ``F07_power_accounts.rst``, ``F08_power_windows.rst``, ``F10_slice_windows.rst``, ``S01_closing_run.rst``, ``H03_handoff_constraints.rst``,
 ``F11_eco_extraction.rst``, ``S02_closing_run.rst``, ``S03_closing_run.rst``, ``S04_closing_run.rst``,
 ``G01_grade_diagnosis.rst``, ``G02_grade_first_build.rst``, ``S05_closing_run.rst``,
-``L02_router_correlation.rst``.
+``L01_power_account.rst``, ``L02_router_correlation.rst``.
 
 The releases, with the commits of their layouts and documents, their closing runs,
 verdicts and open items, and the figures of each release's closing run, are in

@@ -20,4 +20,15 @@ foreach {run saif} $::env(POWER_SAIFS) {
   read_saif -scope $::env(POWER_SCOPE) $saif
   report_activity_annotation
   report_power -digits 6
+
+  # per-instance table of one run, in the layout of sign-off's
+  if {[info exists ::env(POWER_INSTANCES)] && $run eq $::env(POWER_INSTANCES_RUN)} {
+    set table [open $::env(POWER_INSTANCES) w]
+    puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach inst [sta::network_leaf_instances] {
+      puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] \
+        {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+    }
+    close $table
+  }
 }

@@ -141,6 +141,8 @@ def measure(build, saifs, environment):
     """Power of each run from one session, which reads the layout once."""
     log = os.path.join(build, "power.log")
     environment = dict(environment, POWER_SAIFS=" ".join(f"{name} {saif}" for name, saif in saifs))
+    if environment.get("POWER_INSTANCES"):
+        environment["POWER_INSTANCES_RUN"] = settings()[0]
     status = run(["openroad", "-no_init", "-exit", "-threads", environment["POWER_THREADS"],
                   os.path.join(here, "power.tcl")], log, env=environment)
     with open(log) as handle:
@@ -181,8 +183,12 @@ def main():
     rows = []
     faults = []
     saifs = []
+    # POWER_ONLY names the runs to measure, for an estimate by group of one run
+    only = os.environ.get("POWER_ONLY", "").split()
     for plusargs in design["bench"]["plusargs"]:
         name = ",".join(argument.lstrip("+") for argument in plusargs.split())
+        if only and name not in only:
+            continue
         label = name.replace("test=", "").replace("=", "_").replace(",", "_")
         saif = os.path.join(build, "runs", f"{label}.saif")
         window = None
@@ -214,6 +220,8 @@ def main():
 
     start = time.time()
     status, results = measure(build, saifs, environment)
+    if environment.get("POWER_INSTANCES") and not os.path.exists(environment["POWER_INSTANCES"]):
+        faults.append(f"{workload}: no per-instance table {environment['POWER_INSTANCES']}")
     print(f"power: {len(saifs)} runs measured in {time.time() - start:.0f} s")
     for row in rows:
         name, result = row[0], row[1]
