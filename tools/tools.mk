@@ -89,7 +89,7 @@ $(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/route.stamp
 
 # engineering change on a routed level: build folder, configuration, constraints,
 # slow and fast libraries
-level_setting = $(shell sed -n 's/^.*export $(2) = //p' $(1))
+level_setting = $(shell sed -e ':join' -e '/\\$$/N; s/\\\n *//; t join' $(1) | sed -n 's/^.*export $(2) = //p')
 define eco
 	ECO_INPUT=$(1)/5_2_route.odb ECO_OUTPUT=$(1)/5_3_eco.odb ECO_DEF_OUTPUT=$(1)/5_3_eco.def ECO_SDC_OUTPUT=$(1)/5_3_eco.sdc \
 	  ECO_DRC_INPUT=$(1)/reports/route_drc.rpt ECO_REPORTS=$(abspath $(1))/reports ECO_SDC=$(abspath $(3)) \
@@ -224,6 +224,23 @@ $(TILE_EQCHECK)/pass: $(TILE_BUILD)/3_place.v $(TILE_BUILD)/synth.stamp $(EQCHEC
 tile-final-equivalence: $(TILE_FINAL_EQCHECK)/pass
 $(TILE_FINAL_EQCHECK)/pass: private EQ_NETLIST = $(TILE_FINAL_NETLIST)
 $(TILE_FINAL_EQCHECK)/pass: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/synth.stamp $(EQCHECK_SCRIPTS)
+	$(run_equivalence)
+
+# the power-recovered tile's final netlist against release 1.1's tile RTL too,
+# which proves that its patch keeps the function; no hints, since the stages
+# come from the patched RTL
+TILE_RELEASE_EQCHECK := $(TILE_BUILD)/release_equivalence
+.PHONY: tile-release-equivalence
+tile-release-equivalence: $(TILE_RELEASE_EQCHECK)/pass
+$(TILE_RELEASE_EQCHECK)/pass: private EQ_TOP = lpm_tile
+$(TILE_RELEASE_EQCHECK)/pass: private EQ_LIBS = $(SLOW_LIBS)
+$(TILE_RELEASE_EQCHECK)/pass: private EQ_REF_OPTIONS = -G ENTRIES=$(ENTRIES)
+$(TILE_RELEASE_EQCHECK)/pass: private EQ_RTL = rtl/lpm_clock_gate.sv $(sort $(wildcard rtl/lpm_tile*.sv))
+$(TILE_RELEASE_EQCHECK)/pass: private EQ_STAGES =
+$(TILE_RELEASE_EQCHECK)/pass: private EQ_CLOCKS = clk
+$(TILE_RELEASE_EQCHECK)/pass: private EQ_CONTROL_RULE = on
+$(TILE_RELEASE_EQCHECK)/pass: private EQ_NETLIST = $(TILE_FINAL_NETLIST)
+$(TILE_RELEASE_EQCHECK)/pass: $(TILE_BUILD)/6_final.odb $(EQCHECK_SCRIPTS)
 	$(run_equivalence)
 
 # timing view of one corner, and with the last argument 1 also the abstract

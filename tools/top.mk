@@ -1,10 +1,10 @@
 # ECO=name points the top's targets at that ECO's build and patched sources.
-# GRADE=1250 (the speed grade) and GRADE=lp (the power-recovered slice) build
-# their tops from release 1.1's patched sources.
+# GRADE=1250 (the speed grade) builds its top from release 1.1's patched
+# sources, and GRADE=lp (the power-recovered slice) from its own copy of them.
 ifneq ($(GRADE),)
 TOP_LEVEL := castlebar_lpm$(GRADE_SUFFIX)
 TOP_BUILD := $(BUILD)/$(TOP_LEVEL)
-TOP_RTL = $(sort $(wildcard $(BUILD)/castlebar_lpm_eco1/src/rtl/*.sv))
+TOP_RTL = $(sort $(wildcard $(BUILD)/castlebar_lpm_$(if $(filter lp,$(GRADE)),lp,eco1)/src/rtl/*.sv))
 else ifeq ($(ECO),)
 TOP_LEVEL := castlebar_lpm
 TOP_BUILD := $(BUILD)/castlebar_lpm
