@@ -37,7 +37,8 @@ CORNER_TAG_typical := TT
 # GRADE=1250 builds the 1.25 GHz grade of release 1.2, and GRADE=lp the
 # power-recovered slice of release 1.3, each in folders of its own, from its
 # own constraints and flow settings. Release 1.1's patch leaves the tile's
-# sources as they are, so every tile reads rtl/.
+# sources as they are, so the released tiles and the grade's read rtl/. The
+# power-recovered levels read their patched copy (make lp-source).
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 
@@ -45,6 +46,10 @@ GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 TILE_LEVEL := lpm_tile$(GRADE_SUFFIX)
 TILE_BUILD := $(BUILD)/$(TILE_LEVEL)
 TILE_RTL = rtl/lpm_clock_gate.sv $(sort $(wildcard rtl/lpm_tile*.sv))
+ifeq ($(GRADE),lp)
+TILE_RTL = $(BUILD)/castlebar_lpm_lp/src/rtl/lpm_clock_gate.sv \
+  $(sort $(wildcard $(BUILD)/castlebar_lpm_lp/src/rtl/lpm_tile*.sv))
+endif
 TILE_SDC := constraints/$(TILE_LEVEL)_func.sdc
 TILE_SDC_FILES = $(TILE_SDC) $(wildcard constraints/lpm_tile_common.sdc)
 TILE_CONFIG := flow/$(TILE_LEVEL)/config.mk
@@ -55,6 +60,7 @@ TILE_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/lpm_tile_place_r
 TILE_CTS_SCRIPTS := flow/scripts/lpm_tile_pre_cts.tcl flow/scripts/lpm_tile_post_cts.tcl \
   flow/scripts/scan_restitch.tcl
 ifeq ($(GRADE),lp)
+TILE_FLOORPLAN_SCRIPTS += flow/scripts/lpm_tile_lp_post_floorplan.tcl
 TILE_CTS_SCRIPTS += flow/scripts/lpm_tile_lp_post_cts.tcl flow/scripts/signoff_budgets.tcl
 endif
 TILE_GRT_SCRIPTS := flow/scripts/lpm_tile_grt_report.tcl
@@ -123,7 +129,7 @@ ci-signoff-eco: eco1-source
 ci-grade: eco1-source
 	$(MAKE) GRADE=1250 tile-early top-early
 
-ci-lp: eco1-source
+ci-lp: lp-source
 	$(MAKE) GRADE=lp tile-early top-early
 
 # content stamps
@@ -222,10 +228,13 @@ $(TILE_BUILD)/lpm_tile.png: $(TILE_BUILD)/final.def flow/scripts/save_image.tcl
 include tools/tools.mk
 include tools/top.mk
 include tools/sim.mk
+include scripts/power_test.mk
+include tools/power_test.mk
 include scripts/eco.mk
 include tools/eco.mk
 include scripts/analysis.mk
 include scripts/checks.mk
+include scripts/power_account.mk
 include scripts/handoff.mk
 include scripts/grade.mk
 
@@ -255,8 +264,9 @@ doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 # follow, in two streams for each configuration, since the power of the bench
 # runs takes longest. The sign-off runs are started directly, not through make.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv; SIGNOFF_FLAGS=--release makes
-# all seven runs the release bars' runs. The patched copy of release 1.1 is made
-# first, because the other configurations' tile sign-off runs its bench.
+# all seven runs the release bars' runs. The patched copies of releases 1.1 and
+# 1.3 are made first, because the other configurations' tile sign-off runs their
+# bench.
 SIGNOFF_FLAGS ?=
 SIGNOFF_GRADE := 1250
 SIGNOFF_LP := lp
@@ -295,7 +305,7 @@ signoff:
 	rm -f $(BUILD)/signoff_*.status $(BUILD)/signoff_checks_*.status
 	mkdir -p $(BUILD)
 	echo '$(HANDOFF_COMMIT)' > $(BUILD)/signoff_commit.txt
-	$(MAKE) eco1-source
+	$(MAKE) eco1-source lp-source
 	$(MAKE) tile-final tile-views & tile=$$!; $(MAKE) $(lp) tile-final tile-views & lp=$$!; \
 	  $(MAKE) $(grade) tile-final tile-views; status=$$?; \
 	  wait $$tile || status=1; wait $$lp || status=1; exit $$status
@@ -353,7 +363,7 @@ signoff-grade:
 # 1.1's routed top.
 signoff-lp:
 	( $(call signoff_run,lpm_tile_$(SIGNOFF_LP),$(SIGNOFF_TILE_JOBS)) ) & \
-	  { $(MAKE) eco1-source && $(MAKE) $(lp) top-final top-views; \
+	  { $(MAKE) lp-source && $(MAKE) $(lp) top-final top-views; \
 	    echo $$? > $(BUILD)/signoff_checks_lp_build.status; }; wait
 	-tail -12 $(BUILD)/lpm_tile_$(SIGNOFF_LP)/signoff_full.log
 	for wait in $$(seq 540); do test -s $(BUILD)/signoff_checks_eco_build.status && break; sleep 20; done

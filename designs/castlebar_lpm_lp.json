@@ -1,26 +1,26 @@
 {
   "top": "castlebar_lpm",
   "files": [
-    "build/castlebar_lpm_eco1/src/rtl/lpm_sync.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_reset_sync.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_clock_gate.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_sram_nexthop.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_sram_counter.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_secded_enc.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_secded_dec.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_tile_entries.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_tile_key_pipe.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_tile_stage.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_tile_prio_enc.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_tile.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_key_dist.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_update_dist.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_select.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_nexthop.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_counters.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_regport.sv",
-    "build/castlebar_lpm_eco1/src/rtl/lpm_result.sv",
-    "build/castlebar_lpm_eco1/src/rtl/castlebar_lpm.sv"
+    "build/castlebar_lpm_lp/src/rtl/lpm_sync.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_reset_sync.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_clock_gate.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_sram_nexthop.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_sram_counter.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_secded_enc.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_secded_dec.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_tile_entries.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_tile_key_pipe.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_tile_stage.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_tile_prio_enc.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_tile.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_key_dist.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_update_dist.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_select.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_nexthop.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_counters.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_regport.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_result.sv",
+    "build/castlebar_lpm_lp/src/rtl/castlebar_lpm.sv"
   ],
   "inc": [],
   "clocks": [
@@ -50,11 +50,11 @@
   "bench": {
     "top": "lpm_tb",
     "files": [
-      "build/castlebar_lpm_eco1/src/tb/lpm_tb.sv"
+      "build/castlebar_lpm_lp/src/tb/lpm_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/castlebar_lpm_eco1/src/tests/cases"
+      "build/castlebar_lpm_lp/src/tests/cases"
     ],
     "seconds": 90,
     "plusargs": [
@@ -74,29 +74,29 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
-  "model": "build/castlebar_lpm_eco1/src/model/lpm_model.py",
+  "model": "build/castlebar_lpm_lp/src/model/lpm_model.py",
   "macros": [
     {
       "name": "fakeram_256x64",
       "model": [
-        "build/castlebar_lpm_eco1/src/tb/macros/fakeram_256x64.sv"
+        "build/castlebar_lpm_lp/src/tb/macros/fakeram_256x64.sv"
       ]
     },
     {
       "name": "fakeregfile_128x64",
       "model": [
-        "build/castlebar_lpm_eco1/src/tb/macros/fakeregfile_128x64.sv"
+        "build/castlebar_lpm_lp/src/tb/macros/fakeregfile_128x64.sv"
       ]
     },
     {
       "name": "lpm_tile",
       "model": [
-        "build/castlebar_lpm_eco1/src/rtl/lpm_clock_gate.sv",
-        "build/castlebar_lpm_eco1/src/rtl/lpm_tile_entries.sv",
-        "build/castlebar_lpm_eco1/src/rtl/lpm_tile_key_pipe.sv",
-        "build/castlebar_lpm_eco1/src/rtl/lpm_tile_stage.sv",
-        "build/castlebar_lpm_eco1/src/rtl/lpm_tile_prio_enc.sv",
-        "build/castlebar_lpm_eco1/src/rtl/lpm_tile.sv"
+        "build/castlebar_lpm_lp/src/rtl/lpm_clock_gate.sv",
+        "build/castlebar_lpm_lp/src/rtl/lpm_tile_entries.sv",
+        "build/castlebar_lpm_lp/src/rtl/lpm_tile_key_pipe.sv",
+        "build/castlebar_lpm_lp/src/rtl/lpm_tile_stage.sv",
+        "build/castlebar_lpm_lp/src/rtl/lpm_tile_prio_enc.sv",
+        "build/castlebar_lpm_lp/src/rtl/lpm_tile.sv"
       ]
     }
   ],

@@ -25,6 +25,30 @@ $(ECO1_BUILD)/source.stamp: FORCE
 	rm -rf $(ECO1_BUILD)/src.new
 	$(call content_stamp,$(shell find $(ECO1_COPIED) -type f | sort) $(ECO1_PATCHES),)
 
+# release 1.3: release 1.1's patched sources with the power-recovery patch,
+# copied under build/ in the same way
+LP_LEVEL := castlebar_lpm_lp
+LP_DIR := eco/$(LP_LEVEL)
+LP_BUILD := $(BUILD)/$(LP_LEVEL)
+LP_SOURCE := $(LP_BUILD)/src
+LP_PATCHES := $(LP_DIR)/rtl.patch
+
+.PHONY: lp-source
+lp-source: $(LP_BUILD)/source.stamp
+$(LP_BUILD)/source.stamp: $(ECO1_BUILD)/source.stamp FORCE
+	mkdir -p $(LP_BUILD)
+	exec 9> $(LP_BUILD)/source.lock; flock 9; \
+	rm -rf $(LP_BUILD)/src.new && mkdir -p $(LP_BUILD)/src.new $(LP_SOURCE) && \
+	cp -r $(ECO1_SOURCE)/. $(LP_BUILD)/src.new/ && \
+	for patch in $(LP_PATCHES); do \
+	  patch -p1 -F0 -s --no-backup-if-mismatch -d $(LP_BUILD)/src.new < $$patch \
+	    || { echo "patch $$patch does not apply"; exit 1; }; \
+	done && \
+	if find $(LP_BUILD)/src.new -name '*.rej' -o -name '*.orig' | grep .; then exit 1; fi && \
+	rsync -r --checksum --delete $(LP_BUILD)/src.new/ $(LP_SOURCE)/ && \
+	rm -rf $(LP_BUILD)/src.new
+	$(call content_stamp,$(ECO1_BUILD)/source.stamp $(LP_PATCHES),)
+
 # release 1.0.1 rebuilt unchanged: layouts, netlists and views of both levels
 # against the release's digests, which scripts/eco/release_digest.py wrote from
 # the S02 build

@@ -11,5 +11,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 corner_output_budgets slow fast $::env(TILE_REPORTS)/cts_output_budgets.rpt
 repair_timing_helper
+
+# downsizing on paths with slack
+# Slack beyond the repair's margins goes to smaller cells and buffers.
+repair_timing -recover_power 100 -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement
