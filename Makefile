@@ -288,6 +288,7 @@ SIGNOFF_ECO_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-
 SIGNOFF_GRADE_BESIDE := tile-figures top-figures tile-layout-check top-layout-check flat-timing scan-shift \
   signoff-equivalence readme-picture handoff-picture handoff-sdc pin-table-test
 SIGNOFF_GRADE_AFTER := $(SIGNOFF_AFTER)
+SIGNOFF_LP_BESIDE := $(SIGNOFF_GRADE_BESIDE) tile-release-equivalence
 define signoff_run
 	signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/$(1)/signoff_full $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/$(1)/signoff_full.log 2>&1; echo $$? > $(BUILD)/signoff_$(1).status
@@ -368,7 +369,7 @@ signoff-lp:
 	-tail -12 $(BUILD)/lpm_tile_$(SIGNOFF_LP)/signoff_full.log
 	for wait in $$(seq 540); do test -s $(BUILD)/signoff_checks_eco_build.status && break; sleep 20; done
 	( $(call signoff_run,castlebar_lpm_$(SIGNOFF_LP),$(SIGNOFF_TOP_JOBS)) ) & \
-	  $(MAKE) -k $(lp) $(SIGNOFF_GRADE_BESIDE) $(signoff_commit); \
+	  $(MAKE) -k $(lp) $(SIGNOFF_LP_BESIDE) $(signoff_commit); \
 	  echo $$? > $(BUILD)/signoff_checks_lp_beside.status; wait
 	-tail -12 $(BUILD)/castlebar_lpm_$(SIGNOFF_LP)/signoff_full.log
 	( $(MAKE) -k $(lp) $(SIGNOFF_WINDOWS) $(SIGNOFF_WINDOWS_LOAD); \

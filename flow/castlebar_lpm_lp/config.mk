@@ -10,3 +10,11 @@ include $(LP_ROOT)/flow/castlebar_lpm/config.mk
 export PIN_TABLE = $(PROJECT_ROOT)/flow/castlebar_lpm_lp/pin_table.tsv
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn_table.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_pins_table.tcl
+
+# repair margins and barred cells, which the ECO stage reads from this file
+# The stage times the routed top one corner and mode a session and stops on a
+# negative figure, as the tile's does.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export ECO_STOP_ON_SLACK = 1
