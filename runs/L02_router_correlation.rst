@@ -134,6 +134,121 @@ and the stage passed.
 with the committed constraints, fail with exit 1 on a copy whose output budget is
 700 ps, and pass on that copy without ``ECO_STOP_ON_SLACK``.
 
+On the new level
+----------------
+
+The level ``lpm_tile_lp`` was laid out from commit 81be7ad with both variables set.
+Its sign-off run of the final layout passed, at 65.66 ps setup and 15.23 ps hold
+slack in ``func``. The figures below come from two kinds of session on its ECO
+result and from sign-off's timing reports. The router's session was set up as the
+stage sets it up, with sign-off's budgets, on ``5_3_eco.odb`` and the stage's own
+extraction ``eco_final.spef``. Because it read the constraints on the repaired
+layout, its reference register at FF (``store[7].value_word[25]``) is not the stage's
+(``store[7].value_word[16]``), 0.01 ps apart. The one-corner OpenSTA sessions read
+``5_3_eco.def`` and the same SPEF in ``func``, as the stage's figures do.
+
+.. list-table:: Worst slack at the ports of lpm_tile_lp after the ECO stage (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - router
+     - one-corner
+     - sign-off
+     - router less one-corner
+   * - outputs, setup, SS
+     - 67.58
+     - 65.66
+     - 65.66
+     - +1.92
+   * - outputs, setup, FF
+     - 154.74
+     - 153.12
+     - 153.1
+     - +1.62
+   * - outputs, hold, SS
+     - 119.14
+     - 119.95
+     - -
+     - -0.81
+   * - outputs, hold, FF
+     - 58.61
+     - 59.78
+     - -
+     - -1.17
+   * - inputs, setup, SS
+     - 140.46
+     - 141.01
+     - -
+     - -0.55
+   * - inputs, setup, FF
+     - 283.37
+     - 283.56
+     - -
+     - -0.19
+   * - inputs, hold, SS
+     - 61.83
+     - 62.32
+     - -
+     - -0.49
+   * - inputs, hold, FF
+     - 26.48
+     - 26.65
+     - -
+     - -0.17
+   * - every endpoint, setup, SS
+     - 27.27
+     - 65.66
+     - 65.66
+     - -38.39
+   * - every endpoint, hold, FF
+     - 15.23
+     - 15.23
+     - 15.23
+     - +0.00
+
+Sign-off's timing reports list its five worst paths for each check and corner, to a
+tenth of a picosecond, and its run's figures give the worst slack of each check to
+the hundredth. Where no port path is among them, its column is blank. Where both
+show a figure, the one-corner sessions give sign-off's. The router reads the
+outputs 1.6 to 1.9 ps better at setup and 0.8 to 1.2 ps worse at hold, and the
+inputs up to 0.6 ps worse. On ``rbk_data[10]`` at SS the router takes 1.44 ps
+less through the output buffer into the 35 fF load, and its reference register
+(``store[29].value_word[16]``, 284.81 ps late arrival) lies 0.45 ps later than the
+one-corner session's (``store[51].value_word[2]``, 284.36 ps).
+
+The router's session shows a worst setup slack of 27.3 ps in ``eco_summary.rpt``
+against sign-off's 65.66 ps because the flow leaves ``scan_en`` free, so that shift
+paths get repair too, while sign-off holds it at 0 in ``func``. The 27.3 ps path
+runs from ``scan_en`` to the clock gate ``u_key_pipe.shift[0].u_gate.u_icg`` (SE pin,
+clock gating setup at SS). The worst output in the router's session is
+``rbk_data[10]``, the endpoint of sign-off's worst setup path.
+
+The stage read setup at 27.3 ps and hold at 6.9 ps before repair, the latter on the
+scan input of ``store[10].mask_word[22]``. Hold lay under the level's margin of 10 ps,
+so the repair inserted 245 hold buffers and ended at 15.2 ps with setup unchanged,
+no limit miss and no router marker (``eco_summary.rpt``). Its one-corner figures
+were all positive, so the stage passed (``eco_figures.rpt``, shift mode omitted):
+
+.. code-block:: text
+
+   setup_slack_func_SS_ps 65.66
+   hold_slack_func_SS_ps 35.94
+   setup_slack_func_FF_ps 153.12
+   hold_slack_func_FF_ps 15.23
+
+After the clock tree, the level's hook gives the output budgets as sign-off reads
+them, with the setup budget at SS and the hold budget at FF in the flow's one
+two-corner mode. Its log shows the repair's figures only, so a router session of
+``4_cts.odb`` was set up as the hook sets it up, with the wires estimated from the
+placement. It read the worst output setup slack at SS as 49.64 ps on ``rbk_data[18]``,
+and an OpenSTA session of ``4_cts.def`` with the same estimate read 48.20 ps on
+``rbk_data[10]`` in ``func`` at SS. Sign-off's 65.66 ps is later by the routing and
+the ECO stage and does not compare with these. That session chose its reference
+register on the repaired tree (``store[27].mask_word[0]``), whose late arrival at SS lies
+0.64 ps earlier than that of the hook's (``store[60].mask_word[19]``), so it reads the
+outputs 0.64 ps tighter than the hook did.
+
 Releases 1.0.1, 1.1 and 1.2
 ---------------------------
 
@@ -144,13 +259,22 @@ released. The changed stage, run without the variables on 1.1's routed database 
 scratch folder, wrote the same DEF, constraints and summary as S05's ECO stage. The
 levels themselves were not rebuilt.
 
+The ECO stage takes a level's margins and barred cells from the level's own
+configuration file alone, not from a file that it includes. Release 1.2's tile
+(``lpm_tile_1250``) sets neither margin in its own file, so its stage in S05 read no
+margin and repaired nothing. Its summary shows the router's setup at -2.2 ps and hold
+at 3.2 ps both before and after, and the level's sign-off passed at +25.8 ps setup
+and +6.1 ps hold (G02, S05). This stays as released.
+
 Not checked
 -----------
 
-The clock tree stage's repair, in the hook after the tree, still reads the output
-budgets as the router does, and its figures after the tree were not measured. A
-hook for the new level needs the same modes there, inside the flow's own session.
+The released levels' clock tree stage still reads the output budgets as the router
+does, and their figures after the tree were not measured. The new level's figures
+after the tree were measured in a session of their own and not in the hook.
 The output budgets in the repair session are numbers measured before the repair,
 so a repair that moves the reference register's clock arrival is seen only by the
 one-corner figures at the end of the stage. Sign-off of the stage's output in the
-scratch folder was not run, and no level was rebuilt.
+scratch folder was not run, and no released level was rebuilt. On the new level,
+port figures that sign-off's reports don't list were taken from the one-corner
+sessions, and the router's session was not run with ``scan_en`` held.

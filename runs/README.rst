@@ -477,15 +477,16 @@ produced that figure. Runs with a record of their own are linked below the table
      - tile 6.640 mW, clock 35%, compare and isolation 45%; top cells 4.387 mW;
        estimate -1.2%, clock wire missing
    * - L02
-     - tile
-     - router's port budgets against sign-off, 1.1's ECO layout
-     - +60.5
+     - 1.1's tile / lpm_tile_lp
+     - router's port budgets against sign-off, ECO layouts
+     - +60.5 / +65.7
      - 0
-     - +14.9
+     - +14.9 / +15.2
      - -
      - -
      - -
-     - outputs within 2.1 ps of sign-off, was 30.4 ps worse; ECO stops on a miss
+     - outputs within 2.1 ps of sign-off, was 30.4 ps worse; lpm_tile_lp's within 1.9 ps;
+       ECO stops on a miss
    * - L03
      - tile
      - global route, router's power pricing at price 1
