@@ -497,6 +497,16 @@ produced that figure. Runs with a record of their own are linked below the table
      - -
      - 3,232.2
      - virus estimate 6.914 mW against 6.514 without the pricing; left off
+   * - L06
+     - both
+     - scan shift simulation on the routed netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top's bench read empty pattern arrays (18 chains); fixed, 18 of 18 pass on lp, 1.1 and 1250
 
 Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
@@ -506,7 +516,8 @@ Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04
 ``F01_slice_analyses.rst`` (F01 to F05), ``F06_flow_merge.rst``, ``E01_final_equivalence.rst``, ``F09_ir_banks.rst``, ``H01_handoff_views.rst``, ``T11_scan_restitch.rst`` (T11, P09), ``H02_open_abstract.rst``, ``M02_bench_tests.rst``, ``F07_power_accounts.rst``, ``F08_power_windows.rst``, ``F10_slice_windows.rst``, ``S01_closing_run.rst``, ``H03_handoff_constraints.rst``,
 ``F11_eco_extraction.rst``, ``S02_closing_run.rst``, ``S03_closing_run.rst``, ``S04_closing_run.rst``,
 ``G01_grade_diagnosis.rst``, ``G02_grade_first_build.rst``, ``S05_closing_run.rst``,
-``L01_power_account.rst``, ``L02_router_correlation.rst``, ``L03_power_test_trial.rst``.
+``L01_power_account.rst``, ``L02_router_correlation.rst``, ``L03_power_test_trial.rst``,
+``L06_scan_shift_gates.rst``.
 
 The releases, with the commits of their layouts and documents, their closing runs,
 verdicts and open items, and the figures of each release's closing run, are in

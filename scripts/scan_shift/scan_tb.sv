@@ -33,15 +33,32 @@ module scan_tb;
 
   int expected_length[CHAINS];
   int expected_inverted[CHAINS];
-  bit pattern[CHAINS][];
-  bit observed[CHAINS][];
+
+  // one word a shift, one bit a chain
+  // The simulator (5.046) leaves an unpacked array of dynamic arrays empty when
+  // a loop over more than 16 of them fills it, because the writes land in a
+  // temporary copy, so the top's 18 chains read zeros. The store is read back
+  // before the shift.
+  bit [CHAINS-1:0] pattern[];
+  bit [CHAINS-1:0] observed[];
 
   // true if the chain's output repeats its input after length shifts
   function automatic bit flushed(int chain, int length, bit inverted, int shifts);
     for (int t = length; t < shifts; t++) begin
-      if (observed[chain][t] != (pattern[chain][t - length] ^ inverted)) return 1'b0;
+      if (observed[t][chain] != (pattern[t - length][chain] ^ inverted)) return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  // true if the chain's pattern reads back with its lead runs and a mix of values
+  function automatic bit pattern_intact(int chain, int shifts);
+    automatic int ones = 0;
+    if (pattern.size() != shifts || observed.size() != shifts) return 1'b0;
+    for (int t = 0; t < 16; t++) begin
+      if (pattern[t][chain] != (t < 8)) return 1'b0;
+    end
+    for (int t = 16; t < shifts; t++) ones += pattern[t][chain];
+    return ones > (shifts - 16) / 4 && ones < 3 * (shifts - 16) / 4;
   endfunction
 
   initial begin
@@ -63,23 +80,32 @@ module scan_tb;
     shifts = longest + SEARCH_MARGIN + TAIL;
 
     // a random pattern a chain, led by a run of ones and a run of zeros
+    pattern = new[shifts];
+    observed = new[shifts];
+    for (int t = 0; t < shifts; t++) begin
+      automatic bit [CHAINS-1:0] word;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (t < 8) word[chain] = 1'b1;
+        else if (t < 16) word[chain] = 1'b0;
+        else word[chain] = 1'($urandom);
+      end
+      pattern[t] = word;
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
-      pattern[chain] = new[shifts];
-      observed[chain] = new[shifts];
-      for (int t = 0; t < shifts; t++) begin
-        if (t < 8) pattern[chain][t] = 1'b1;
-        else if (t < 16) pattern[chain][t] = 1'b0;
-        else pattern[chain][t] = 1'($urandom);
+      if (!pattern_intact(chain, shifts)) begin
+        $display("SCAN FAIL chain %0d: the pattern store holds %0d of %0d shifts or lost its values",
+                 chain, pattern.size(), shifts);
+        $fatal(1, "scan pattern store broken");
       end
     end
 
     // shift with scan_en held, sampling each output before the next rising edge
     #(period_ns / 2.0);
     for (int t = 0; t < shifts; t++) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        observed[chain][t] = scan_out[chain] === 1'b1;
-        scan_in[chain] = pattern[chain][t];
-      end
+      automatic bit [CHAINS-1:0] word;
+      for (int chain = 0; chain < CHAINS; chain++) word[chain] = scan_out[chain] === 1'b1;
+      observed[t] = word;
+      scan_in = pattern[t];
       #(period_ns / 2.0) clk = 1'b1;
       #(period_ns / 2.0) clk = 1'b0;
     end
