@@ -284,11 +284,12 @@ SIGNOFF_WINDOWS_LOAD := POWER_WINDOWS_THREADS=3
 SIGNOFF_ECO_OWN := eco1-netlist-check eco1-netlist-equivalence eco1-equivalence-test eco1-picture eco1-bench-test
 SIGNOFF_ECO_BESIDE := top-figures top-layout-check flat-timing scan-shift top-synth-equivalence handoff-sdc
 SIGNOFF_ECO_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs handoff handoff-check \
-  handoff-check-test
+  handoff-check-test power-account
 SIGNOFF_GRADE_BESIDE := tile-figures top-figures tile-layout-check top-layout-check flat-timing scan-shift \
   signoff-equivalence readme-picture handoff-picture handoff-sdc pin-table-test
 SIGNOFF_GRADE_AFTER := $(SIGNOFF_AFTER)
 SIGNOFF_LP_BESIDE := $(SIGNOFF_GRADE_BESIDE) tile-release-equivalence
+SIGNOFF_LP_AFTER := $(SIGNOFF_AFTER) power-account
 define signoff_run
 	signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/$(1)/signoff_full $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/$(1)/signoff_full.log 2>&1; echo $$? > $(BUILD)/signoff_$(1).status
@@ -374,7 +375,7 @@ signoff-lp:
 	-tail -12 $(BUILD)/castlebar_lpm_$(SIGNOFF_LP)/signoff_full.log
 	( $(MAKE) -k $(lp) $(SIGNOFF_WINDOWS) $(SIGNOFF_WINDOWS_LOAD); \
 	    echo $$? > $(BUILD)/signoff_checks_lp_windows.status ) & \
-	  $(MAKE) -k $(lp) $(SIGNOFF_GRADE_AFTER) $(signoff_commit); \
+	  $(MAKE) -k $(lp) $(SIGNOFF_LP_AFTER) $(signoff_commit); \
 	  echo $$? > $(BUILD)/signoff_checks_lp_after.status; wait
 
 # a configuration's top pins against its table, and the check's test on a moved and a removed pin
