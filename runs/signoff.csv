@@ -56,6 +56,25 @@ castlebar_lpm_eco1,setup_slack_ns,0.057231
 castlebar_lpm_eco1,synth_cells,5095
 castlebar_lpm_eco1,timed_endpoints,9232
 castlebar_lpm_eco1,wire_length_um,161154
+castlebar_lpm_lp,bench_latency_cycles,17
+castlebar_lpm_lp,bench_lookups_per_cycle_pct,100
+castlebar_lpm_lp,bench_virus_setup_cycles,5275
+castlebar_lpm_lp,bench_virus_total_cycles,7412
+castlebar_lpm_lp,bench_virus_window_end_ns,6474.31
+castlebar_lpm_lp,bench_virus_window_start_ns,4710.77
+castlebar_lpm_lp,cell_area_um2,1453.9
+castlebar_lpm_lp,core_area_um2,21166.8
+castlebar_lpm_lp,die_area_um2,80000
+castlebar_lpm_lp,excepted_endpoints,360
+castlebar_lpm_lp,exceptions,13
+castlebar_lpm_lp,hold_slack_ns,0.00954
+castlebar_lpm_lp,max_delays_ns,10.889
+castlebar_lpm_lp,period_ns,0.889
+castlebar_lpm_lp,power_mw,87.5974
+castlebar_lpm_lp,setup_slack_ns,0.113043
+castlebar_lpm_lp,synth_cells,5057
+castlebar_lpm_lp,timed_endpoints,9232
+castlebar_lpm_lp,wire_length_um,160963
 lpm_tile,bench_latency_cycles,17
 lpm_tile,bench_lookups_per_cycle_pct,100
 lpm_tile,bench_virus_setup_cycles,5275
@@ -92,3 +111,21 @@ lpm_tile_1250,setup_slack_ns,0.025801
 lpm_tile_1250,synth_cells,14507
 lpm_tile_1250,timed_endpoints,20374
 lpm_tile_1250,wire_length_um,116622
+lpm_tile_lp,bench_latency_cycles,17
+lpm_tile_lp,bench_lookups_per_cycle_pct,100
+lpm_tile_lp,bench_virus_setup_cycles,5275
+lpm_tile_lp,bench_virus_total_cycles,7412
+lpm_tile_lp,bench_virus_window_end_ns,6474.31
+lpm_tile_lp,bench_virus_window_start_ns,4710.77
+lpm_tile_lp,cell_area_um2,3231.99
+lpm_tile_lp,core_area_um2,6291.47
+lpm_tile_lp,die_area_um2,6643.01
+lpm_tile_lp,excepted_endpoints,0
+lpm_tile_lp,exceptions,1
+lpm_tile_lp,hold_slack_ns,0.015231
+lpm_tile_lp,period_ns,0.889
+lpm_tile_lp,power_mw,5.57768
+lpm_tile_lp,setup_slack_ns,0.065661
+lpm_tile_lp,synth_cells,14525
+lpm_tile_lp,timed_endpoints,20376
+lpm_tile_lp,wire_length_um,117128
