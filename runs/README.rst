@@ -497,6 +497,26 @@ produced that figure. Runs with a record of their own are linked below the table
      - -
      - 3,232.2
      - virus estimate 6.914 mW against 6.514 without the pricing; left off
+   * - L04
+     - tile
+     - global route, correlation, clock leaves at 60 ps, downsizing
+     - +25.9
+     - 0
+     - +11.5
+     - 0
+     - -
+     - -
+     - virus estimate 6.521 mW against 6.541 for 1.1; first attempt, not routed
+   * - L05
+     - tile
+     - store's clock gate, delay cells for hold, XOR2x1; routed and signed off
+     - +65.7
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 3,232.0
+     - estimate 5.501 mW at global route; sign-off 5.578 mW (goal 6.00); commit 81be7ad
    * - L06
      - both
      - scan shift simulation on the routed netlists
@@ -517,7 +537,7 @@ Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04
 ``F11_eco_extraction.rst``, ``S02_closing_run.rst``, ``S03_closing_run.rst``, ``S04_closing_run.rst``,
 ``G01_grade_diagnosis.rst``, ``G02_grade_first_build.rst``, ``S05_closing_run.rst``,
 ``L01_power_account.rst``, ``L02_router_correlation.rst``, ``L03_power_test_trial.rst``,
-``L06_scan_shift_gates.rst``.
+``L04_layout_levers.rst``, ``L05_store_gate.rst``, ``L06_scan_shift_gates.rst``.
 
 The releases, with the commits of their layouts and documents, their closing runs,
 verdicts and open items, and the figures of each release's closing run, are in
