@@ -121,6 +121,200 @@ input ``rp_wdata[0]`` to ``u_regport.held_wdata[0]``, against the hold-side budg
 0 ps from the mean ``reg_clk`` arrival, which the driver of the register port must
 keep.
 
+Power-recovered slice
+=====================
+
+Release 1.3 ships a third configuration, ``castlebar_lpm_lp`` with ``lpm_tile_lp``,
+with release 1.1's function at 1.125 GHz and lower power. It is a drop-in for 1.1:
+the ports, signal pins with their layers, positions and order, the outline, the bumps
+and supply pins, the routing layers, the clocks, port budgets, reset and scan
+behaviour and the register map are the same. Its pins come from the committed table
+``flow/castlebar_lpm_lp/pin_table.tsv``, taken from 1.1's routed top, and its sign-off
+compares ports, pins, pin order and outline with 1.1's routed top, so a chip routed to
+1.1 takes 1.3 without new routing.
+
+Both levels are laid out again. The tile's RTL differs from 1.1's by one clock gate
+ahead of the entry store's gates (Castlebar-LPM specification, section "Power
+recovery at 1.125 GHz"), which changes no register's loading, and its final netlist
+is proven equal both to the patched RTL and to release 1.1's tile RTL. Every view
+differs from 1.1's: netlists, DEF, GDS, SPEF, the Liberty views with their timing and
+their internal power tables, and the hand-off constraints, which are written from the
+new layout into ``build/castlebar_lpm_lp/handoff``. The tile's clock tree is deeper,
+so the tile view's clock insertion at SS is 41 ps longer than 1.1's, and the top's
+tree takes that into account. The SRAM figures of sign-off and the IR analyses are
+1.1's.
+
+.. list-table:: What differs for an integrator, build of closing run S06
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.1
+     - 1.3
+   * - sign-off ``power_mw`` of the virus window at TT, tile / top
+     - 6.640 / 96.156 mW
+     - 5.578 / 87.597 mW
+   * - the top's own cells, virus window
+     - 4.387 mW
+     - 4.325 mW
+   * - slice account, virus window (tiles, top's cells, SRAMs by access)
+     - 67.491 mW
+     - 58.933 mW
+   * - top's worst setup at SS / hold at FF
+     - +57.2 / +9.1 ps
+     - +113.0 / +9.5 ps
+   * - flat slice, setup at SS / hold at FF
+     - +56.7 / +9.1 ps
+     - +92.5 / +8.5 ps
+   * - worst tile's mean clock arrival after the top's, SS / FF
+     - +24.8 / +22.5 ps
+     - +39.4 / +12.5 ps
+   * - flat IR at 1.2 times, worse bank, VDD / VSS
+     - 0.644% / 0.618%
+     - 0.631% / 0.746%
+   * - integrator's check of the hand-off views
+     - 16 of 16 equal to sign-off
+     - 16 of 16 equal to sign-off
+
+.. list-table:: Power by group in the virus window, sign-off's tables (mW)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Group
+     - 1.1
+     - 1.3
+   * - tile: clock root, clock gates and gated branches
+     - 1.318
+     - 0.876
+   * - tile: flop clock pins
+     - 1.006
+     - 1.003
+   * - tile: registers, data side
+     - 0.292
+     - 0.275
+   * - tile: compare logic
+     - 1.959
+     - 1.445
+   * - tile: key isolation gates
+     - 1.037
+     - 1.253
+   * - tile: key distribution
+     - 0.794
+     - 0.629
+   * - tile: hold and repair buffers and the rest
+     - 0.232
+     - 0.096
+   * - top's cells: clock root, gates and branches
+     - 1.167
+     - 1.126
+   * - top's cells: flop clock pins
+     - 1.211
+     - 1.212
+   * - top's cells: key and update distribution
+     - 1.349
+     - 1.329
+   * - top's cells: registers, logic, hold and repair buffers
+     - 0.660
+     - 0.658
+
+.. list-table:: Busiest window of every bench run, build of S06 (mW)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Run
+     - tile, 1.1
+     - tile, 1.3
+     - top's cells, 1.1
+     - top's cells, 1.3
+     - slice, 1.1
+     - slice, 1.3
+   * - ``test=virus``
+     - 6.640
+     - 5.578
+     - 4.387
+     - 4.325
+     - 67.492
+     - 58.934
+   * - ``test=idle_bank``
+     - 1.972
+     - 1.484
+     - 3.456
+     - 3.510
+     - 26.792
+     - 22.968
+   * - ``test=reg_reset``
+     - 2.003
+     - 1.511
+     - 3.390
+     - 3.425
+     - 26.771
+     - 22.925
+   * - ``test=both_resets``
+     - 1.950
+     - 1.520
+     - 2.903
+     - 2.905
+     - 21.599
+     - 18.172
+   * - ``test=lookups``
+     - 1.803
+     - 1.331
+     - 2.932
+     - 2.951
+     - 21.468
+     - 17.750
+   * - ``test=counters``
+     - 1.695
+     - 1.235
+     - 2.852
+     - 2.865
+     - 21.170
+     - 17.576
+   * - ``test=rewrite``
+     - 1.594
+     - 1.138
+     - 2.506
+     - 2.523
+     - 19.523
+     - 15.930
+   * - ``test=core_reset``
+     - 1.831
+     - 1.371
+     - 2.683
+     - 2.667
+     - 18.470
+     - 14.783
+   * - ``test=ecc``
+     - 1.498
+     - 1.053
+     - 2.383
+     - 2.389
+     - 16.562
+     - 13.018
+   * - ``test=entries``
+     - 1.498
+     - 1.078
+     - 2.016
+     - 2.004
+     - 14.253
+     - 10.883
+   * - ``test=counter_race``
+     - 1.083
+     - 0.680
+     - 1.734
+     - 1.732
+     - 12.967
+     - 9.751
+   * - ``test=regmap``
+     - 0.945
+     - 0.545
+     - 1.389
+     - 1.397
+     - 9.004
+     - 5.810
+
+The virus run stays the highest at every level: in 1.3 by 2.96 times at the tile, 1.06 at the top's cells and 2.19 at the slice (1.1: 2.73, 1.09 and 2.13).
+
 Hand-off views
 ==============
 

@@ -527,6 +527,17 @@ produced that figure. Runs with a record of their own are linked below the table
      - -
      - -
      - top's bench read empty pattern arrays (18 chains); fixed, 18 of 18 pass on lp, 1.1 and 1250
+   * - S06
+     - all seven configurations
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout; did not finish
+     - +65.7 / +113.0
+     - 0
+     - +15.2 / +9.5
+     - -
+     - 0
+     - -
+     - release bars PASS for all seven; the disk filled during the power windows,
+       which were run again on its build; commit 04b1c6e
 
 Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
@@ -537,7 +548,8 @@ Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04
 ``F11_eco_extraction.rst``, ``S02_closing_run.rst``, ``S03_closing_run.rst``, ``S04_closing_run.rst``,
 ``G01_grade_diagnosis.rst``, ``G02_grade_first_build.rst``, ``S05_closing_run.rst``,
 ``L01_power_account.rst``, ``L02_router_correlation.rst``, ``L03_power_test_trial.rst``,
-``L04_layout_levers.rst``, ``L05_store_gate.rst``, ``L06_scan_shift_gates.rst``.
+``L04_layout_levers.rst``, ``L05_store_gate.rst``, ``L06_scan_shift_gates.rst``,
+``S06_closing_run.rst``.
 
 The releases, with the commits of their layouts and documents, their closing runs,
 verdicts and open items, and the figures of each release's closing run, are in

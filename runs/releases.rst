@@ -60,6 +60,36 @@ not repeated below.
      - none in ``signoff/pending``; the grade's flat hold is +3.9 ps on a scan input;
        the top's virus margin over other runs' windows is 1.05 times; S05 also rebuilt 1.0.1
        unchanged and signed off 1.1 again with the release bars
+   * - 1.3
+     - 04b1c6e (S06)
+     - the commit that records S06
+     - S06
+     - PASS, 28 passed / PASS, 31 passed (``lpm_tile_lp`` / ``castlebar_lpm_lp``),
+       release bars
+     - PASS, 28 passed / PASS, 31 passed
+     - S06 did not finish as one command: the disk filled during its power-windows
+       checks, which were run again on its build; the worst tile's registers arrive
+       39.4 ps after the top's at SS, against 40 ps; S06 rebuilt 1.0.1 unchanged and
+       signed off 1.1 and 1.2 again with the release bars
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1's slice with its power recovered, in the configurations
+``lpm_tile_lp`` and ``castlebar_lpm_lp``, with their locked limits: sign-off's virus
+power at most 6.00 mW a tile and 91.0 mW at the top. An account of 1.1 by group (run
+L01) found three quarters of the tile's power in the compare path and the clock, and
+the router reading the tile's output budgets up to 40 ps under sign-off, which run L02
+fixed in the new levels' flow. The layout levers alone recovered 0.02 mW (run L04).
+The second attempt added a clock gate ahead of the entry store's 192 gates as a patch
+on 1.1's sources, the kit's ``XOR2x1`` for the compare and its delay cells for hold,
+and the tile signed off at 5.578 mW and the top at 87.597 mW (run L05). The top's scan
+shift bench had shifted an empty pattern since S01, which run L06 found and fixed.
+Closing run S06 (commit 04b1c6e) rebuilt 1.0.1 unchanged, applied 1.1's ECO, and built
+the grade and the new levels, and all seven configurations passed the release bars,
+but the run did not finish as one command, because the disk filled during its
+power-windows checks (``S06_closing_run.rst``). The release therefore still needs a
+closing run that passes as one command.
 
 Release 1.2
 -----------
@@ -390,6 +420,19 @@ stood after S03.
   not stop on the one-corner figures.
 - The integrator's check compares the SS and FF corners. The typical corner's
   hand-off constraints are written in the same way but not compared.
+- Until S05 the top's scan shift simulation shifted an empty pattern: the simulator
+  (Verilator 5.046) lost the bench's per-chain arrays for more than 16 chains, so every
+  chain with a true output passed at any length. The tiles' two-chain runs were not
+  affected. Run L06 fixed the bench, and from S06 all 18 chains of every top are
+  flushed.
+- Release 1.3: the store's clock gate deepens the tile's tree, and the worst tile's
+  registers arrive 39.4 ps after the top's at SS, against the 40 ps allowed between the
+  levels. The floorplan stage's own repair runs before the flow bars any cell, so every
+  level carries some of the platform's barred fractional-drive cells (1.3's tile 2,652,
+  1.0.1's top 270), which passed sign-off's routing and sampled DRC checks. Release
+  1.2's tile and top ECO stages read no margins from their settings and repaired
+  nothing, as released (run L02). The project's power estimate gives clock nets no wire
+  (run L01).
 - The top's signal pins are placed by the flow, and no pin table holds them across
   rebuilds: 211 of 248 moved between release 1.0 and 1.0.1 (run S02). The tile's
   pins did not move.
