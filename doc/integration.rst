@@ -144,7 +144,7 @@ so the tile view's clock insertion at SS is 41 ps longer than 1.1's, and the top
 tree takes that into account. The SRAM figures of sign-off and the IR analyses are
 1.1's.
 
-.. list-table:: What differs for an integrator, build of closing run S06
+.. list-table:: What differs for an integrator, build of closing run S07
    :header-rows: 1
    :widths: 46 27 27
 
@@ -176,7 +176,7 @@ tree takes that into account. The SRAM figures of sign-off and the IR analyses a
      - 16 of 16 equal to sign-off
      - 16 of 16 equal to sign-off
 
-.. list-table:: Power by group in the virus window, sign-off's tables (mW)
+.. list-table:: Power by group in the virus window, sign-off's tables, build of S07 (mW)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -217,7 +217,7 @@ tree takes that into account. The SRAM figures of sign-off and the IR analyses a
      - 0.660
      - 0.658
 
-.. list-table:: Busiest window of every bench run, build of S06 (mW)
+.. list-table:: Busiest window of every bench run, build of S07 (mW)
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 

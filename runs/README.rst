@@ -538,6 +538,17 @@ produced that figure. Runs with a record of their own are linked below the table
      - -
      - release bars PASS for all seven; the disk filled during the power windows,
        which were run again on its build; commit 04b1c6e
+   * - S07
+     - all seven configurations
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout; exit 0 in 9,104 s
+     - +65.7 / +113.0
+     - 0
+     - +15.2 / +9.5
+     - -
+     - 0
+     - -
+     - release bars PASS for all seven, all 24 statuses 0, figures and pictures equal
+       to S06's; commit acf08d9
 
 Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
@@ -549,7 +560,7 @@ Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04
 ``G01_grade_diagnosis.rst``, ``G02_grade_first_build.rst``, ``S05_closing_run.rst``,
 ``L01_power_account.rst``, ``L02_router_correlation.rst``, ``L03_power_test_trial.rst``,
 ``L04_layout_levers.rst``, ``L05_store_gate.rst``, ``L06_scan_shift_gates.rst``,
-``S06_closing_run.rst``.
+``S06_closing_run.rst``, ``S07_closing_run.rst``.
 
 The releases, with the commits of their layouts and documents, their closing runs,
 verdicts and open items, and the figures of each release's closing run, are in

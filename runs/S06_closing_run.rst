@@ -160,3 +160,6 @@ byte. The groups come from ``make power-account`` on each configuration's sign-o
 Not checked: S06 did not finish as one command and gave no exit status, so release 1.3
 has no closing run that passed as the release asks. The power-windows figures come
 from the checks run again on its build.
+
+Closing run S07 (``S07_closing_run.rst``) later did the same from commit acf08d9 as one
+command and exited 0.

@@ -61,16 +61,17 @@ not repeated below.
        the top's virus margin over other runs' windows is 1.05 times; S05 also rebuilt 1.0.1
        unchanged and signed off 1.1 again with the release bars
    * - 1.3
-     - 04b1c6e (S06)
-     - the commit that records S06
-     - S06
+     - acf08d9 (S07); S06 from 04b1c6e, with equal figures and pictures
+     - the commit that records S07
+     - S07, after S06
      - PASS, 28 passed / PASS, 31 passed (``lpm_tile_lp`` / ``castlebar_lpm_lp``),
        release bars
      - PASS, 28 passed / PASS, 31 passed
-     - S06 did not finish as one command: the disk filled during its power-windows
-       checks, which were run again on its build; the worst tile's registers arrive
-       39.4 ps after the top's at SS, against 40 ps; S06 rebuilt 1.0.1 unchanged and
-       signed off 1.1 and 1.2 again with the release bars
+     - none in ``signoff/pending``; S07 exited 0 (S06 did not finish: the disk
+       filled during its power-windows checks); the worst tile's registers arrive
+       39.4 ps after the top's at SS, against 40 ps; the top's cells' virus margin is
+       1.06 times; S07 rebuilt 1.0.1 unchanged and signed off 1.1 and 1.2 again with
+       the release bars
 
 Release 1.3
 -----------
@@ -88,8 +89,11 @@ shift bench had shifted an empty pattern since S01, which run L06 found and fixe
 Closing run S06 (commit 04b1c6e) rebuilt 1.0.1 unchanged, applied 1.1's ECO, and built
 the grade and the new levels, and all seven configurations passed the release bars,
 but the run did not finish as one command, because the disk filled during its
-power-windows checks (``S06_closing_run.rst``). The release therefore still needs a
-closing run that passes as one command.
+power-windows checks (``S06_closing_run.rst``). Closing run S07 (commit acf08d9, which
+changes only records, documents and pictures against 04b1c6e), with the disk freed
+beforehand, did the same as one command in 9,104 s and exited 0: all seven
+configurations passed the release bars, every project check passed, and 1.3's figures
+equal S06's (``S07_closing_run.rst``).
 
 Release 1.2
 -----------
@@ -423,7 +427,7 @@ stood after S03.
 - Until S05 the top's scan shift simulation shifted an empty pattern: the simulator
   (Verilator 5.046) lost the bench's per-chain arrays for more than 16 chains, so every
   chain with a true output passed at any length. The tiles' two-chain runs were not
-  affected. Run L06 fixed the bench, and from S06 all 18 chains of every top are
+  affected. Run L06 fixed the bench, and in S06 and S07 all 18 chains of every top were
   flushed.
 - Release 1.3: the store's clock gate deepens the tile's tree, and the worst tile's
   registers arrive 39.4 ps after the top's at SS, against the 40 ps allowed between the
