@@ -9,8 +9,8 @@ design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$
 # grade's clock period, and GRADE=lp its own copy (make lp-source).
 ifneq ($(GRADE),)
 SIM_PERIOD_NS := $(if $(filter 1250,$(GRADE)),0.8,0.889)
-SIM_SOURCE := $(BUILD)/castlebar_lpm_$(if $(filter lp,$(GRADE)),lp,eco1)/src
-SIM_SOURCE_STAMP := $(BUILD)/castlebar_lpm_$(if $(filter lp,$(GRADE)),lp,eco1)/source.stamp
+SIM_SOURCE := $(BUILD)/$(GRADE_SOURCE)/src
+SIM_SOURCE_STAMP := $(BUILD)/$(GRADE_SOURCE)/source.stamp
 SIM_BUILD := $(BUILD)/$(TOP_LEVEL)/sim
 SIM_DESIGN := designs/$(TOP_LEVEL).json
 SIM_MODELS := $(SIM_SOURCE)/tb/macros/fakeram_256x64.sv $(SIM_SOURCE)/tb/macros/fakeregfile_128x64.sv

@@ -4,7 +4,7 @@
 ifneq ($(GRADE),)
 TOP_LEVEL := castlebar_lpm$(GRADE_SUFFIX)
 TOP_BUILD := $(BUILD)/$(TOP_LEVEL)
-TOP_RTL = $(sort $(wildcard $(BUILD)/castlebar_lpm_$(if $(filter lp,$(GRADE)),lp,eco1)/src/rtl/*.sv))
+TOP_RTL = $(sort $(wildcard $(BUILD)/$(GRADE_SOURCE)/src/rtl/*.sv))
 else ifeq ($(ECO),)
 TOP_LEVEL := castlebar_lpm
 TOP_BUILD := $(BUILD)/castlebar_lpm
