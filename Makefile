@@ -5,7 +5,6 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 BUILD := build
-ENTRIES ?= 64
 
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -38,17 +37,21 @@ CORNER_TAG_typical := TT
 # power-recovered slice of release 1.3, each in folders of its own, from its
 # own constraints and flow settings. Release 1.1's patch leaves the tile's
 # sources as they are, so the released tiles and the grade's read rtl/. The
-# power-recovered levels read their patched copy (make lp-source).
+# power-recovered levels read their patched copy (make lp-source). GRADE=48
+# builds the 384-entry derivative of release 1.4 from release 1.3's copy with
+# 48 entries a tile (make d48-source).
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_SOURCE := castlebar_lpm_$(if $(filter lp 48,$(GRADE)),$(GRADE),eco1)
+ENTRIES := $(if $(filter 48,$(GRADE)),48,64)
 
 # tile
 TILE_LEVEL := lpm_tile$(GRADE_SUFFIX)
 TILE_BUILD := $(BUILD)/$(TILE_LEVEL)
 TILE_RTL = rtl/lpm_clock_gate.sv $(sort $(wildcard rtl/lpm_tile*.sv))
-ifeq ($(GRADE),lp)
-TILE_RTL = $(BUILD)/castlebar_lpm_lp/src/rtl/lpm_clock_gate.sv \
-  $(sort $(wildcard $(BUILD)/castlebar_lpm_lp/src/rtl/lpm_tile*.sv))
+ifneq ($(filter lp 48,$(GRADE)),)
+TILE_RTL = $(BUILD)/$(GRADE_SOURCE)/src/rtl/lpm_clock_gate.sv \
+  $(sort $(wildcard $(BUILD)/$(GRADE_SOURCE)/src/rtl/lpm_tile*.sv))
 endif
 TILE_SDC := constraints/$(TILE_LEVEL)_func.sdc
 TILE_SDC_FILES = $(TILE_SDC) $(wildcard constraints/lpm_tile_common.sdc)
@@ -59,9 +62,12 @@ TILE_FLOORPLAN_SCRIPTS := flow/scripts/lpm_tile_pins.tcl flow/scripts/lpm_tile_p
 TILE_PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/lpm_tile_place_report.tcl
 TILE_CTS_SCRIPTS := flow/scripts/lpm_tile_pre_cts.tcl flow/scripts/lpm_tile_post_cts.tcl \
   flow/scripts/scan_restitch.tcl
-ifeq ($(GRADE),lp)
+ifneq ($(filter lp 48,$(GRADE)),)
 TILE_FLOORPLAN_SCRIPTS += flow/scripts/lpm_tile_lp_post_floorplan.tcl
 TILE_CTS_SCRIPTS += flow/scripts/lpm_tile_lp_post_cts.tcl flow/scripts/signoff_budgets.tcl
+endif
+ifeq ($(GRADE),48)
+TILE_FLOORPLAN_SCRIPTS += flow/scripts/bar_cells.tcl
 endif
 TILE_GRT_SCRIPTS := flow/scripts/lpm_tile_grt_report.tcl
 ECO_SCRIPT := flow/scripts/eco.tcl
@@ -201,10 +207,20 @@ $(TILE_VIEWS)/lpm_tile.lef: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/final.gds fl
 	cp $(TILE_BUILD)/6_final.sdc $(@D)/lpm_tile.sdc
 
 # floorplan and scan targets of the placed tile
-$(TILE_BUILD)/layout_check.pass: $(TILE_BUILD)/3_place.odb scripts/check_layout.py $(TILE_CONFIG)
+# The derivative's tile bars the platform's cells before the floorplan's first
+# repair, so its check also counts them in every later stage, and holds the
+# routed tile's utilization.
+ifeq ($(GRADE),48)
+TILE_CHECK_STAGES := 2_floorplan 4_cts 5_3_eco final
+TILE_CHECK_INPUTS := $(TILE_BUILD)/2_floorplan.odb $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/5_3_eco.odb \
+  $(TILE_BUILD)/final.gds
+endif
+$(TILE_BUILD)/layout_check.pass: $(TILE_BUILD)/3_place.odb scripts/check_layout.py $(TILE_CONFIG) $(TILE_CHECK_INPUTS)
 	rm -f $@
 	openroad -python -exit scripts/check_layout.py lpm_tile $(TILE_BUILD)/3_place.def $(TILE_CONFIG) \
+	  $(foreach stage,$(TILE_CHECK_STAGES),--stage $(TILE_BUILD)/$(stage).def) \
 	  > $(TILE_BUILD)/layout_check.log 2>&1 || { grep -E '^FAIL|CHECK' $(TILE_BUILD)/layout_check.log; exit 1; }
+	grep -E '^(pass|CHECK)' $(TILE_BUILD)/layout_check.log
 	touch $@
 
 # early sign-off of the placed tile's constraints and taps

@@ -168,12 +168,15 @@ targets-test:
 ifneq ($(GRADE)$(ECO),)
 TOP_PIN_TABLE := $(if $(GRADE),flow/$(TOP_LEVEL)/pin_table.tsv)
 TOP_PIN_CHECK := scripts/pins/check_pin_table.py
+# the derivative's barred cells, counted at every stage
+TOP_CHECK_STAGES := $(if $(filter 48,$(GRADE)),2_floorplan 3_place 4_cts 5_3_eco)
 .PHONY: top-layout-check
 top-layout-check:
 	@test -s $(TOP_BUILD)/final.def || { echo "FAIL missing input $(TOP_BUILD)/final.def"; exit 1; }
 	@mkdir -p $(CHECKS_BUILD)
 	TILE_VIEWS=$(abspath $(TILE_VIEWS)) openroad -python -exit scripts/check_layout.py castlebar_lpm \
-	  $(TOP_BUILD)/final.def $(TOP_CONFIG) > $(CHECKS_BUILD)/layout_check.log 2>&1 \
+	  $(TOP_BUILD)/final.def $(TOP_CONFIG) $(foreach stage,$(TOP_CHECK_STAGES),--stage $(TOP_BUILD)/$(stage).def) \
+	  > $(CHECKS_BUILD)/layout_check.log 2>&1 \
 	  || { grep -E '^FAIL|CHECK' $(CHECKS_BUILD)/layout_check.log; exit 1; }
 	grep -E '^(pass|CHECK)' $(CHECKS_BUILD)/layout_check.log
 	$(if $(TOP_PIN_TABLE),python3 $(TOP_PIN_CHECK) --table $(TOP_PIN_TABLE) $(TOP_BUILD)/final.def \

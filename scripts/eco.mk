@@ -49,6 +49,33 @@ $(LP_BUILD)/source.stamp: $(ECO1_BUILD)/source.stamp FORCE
 	rm -rf $(LP_BUILD)/src.new
 	$(call content_stamp,$(ECO1_BUILD)/source.stamp $(LP_PATCHES),)
 
+# release 1.4: release 1.3's patched sources with 48 entries a tile, copied
+# under build/ in the same way, with the bench's vectors for 48 entries in
+# place of the 64-entry ones
+D48_LEVEL := castlebar_lpm_48
+D48_DIR := eco/$(D48_LEVEL)
+D48_BUILD := $(BUILD)/$(D48_LEVEL)
+D48_SOURCE := $(D48_BUILD)/src
+D48_PATCHES := $(D48_DIR)/rtl.patch
+D48_CASES := tests/cases/entries_48
+
+.PHONY: d48-source
+d48-source: $(D48_BUILD)/source.stamp
+$(D48_BUILD)/source.stamp: $(LP_BUILD)/source.stamp FORCE
+	mkdir -p $(D48_BUILD)
+	exec 9> $(D48_BUILD)/source.lock; flock 9; \
+	rm -rf $(D48_BUILD)/src.new && mkdir -p $(D48_BUILD)/src.new $(D48_SOURCE) && \
+	cp -r $(LP_SOURCE)/. $(D48_BUILD)/src.new/ && \
+	for patch in $(D48_PATCHES); do \
+	  patch -p1 -F0 -s --no-backup-if-mismatch -d $(D48_BUILD)/src.new < $$patch \
+	    || { echo "patch $$patch does not apply"; exit 1; }; \
+	done && \
+	if find $(D48_BUILD)/src.new -name '*.rej' -o -name '*.orig' | grep .; then exit 1; fi && \
+	if test -d $(D48_CASES); then cp -r $(D48_CASES)/. $(D48_BUILD)/src.new/tests/cases/; fi && \
+	rsync -r --checksum --delete $(D48_BUILD)/src.new/ $(D48_SOURCE)/ && \
+	rm -rf $(D48_BUILD)/src.new
+	$(call content_stamp,$(LP_BUILD)/source.stamp $(D48_PATCHES) $(shell find $(D48_CASES) -type f 2>/dev/null | sort),)
+
 # release 1.0.1 rebuilt unchanged: layouts, netlists and views of both levels
 # against the release's digests, which scripts/eco/release_digest.py wrote from
 # the S02 build

@@ -24,9 +24,9 @@ for {set tile 0} {$tile < 8} {incr tile} {
   set inst [find_instance "^u_tile$tile\$"]
   set x [lindex $::column_x [expr {$tile % 4}]]
   if {$tile < 4} {
-    place_fixed $inst $x $::spine_top R0
+    place_fixed $inst $x $::upper_row_y R0
   } else {
-    place_fixed $inst $x $::core_bottom MX
+    place_fixed $inst $x $::lower_row_y MX
   }
 }
 
@@ -42,24 +42,8 @@ for {set tile 0} {$tile < 8} {incr tile} {
 # global router overflowed. Each next-hop bank therefore stands in the stretch
 # between two tiles' pin fields, around a channel. The shorter counter banks
 # leave gaps of 7 um, which carry the pins under them.
-proc pin_field {master} {
-  set left ""
-  set right ""
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL" || [string match scan_* [$mterm getName]]} {
-      continue
-    }
-    set box [$mterm getBBox]
-    if {$left eq "" || [$box xMin] < $left} {
-      set left [$box xMin]
-    }
-    if {$right eq "" || [$box xMax] > $right} {
-      set right [$box xMax]
-    }
-  }
-  return [list [expr {double($left) / $::units}] [expr {double($right) / $::units}]]
-}
-lassign [pin_field [[ord::get_db] findMaster lpm_tile]] field_left field_right
+set field_left $::field_left
+set field_right $::field_right
 
 # The gap under an SRAM also carries the register port's wires east, so the
 # SRAMs stand 0.96 um above the spine's middle.

@@ -1,0 +1,93 @@
+{
+  "top": "lpm_tile",
+  "files": [
+    "build/castlebar_lpm_48/src/rtl/lpm_clock_gate.sv",
+    "build/castlebar_lpm_48/src/rtl/lpm_tile_entries.sv",
+    "build/castlebar_lpm_48/src/rtl/lpm_tile_key_pipe.sv",
+    "build/castlebar_lpm_48/src/rtl/lpm_tile_stage.sv",
+    "build/castlebar_lpm_48/src/rtl/lpm_tile_prio_enc.sv",
+    "build/castlebar_lpm_48/src/rtl/lpm_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lpm_tb",
+    "files": [
+      "build/castlebar_lpm_48/src/rtl/lpm_sync.sv",
+      "build/castlebar_lpm_48/src/rtl/lpm_reset_sync.sv",
+      "build/castlebar_lpm_48/src/rtl/lpm_sram_nexthop.sv",
+      "build/castlebar_lpm_48/src/rtl/lpm_sram_counter.sv",
+      "build/castlebar_lpm_48/src/rtl/lpm_secded_enc.sv",
+      "build/castlebar_lpm_48/src/rtl/lpm_secded_dec.sv",
+      "build/castlebar_lpm_48/src/rtl/lpm_key_dist.sv",
+      "build/castlebar_lpm_48/src/rtl/lpm_update_dist.sv",
+      "build/castlebar_lpm_48/src/rtl/lpm_select.sv",
+      "build/castlebar_lpm_48/src/rtl/lpm_nexthop.sv",
+      "build/castlebar_lpm_48/src/rtl/lpm_counters.sv",
+      "build/castlebar_lpm_48/src/rtl/lpm_regport.sv",
+      "build/castlebar_lpm_48/src/rtl/lpm_result.sv",
+      "build/castlebar_lpm_48/src/rtl/castlebar_lpm.sv",
+      "build/castlebar_lpm_48/src/tb/lpm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/castlebar_lpm_48/src/tests/cases"
+    ],
+    "seconds": 90,
+    "plusargs": [
+      "+test=lookups",
+      "+test=counters",
+      "+test=idle_bank",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=both_resets",
+      "+test=rewrite",
+      "+test=ecc",
+      "+test=counter_race",
+      "+test=regmap",
+      "+test=entries",
+      "+test=virus"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/castlebar_lpm_48/src/model/lpm_model.py",
+  "macros": [
+    {
+      "name": "fakeram_256x64",
+      "model": [
+        "build/castlebar_lpm_48/src/tb/macros/fakeram_256x64.sv"
+      ]
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": [
+        "build/castlebar_lpm_48/src/tb/macros/fakeregfile_128x64.sv"
+      ]
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lpm_tile_48/config.mk",
+    "sdc": [
+      "constraints/lpm_tile_48_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,29 @@
+D48_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_BUILD ?= $(D48_ROOT)/build/castlebar_lpm_48
+TILE_VIEWS ?= $(D48_ROOT)/build/lpm_tile_48/views
+export SDC_FILE ?= $(D48_ROOT)/flow/castlebar_lpm_48/castlebar_lpm_flow.sdc
+include $(D48_ROOT)/flow/castlebar_lpm/config.mk
+
+# floorplan
+# The die is 350 x 200 um, seven by four whole bump sites. The tile rows stand
+# against the bump lattice rather than the die's edges, so that each tile holds
+# a whole bump square of one rail and 10 um of a square of the other.
+export DIE_AREA = 0 0 350 200
+export CORE_AREA = 0 1.08 350 200
+export TILE_ROWS = lattice
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/bar_cells.tcl
+
+# signal pins
+# The pins are the derivative's own, from its committed table, and the place
+# stage's hook puts them back after the placer has moved them.
+export PIN_TABLE = $(PROJECT_ROOT)/flow/castlebar_lpm_48/pin_table.tsv
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn_table.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_pins_table.tcl
+
+# repair margins and barred cells
+# The ECO stage reads these lines from this file alone. The stage times the
+# routed top one corner and mode a session and stops on a negative figure.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export ECO_STOP_ON_SLACK = 1
