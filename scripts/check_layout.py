@@ -1,3 +1,4 @@
+import collections
 import fnmatch
 import os
 import re
@@ -6,16 +7,21 @@ import sys
 
 import odb
 
-usage = """usage: openroad -python -exit scripts/check_layout.py LEVEL LAYOUT SETTINGS [LEF ...]
+usage = """usage: openroad -python -exit scripts/check_layout.py LEVEL LAYOUT SETTINGS [LEF ...] [--stage [NAME=]PATH ...]
   LEVEL     lpm_tile or castlebar_lpm
-  LAYOUT    placed DEF (or ODB) of that level
+  LAYOUT    placed or routed DEF (or ODB) of that level
   SETTINGS  the level's flow configuration (config.mk)
-  LEF       further abstracts, beside the kit's and the settings' ADDITIONAL_LEFS"""
+  LEF       further abstracts, beside the kit's and the settings' ADDITIONAL_LEFS
+  --stage   a further stage's layout, checked for barred cells and, once routed, for the
+            tile's utilization; NAME is by default the file's name without its stage
+            number (2_floorplan.def is floorplan)
+A layout counts as routed when more than half of its signal nets carry wires."""
 
 # targets by level
 # The tile is sized for 52% after routing. The clock tree and timing repair add 2 to 16
 # points after placement (2.3 in run T11), so a placed tile outside 36% to 50% misses
-# the final figure.
+# the final figure. The die-area limit is only a ceiling, so a routed tile is held to
+# within 2 points of the 52% here.
 levels = {
     "lpm_tile": {
         "final_utilization": 52.0,
@@ -24,6 +30,7 @@ levels = {
         "top_supply_layer": "M6",
         "bands": True,
         "tiles": False,
+        "bumps": False,
     },
     "castlebar_lpm": {
         "final_utilization": None,
@@ -33,9 +40,16 @@ levels = {
         "top_supply_layer": "M9",
         "bands": False,
         "tiles": True,
+        "bumps": True,
     },
 }
 growth_points = (2.0, 16.0)
+routed_points = 2.0
+bump_pitch = 50.0
+early_bar_script = "bar_cells.tcl"
+# The scan swap and the clock-gate wrappers place scan flops and clock gates on
+# purpose, and the list bars them only from repair, so they are not counted.
+uncounted_cells = ("SDF*", "ICG*", "FILLER*", "TAPCELL*", "DECAP*")
 chain_limit = 3000
 synchronizer_first_stage = re.compile(r"sync\.first_stage")
 reset_synchronizer = re.compile(r"reset_sync\.")
@@ -166,7 +180,17 @@ def check_settings(level, settings):
            f"MAX_ROUTING_LAYER is '{layer}', the level routes up to {rules['top_layer']}")
 
 
-def check_utilization(level, block, settings):
+def stage_of(path):
+    return re.sub(r"^([0-9]+_)+", "", os.path.splitext(os.path.basename(path))[0])
+
+
+def is_routed(block):
+    nets = [net for net in block.getNets() if not net.isSpecial() and is_signal(net)]
+    wired = sum(net.getWire() is not None for net in nets)
+    return 2 * wired > len(nets) > 0
+
+
+def check_utilization(level, block, settings, label="utilization"):
     rows = sum(microns(block, row.getBBox().dx()) * microns(block, row.getBBox().dy()) for row in block.getRows())
     cells = 0.0
     for instance in block.getInsts():
@@ -174,22 +198,80 @@ def check_utilization(level, block, settings):
         if not master.isBlock() and not master.isFiller():
             cells += microns(block, master.getWidth()) * microns(block, master.getHeight())
     if rows <= 0:
-        report("utilization", False, "the layout has no rows")
+        report(label, False, "the layout has no rows")
         return
     utilization = 100.0 * cells / rows
-    figure = f"{utilization:.1f}% placed over {rows:.0f} um2 of rows"
+    routed = is_routed(block)
+    figure = f"{utilization:.1f}% {'routed' if routed else 'placed'} over {rows:.0f} um2 of rows"
     target = levels[level]["final_utilization"]
+    if target is not None and routed:
+        low = target - routed_points
+        high = target + routed_points
+        report(label, low <= utilization <= high, f"{figure}, expected {low:.0f}% to {high:.0f}% for {target:.0f}% final")
+        return
     if target is not None:
         low = target - growth_points[1]
         high = target - growth_points[0]
-        report("utilization", low <= utilization <= high, f"{figure}, expected {low:.0f}% to {high:.0f}% for {target:.0f}% final")
+        report(label, low <= utilization <= high, f"{figure}, expected {low:.0f}% to {high:.0f}% for {target:.0f}% final")
         return
     # The top has no utilization target of its own, so it is held to the flow's placement density.
     density = settings.get("PLACE_DENSITY", "")
     if not re.fullmatch(r"[0-9.]+", density):
-        report("utilization", False, f"{figure}, and the flow's settings give no PLACE_DENSITY")
+        report(label, False, f"{figure}, and the flow's settings give no PLACE_DENSITY")
         return
-    report("utilization", utilization <= 100.0 * float(density), f"{figure}, at most the flow's placement density of {100.0 * float(density):.0f}%")
+    report(label, utilization <= 100.0 * float(density), f"{figure}, at most the flow's placement density of {100.0 * float(density):.0f}%")
+
+
+def check_barred(block, settings, stage):
+    label = f"barred_cells/{stage}"
+    patterns = settings.get("DONT_USE_CELLS", "").split()
+    if not patterns:
+        report(label, False, "the settings give no DONT_USE_CELLS")
+        return
+    masters = collections.Counter(instance.getMaster().getName() for instance in block.getInsts())
+    barred = collections.Counter({name: count for name, count in masters.items()
+                                  if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+                                  and not any(fnmatch.fnmatchcase(name, pattern) for pattern in uncounted_cells)})
+    total = sum(barred.values())
+    detail = f"{total} {'instance' if total == 1 else 'instances'} of barred cells"
+    if barred:
+        common = ", ".join(f"{name} {count}" for name, count in barred.most_common(3))
+        detail += f" ({common}{', ...' if len(barred) > 3 else ''})"
+    early = any(os.path.basename(script) == early_bar_script for script in settings.get("PRE_FLOORPLAN_TCL", "").split())
+    if early:
+        report(label, total == 0, f"{detail}, barred before the floorplan's repair")
+    else:
+        report(label, True, f"{detail}, counted only, because the level bars them after the floorplan's repair")
+
+
+def check_outline(level, block, settings):
+    die = block.getDieArea()
+    units = block.getDbUnitsPerMicron()
+    corners = (die.xMin(), die.yMin(), die.xMax(), die.yMax())
+    figure = " ".join(f"{microns(block, value):g}" for value in corners)
+    wanted = settings.get("DIE_AREA", "").split()
+    if len(wanted) != 4 or not all(re.fullmatch(r"-?[0-9.]+", value) for value in wanted):
+        report("outline/die", False, f"die {figure} um, and the settings' DIE_AREA '{' '.join(wanted)}' is not four numbers")
+    else:
+        expected = tuple(round(float(value) * units) for value in wanted)
+        report("outline/die", corners == expected, f"die {figure} um, DIE_AREA {' '.join(wanted)}")
+    if not levels[level]["bumps"]:
+        return
+    pitch = round(bump_pitch * units)
+    width = microns(block, die.dx())
+    height = microns(block, die.dy())
+    report("outline/bumps", die.dx() > 0 and die.dy() > 0 and die.dx() % pitch == 0 and die.dy() % pitch == 0,
+           f"die {width:g} x {height:g} um, {width / bump_pitch:g} x {height / bump_pitch:g} bump pitches of {bump_pitch:g} um")
+
+
+def check_stage(level, stage, path, lefs, settings):
+    database, block = load(path, lefs)
+    if clean(block.getName()) != level:
+        give_up(f"layout: {path} holds {block.getName()}, not {level}")
+    check_barred(block, settings, stage)
+    if levels[level]["final_utilization"] is not None and is_routed(block):
+        check_utilization(level, block, settings, f"utilization/{stage}")
+    odb.dbDatabase.destroy(database)
 
 
 def check_bands(level, block):
@@ -407,27 +489,45 @@ def check_layers(level, block):
 
 
 def main(arguments):
-    if len(arguments) < 3 or arguments[0] not in levels:
+    positional = []
+    stages = []
+    words = iter(arguments)
+    for word in words:
+        if word == "--stage":
+            value = next(words, None)
+            if value is None:
+                raise SystemExit(usage)
+            name, _, path = value.rpartition("=")
+            stages.append((name or stage_of(path), path))
+        else:
+            positional.append(word)
+    if len(positional) < 3 or positional[0] not in levels:
         raise SystemExit(usage)
-    level, layout, settings_path = arguments[:3]
-    for path in (layout, settings_path):
+    level, layout, settings_path = positional[:3]
+    for path in (layout, settings_path, *[path for _, path in stages]):
         if not os.path.exists(path):
             give_up(f"input: no file {path}")
-    settings = settings_of(settings_path, ["MAX_ROUTING_LAYER", "PLACE_DENSITY", "ADDITIONAL_LEFS"])
+    settings = settings_of(settings_path, ["MAX_ROUTING_LAYER", "PLACE_DENSITY", "ADDITIONAL_LEFS", "DIE_AREA",
+                                           "DONT_USE_CELLS", "PRE_FLOORPLAN_TCL"])
     kit = os.path.expandvars("$FLOW_HOME/platforms/asap7/lef")
     lefs = [f"{kit}/asap7_tech_1x_201209.lef"] + [f"{kit}/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
-    lefs += settings.get("ADDITIONAL_LEFS", "").split() + arguments[3:]
+    lefs += settings.get("ADDITIONAL_LEFS", "").split() + positional[3:]
     database, block = load(layout, lefs)
     if clean(block.getName()) != level:
         give_up(f"layout: {layout} holds {block.getName()}, not {level}")
 
     check_settings(level, settings)
+    check_outline(level, block, settings)
     check_utilization(level, block, settings)
     check_bands(level, block)
     check_pins(level, block)
     check_macros(level, block)
     check_scan(level, block)
     check_layers(level, block)
+    check_barred(block, settings, stage_of(layout))
+
+    for stage, path in stages:
+        check_stage(level, stage, path, lefs, settings)
 
     print(f"CHECK_LAYOUT {'FAIL' if failures else 'PASS'} {level}")
     sys.exit(1 if failures else 0)

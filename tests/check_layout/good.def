@@ -12,13 +12,14 @@ ROW ROW_4 asap7sc7p5t 270 1350 N DO 50 BY 1 STEP 54 0 ;
 ROW ROW_5 asap7sc7p5t 270 1620 FS DO 50 BY 1 STEP 54 0 ;
 TRACKS X 60 DO 67 STEP 48 LAYER M6 ;
 TRACKS Y 16 DO 34 STEP 64 LAYER M6 ;
-COMPONENTS 6 ;
+COMPONENTS 7 ;
     - first0 SDFHx1_ASAP7_75t_R + PLACED ( 270 270 ) N ;
     - last0 SDFHx1_ASAP7_75t_R + PLACED ( 1620 270 ) N ;
     - first1 SDFHx1_ASAP7_75t_R + PLACED ( 270 540 ) FS ;
     - last1 SDFHx1_ASAP7_75t_R + PLACED ( 1620 540 ) FS ;
     - gate ICGx1_ASAP7_75t_R + PLACED ( 270 810 ) N ;
     - repeater BUFx2_ASAP7_75t_R + PLACED ( 1620 810 ) N ;
+    - filler FILLERxp5_ASAP7_75t_R + PLACED ( 1890 810 ) N ;
 END COMPONENTS
 PINS 8 ;
     - clk + NET clk + DIRECTION INPUT + USE CLOCK

@@ -1,0 +1,2 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))settings.mk
+export PRE_FLOORPLAN_TCL =
