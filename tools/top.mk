@@ -29,6 +29,9 @@ TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_geometry.tcl flow/scripts/scan_swap.tc
 TOP_PLACE_SCRIPTS := flow/scripts/top_scan_stitch.tcl flow/scripts/top_place_report.tcl \
   flow/scripts/lpm_tile_place_report.tcl
 TOP_CTS_SCRIPTS := flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/scan_restitch.tcl
+ifeq ($(GRADE),48)
+TOP_CTS_SCRIPTS += flow/scripts/top_tile_clock.tcl
+endif
 TOP_GRT_SCRIPTS := flow/scripts/top_grt_report.tcl
 ifneq ($(GRADE),)
 TOP_PIN_TABLE := flow/castlebar_lpm$(GRADE_SUFFIX)/pin_table.tsv
