@@ -9,7 +9,9 @@ the Castlebar-LPM specification.
 This edition describes release 1.1. Its ports, timing and register map are those of
 release 1.0.1, and only the hit counters differ: from release 1.1 a hit on a counter
 that holds 0xFFFFFFFF leaves it there, where 1.0.1 wrapped it to 0 (section
-"Lookups"). The ECC event counters wrap in both releases.
+"Lookups"). The ECC event counters wrap in both releases. Release 1.4, a
+derivative with 48 entries a tile, keeps these ports, timing, register map and SRAM
+addresses, and only the number of entries differs, as the tables below state.
 
 Inputs are sampled at the rising edge of their clock, and outputs are launched from
 flops on that edge. An edge number such as "edge n + 17" counts rising edges of
@@ -81,7 +83,8 @@ Top ports
      - 9
      - ``clk``
      - east
-     - ``{tile, entry}`` of the hit, 0 on a miss
+     - ``{tile, entry}`` of the hit, 0 on a miss. The entry is at most 47 in
+       release 1.4.
    * - ``res_nexthop``
      - out
      - 56
@@ -232,7 +235,7 @@ the tile edge, and the outputs come from flops.
      - out
      - 6
      - ``clk``
-     - lowest matching entry, 0 when none matched
+     - lowest matching entry, 0 when none matched, below ``ENTRIES``
    * - ``scan_en``
      - in
      - 1
@@ -323,7 +326,7 @@ writes. A write to a read-only register is ignored.
    * - 0x0001
      - ``ENTRIES``
      - R
-     - [31:0] entries per tile
+     - [31:0] entries per tile, 48 in release 1.4 and 64 in the others
    * - 0x0002
      - ``ECC_CORRECTED``
      - R/W
@@ -343,7 +346,9 @@ writes. A write to a read-only register is ignored.
      - ``ENTRY``
      - R/W
      - tile 0 to 7, entry 0 to 63, field as in the table below. Tile 8 (0x18xx)
-       writes the field in all eight tiles at once and reads 0.
+       writes the field in all eight tiles at once and reads 0. Entries at or
+       above ``ENTRIES`` (48 to 63 in release 1.4) ignore writes, read 0 and never
+       match.
    * - 0x2000 + 2 index
      - ``NH_LO``
      - R/W
@@ -365,8 +370,9 @@ writes. A write to a read-only register is ignored.
      - R/W
      - [31:0] count of counter ``index``. A write sets it.
 
-``index`` runs from 0 to 511 in both tables. Reset clears the three ECC registers
-to 0.
+``index`` runs from 0 to 511 in both tables and in every release. In release 1.4
+the words and counters of entries 48 to 63 can still be written and read, and no
+lookup reaches them. Reset clears the three ECC registers to 0.
 
 .. list-table:: Entry fields
    :header-rows: 1

@@ -16,6 +16,7 @@ $(ECO1_BUILD)/source.stamp: FORCE
 	exec 9> $(ECO1_BUILD)/source.lock; flock 9; \
 	rm -rf $(ECO1_BUILD)/src.new && mkdir -p $(ECO1_BUILD)/src.new $(ECO1_SOURCE) && \
 	cp -r --parents $(ECO1_COPIED) $(ECO1_BUILD)/src.new/ && \
+	rm -rf $(ECO1_BUILD)/src.new/$(D48_CASES) && \
 	for patch in $(ECO1_PATCHES); do \
 	  patch -p1 -F0 -s --no-backup-if-mismatch -d $(ECO1_BUILD)/src.new < $$patch \
 	    || { echo "patch $$patch does not apply"; exit 1; }; \
@@ -23,7 +24,7 @@ $(ECO1_BUILD)/source.stamp: FORCE
 	if find $(ECO1_BUILD)/src.new -name '*.rej' -o -name '*.orig' | grep .; then exit 1; fi && \
 	rsync -r --checksum --delete $(ECO1_BUILD)/src.new/ $(ECO1_SOURCE)/ && \
 	rm -rf $(ECO1_BUILD)/src.new
-	$(call content_stamp,$(shell find $(ECO1_COPIED) -type f | sort) $(ECO1_PATCHES),)
+	$(call content_stamp,$(shell find $(ECO1_COPIED) -path $(D48_CASES) -prune -o -type f -print | sort) $(ECO1_PATCHES),)
 
 # release 1.3: release 1.1's patched sources with the power-recovery patch,
 # copied under build/ in the same way
@@ -56,7 +57,7 @@ D48_LEVEL := castlebar_lpm_48
 D48_DIR := eco/$(D48_LEVEL)
 D48_BUILD := $(BUILD)/$(D48_LEVEL)
 D48_SOURCE := $(D48_BUILD)/src
-D48_PATCHES := $(D48_DIR)/rtl.patch
+D48_PATCHES := $(D48_DIR)/rtl.patch $(D48_DIR)/model.patch $(D48_DIR)/bench.patch
 D48_CASES := tests/cases/entries_48
 
 .PHONY: d48-source
@@ -75,6 +76,21 @@ $(D48_BUILD)/source.stamp: $(LP_BUILD)/source.stamp FORCE
 	rsync -r --checksum --delete $(D48_BUILD)/src.new/ $(D48_SOURCE)/ && \
 	rm -rf $(D48_BUILD)/src.new
 	$(call content_stamp,$(LP_BUILD)/source.stamp $(D48_PATCHES) $(shell find $(D48_CASES) -type f 2>/dev/null | sort),)
+
+# the 48-entry vectors, written by the copy's patched generator; the check also
+# runs it at 64 entries against release 1.1's cases, which the patch must leave as
+# they are
+.PHONY: d48-cases d48-cases-check
+d48-cases: d48-source
+	rm -rf $(D48_CASES)
+	python3 $(D48_SOURCE)/model/make_cases.py --entries 48 --out $(D48_CASES)
+	$(MAKE) --no-print-directory d48-source
+
+d48-cases-check: d48-source
+	scratch=$$(mktemp -d) && trap 'rm -rf $$scratch' EXIT && \
+	python3 $(D48_SOURCE)/model/make_cases.py --entries 48 --out $$scratch > /dev/null && \
+	diff -r $(D48_CASES) $$scratch && echo "$(D48_CASES) matches its generator"
+	python3 $(D48_SOURCE)/model/make_cases.py --check --out $(ECO1_SOURCE)/tests/cases
 
 # release 1.0.1 rebuilt unchanged: layouts, netlists and views of both levels
 # against the release's digests, which scripts/eco/release_digest.py wrote from

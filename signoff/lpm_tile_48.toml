@@ -46,7 +46,7 @@ reason = "the layout flow swaps the flops for scan flops and stitches the chains
 # the tile's own ports, which the top's bench may not reach: hit_valid alone changes no output of the top
 [[extra_bench]]
 top = "lpm_tile_tb"
-files = ["tb/lpm_tile_monitor.sv", "tb/lpm_tile_tb.sv"]
+files = ["build/castlebar_lpm_48/src/tb/lpm_tile_monitor.sv", "build/castlebar_lpm_48/src/tb/lpm_tile_tb.sv"]
 plusargs = ["+test=ports"]
 timescale = "1ns/1ps"
 
