@@ -131,12 +131,17 @@ ci-signoff-eco: eco1-source
 # the 1.25 GHz grade and the power-recovered slice: early sign-off of the placed
 # tile and of the top's synthesized netlist, whose synthesis needs the routed
 # tile's views
-.PHONY: ci-grade ci-lp
+.PHONY: ci-grade ci-lp ci-d48
 ci-grade: eco1-source
 	$(MAKE) GRADE=1250 tile-early top-early
 
 ci-lp: lp-source
 	$(MAKE) GRADE=lp tile-early top-early
+
+ci-d48: d48-source
+	cd $(D48_SOURCE) && python3 -m unittest discover -s model -p 'test_*.py'
+	$(MAKE) d48-cases-check
+	$(MAKE) GRADE=48 tile-early top-early
 
 # content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a stage
@@ -270,22 +275,26 @@ doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 	convert $< -strip -resize 800x400 $@
 
 # every level from the sources to GDS, its whole sign-off run, then the project's own checks
-# The three tiles are laid out first, side by side. Three chains then run side
+# The four tiles are laid out first, side by side. Four chains then run side
 # by side. In the first, release 1.0.1's top is laid out beside its tile's
 # sign-off, release 1.1's ECO is built on that top, and the sign-off runs of the
 # top and of the ECO go side by side with the checks that read only routed views.
 # In the second, the 1.25 GHz grade's top is laid out beside its tile's sign-off
-# and then signed off beside the same checks, and the third does the same for
-# the power-recovered slice. In each chain the checks that read a sign-off run
-# follow, in two streams for each configuration, since the power of the bench
-# runs takes longest. The sign-off runs are started directly, not through make.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv; SIGNOFF_FLAGS=--release makes
-# all seven runs the release bars' runs. The patched copies of releases 1.1 and
-# 1.3 are made first, because the other configurations' tile sign-off runs their
-# bench.
+# and then signed off beside the same checks, and the third and fourth do the
+# same for the power-recovered slice and for the 384-entry derivative. In each
+# chain the checks that read a sign-off run follow, in two streams for each
+# configuration, since the power of the bench runs takes longest. The sign-off
+# runs are started directly, not through make. The derivative's power-windows
+# check, which compiles a bench a worker, waits for the other chains' own, since
+# four of them at once beside the other streams would overrun the memory (S07
+# peaked at 45.9 of 48 GB with three). SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv; SIGNOFF_FLAGS=--release makes all nine runs the release
+# bars' runs. The patched copies of releases 1.1, 1.3 and 1.4 are made first,
+# because the other configurations' tile sign-off runs their bench.
 SIGNOFF_FLAGS ?=
 SIGNOFF_GRADE := 1250
 SIGNOFF_LP := lp
+SIGNOFF_D48 := 48
 SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 4
 SIGNOFF_BESIDE := tile-figures top-figures tile-layout-check flat-timing scan-shift signoff-equivalence \
@@ -306,6 +315,8 @@ SIGNOFF_GRADE_BESIDE := tile-figures top-figures tile-layout-check top-layout-ch
 SIGNOFF_GRADE_AFTER := $(SIGNOFF_AFTER)
 SIGNOFF_LP_BESIDE := $(SIGNOFF_GRADE_BESIDE) tile-release-equivalence
 SIGNOFF_LP_AFTER := $(SIGNOFF_AFTER) power-account
+SIGNOFF_D48_BESIDE := $(SIGNOFF_GRADE_BESIDE)
+SIGNOFF_D48_AFTER := $(SIGNOFF_AFTER) power-account
 define signoff_run
 	signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/$(1)/signoff_full $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/$(1)/signoff_full.log 2>&1; echo $$? > $(BUILD)/signoff_$(1).status
@@ -313,22 +324,24 @@ endef
 signoff_commit = HANDOFF_COMMIT=$$(cat $(BUILD)/signoff_commit.txt)
 grade = GRADE=$(SIGNOFF_GRADE)
 lp = GRADE=$(SIGNOFF_LP)
+d48 = GRADE=$(SIGNOFF_D48)
 SIGNOFF_STATUSES := lpm_tile castlebar_lpm $(ECO1) lpm_tile_$(SIGNOFF_GRADE) castlebar_lpm_$(SIGNOFF_GRADE) \
-  lpm_tile_$(SIGNOFF_LP) castlebar_lpm_$(SIGNOFF_LP) \
+  lpm_tile_$(SIGNOFF_LP) castlebar_lpm_$(SIGNOFF_LP) lpm_tile_$(SIGNOFF_D48) castlebar_lpm_$(SIGNOFF_D48) \
   $(addprefix checks_,release eco_build beside eco_own eco_beside windows eco_windows eco_after after \
-  grade_build grade_beside grade_windows grade_after lp_build lp_beside lp_windows lp_after)
+  grade_build grade_beside grade_windows grade_after lp_build lp_beside lp_windows lp_after \
+  d48_build d48_beside d48_windows d48_after)
 
-.PHONY: signoff signoff-releases signoff-grade signoff-lp pin-table-test
+.PHONY: signoff signoff-releases signoff-grade signoff-lp signoff-d48 pin-table-test
 signoff:
 	rm -f $(BUILD)/signoff_*.status $(BUILD)/signoff_checks_*.status
 	mkdir -p $(BUILD)
 	echo '$(HANDOFF_COMMIT)' > $(BUILD)/signoff_commit.txt
-	$(MAKE) eco1-source lp-source
+	$(MAKE) eco1-source lp-source d48-source
 	$(MAKE) tile-final tile-views & tile=$$!; $(MAKE) $(lp) tile-final tile-views & lp=$$!; \
-	  $(MAKE) $(grade) tile-final tile-views; status=$$?; \
-	  wait $$tile || status=1; wait $$lp || status=1; exit $$status
-	-$(MAKE) signoff-releases & releases=$$!; $(MAKE) signoff-lp & lp=$$!; $(MAKE) signoff-grade; \
-	  wait $$releases; wait $$lp
+	  $(MAKE) $(d48) tile-final tile-views & d48=$$!; $(MAKE) $(grade) tile-final tile-views; status=$$?; \
+	  wait $$tile || status=1; wait $$lp || status=1; wait $$d48 || status=1; exit $$status
+	-$(MAKE) signoff-releases & releases=$$!; $(MAKE) signoff-lp & lp=$$!; $(MAKE) signoff-d48 & d48=$$!; \
+	  $(MAKE) signoff-grade; wait $$releases; wait $$lp; wait $$d48
 	@grep -H . $(BUILD)/signoff_*.status
 	@missing=0; for name in $(SIGNOFF_STATUSES); do \
 	  test -s $(BUILD)/signoff_$$name.status || { echo "no status for $$name"; missing=1; }; done; \
@@ -394,6 +407,29 @@ signoff-lp:
 	  $(MAKE) -k $(lp) $(SIGNOFF_LP_AFTER) $(signoff_commit); \
 	  echo $$? > $(BUILD)/signoff_checks_lp_after.status; wait
 
+# the 384-entry derivative, from release 1.3's patched sources with 48 entries
+# Its top has its own outline and pin table, so it waits for no other chain
+# until its power-windows check.
+signoff-d48:
+	( $(call signoff_run,lpm_tile_$(SIGNOFF_D48),$(SIGNOFF_TILE_JOBS)) ) & \
+	  { $(MAKE) d48-source && $(MAKE) $(d48) top-final top-views; \
+	    echo $$? > $(BUILD)/signoff_checks_d48_build.status; }; wait
+	-tail -12 $(BUILD)/lpm_tile_$(SIGNOFF_D48)/signoff_full.log
+	( $(call signoff_run,castlebar_lpm_$(SIGNOFF_D48),$(SIGNOFF_TOP_JOBS)) ) & \
+	  $(MAKE) -k $(d48) $(SIGNOFF_D48_BESIDE) $(signoff_commit); \
+	  echo $$? > $(BUILD)/signoff_checks_d48_beside.status; wait
+	-tail -12 $(BUILD)/castlebar_lpm_$(SIGNOFF_D48)/signoff_full.log
+	for wait in $$(seq 540); do \
+	  test -s $(BUILD)/signoff_checks_windows.status && test -s $(BUILD)/signoff_checks_eco_windows.status && \
+	  test -s $(BUILD)/signoff_checks_grade_windows.status && test -s $(BUILD)/signoff_checks_lp_windows.status && \
+	  break; sleep 20; done
+	( $(MAKE) -k $(d48) $(SIGNOFF_WINDOWS) $(SIGNOFF_WINDOWS_LOAD); \
+	    echo $$? > $(BUILD)/signoff_checks_d48_windows.status ) & \
+	  $(MAKE) -k $(d48) $(SIGNOFF_D48_AFTER) $(signoff_commit); \
+	  echo $$? > $(BUILD)/signoff_checks_d48_after.status; wait
+
 # a configuration's top pins against its table, and the check's test on a moved and a removed pin
+# The tables of the grade and of the power-recovered slice hold release 1.1's
+# pins, and the derivative's table its own top's.
 pin-table-test:
-	bash tests/pin_table/run.sh $(BUILD)/$(ECO1)/final.def $(TOP_PIN_TABLE)
+	bash tests/pin_table/run.sh $(if $(filter 48,$(GRADE)),$(TOP_BUILD),$(BUILD)/$(ECO1))/final.def $(TOP_PIN_TABLE)

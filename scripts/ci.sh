@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Five lanes run side by side, each at a pinned thread count, so that the
+# Six lanes run side by side, each at a pinned thread count, so that the
 # layout steps repeat the flow's own results. Steps within a lane run in order,
 # because each needs the database of the one before it.
 lanes=(
@@ -12,6 +12,7 @@ lanes=(
   "ci-signoff-tile:SIGNOFF_JOBS=5 ci-eco ci-signoff-eco:SIGNOFF_JOBS=5"
   "ci-grade"
   "ci-lp"
+  "ci-d48"
 )
 
 logs=build/ci_logs

@@ -13,6 +13,11 @@ export CORE_AREA = 0 1.08 350 200
 export TILE_ROWS = lattice
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/bar_cells.tcl
 
+# clock tree
+# The tiles' clock leaves take SLVT cells after the tree is built, so that the
+# tiles' registers arrive within 30 ps of the top's.
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_tile_clock.tcl
+
 # signal pins
 # The pins are the derivative's own, from its committed table, and the place
 # stage's hook puts them back after the placer has moved them.

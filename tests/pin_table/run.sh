@@ -49,14 +49,16 @@ fi
 expect pass "routed top $def" "$def"
 
 # key_valid moved 4.8 um along the west edge, res_hit removed and the count lowered
-sed -e '/^    - key_valid /,/;$/ s/PLACED ( 42 80844 ) N/PLACED ( 42 85644 ) N/' \
+read -r key_x key_y < <(sed -n '/^    - key_valid /,/;$/ s/.*PLACED ( \([0-9-]*\) \([0-9-]*\) ) N.*/\1 \2/p' "$def")
+moved_y=$((key_y + 4800))
+sed -e "/^    - key_valid /,/;\$/ s/PLACED ( $key_x $key_y ) N/PLACED ( $key_x $moved_y ) N/" \
   -e '/^    - res_hit /,/;$/d' -e 's/^PINS 250 ;$/PINS 249 ;/' "$def" > "$work/bad.def"
 if cmp -s "$def" "$work/bad.def" || grep -q "^    - res_hit " "$work/bad.def"; then
   echo "FAIL: the copy was not changed as meant"
   fail=1
 fi
 expect differ "one pin moved and one removed" "$work/bad.def" \
-  "key_valid: location (42 85644), table (42 80844)" "res_hit: missing from the DEF"
+  "key_valid: location ($key_x $moved_y), table ($key_x $key_y)" "res_hit: missing from the DEF"
 
 : > "$work/empty.def"
 expect unreadable "empty DEF" "$work/empty.def" "no PINS section"
