@@ -11,6 +11,12 @@ include $(D48_ROOT)/flow/castlebar_lpm/config.mk
 export DIE_AREA = 0 0 350 200
 export CORE_AREA = 0 1.08 350 200
 export TILE_ROWS = lattice
+# The 50 um spine leaves 3.84 um of rows under each next-hop bank and 2 um over
+# it, and the spine's M6 pairs nearest to the bank fall in its grid's 1.08 um
+# halo. The grid builder then fed those rows through M5 straps run down the
+# tile channels and M6 straps over the tiles' bands (first layout). The bank's
+# grid keeps no halo above and below it, so those pairs stay.
+export NEXT_HOP_GRID_HALO = 1.08 0 1.08 0
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/bar_cells.tcl
 
 # clock tree

@@ -79,7 +79,14 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 # next-hop SRAMs
 # Their M4 supply rails get M5 straps at 2.16 um, and the spine's M6 straps
 # pass over them, which leaves M6 open for the buses that cross the SRAMs.
-define_pdn_grid -name next_hop -macro -cells fakeram_256x64 -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+# NEXT_HOP_GRID_HALO can narrow the grid's halo (left, bottom, right, top):
+# where the spine leaves only a few rows above and below a bank, the spine's
+# M6 pair nearest to it must stay, or those rows get no strap.
+set next_hop_halo {1.08 1.08 1.08 1.08}
+if {[info exists ::env(NEXT_HOP_GRID_HALO)]} {
+  set next_hop_halo $::env(NEXT_HOP_GRID_HALO)
+}
+define_pdn_grid -name next_hop -macro -cells fakeram_256x64 -voltage_domains CORE -halo $next_hop_halo
 add_pdn_stripe -grid next_hop -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid next_hop -layers {M4 M5}
 add_pdn_connect -grid next_hop -layers {M5 M6}

@@ -41,7 +41,10 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   lappend leaves [list $x $y $net [$root getName]]
 }
+# All clock pins of one SRAM join the leaf chosen for its first pin, since the
+# SRAM gets one leaf buffer.
 set sram_leaves [dict create]
+set sram_leaf_of [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry inst pin source
   set box [[$inst findITerm $pin] getBBox]
@@ -54,6 +57,9 @@ foreach entry $::sram_clock_pins {
     if {$root ne $source} {
       continue
     }
+    if {[dict exists $sram_leaf_of $inst] && $net ne [dict get $sram_leaf_of $inst]} {
+      continue
+    }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -63,6 +69,7 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     utl::error FLW 1002 "no register tree leaf for [$inst getName]/$pin"
   }
+  dict set sram_leaf_of $inst $best
   dict lappend sram_leaves [list $inst $best] $pin
   utl::info FLW 1003 [format "%s/%s beside %s, %.1f um from its flop" [$inst getName] $pin [$best getName] \
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
