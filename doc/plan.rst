@@ -1377,3 +1377,334 @@ against 91.0 mW, with its own cells at 4.325 mW. The tile's tree under the store
 gate is deeper, so the tile's mean clock insertion grew by 41 ps at SS, and the top's
 tree leaves the worst tile 39.4 ps after the top's registers at SS, against the 40 ps
 allowed between the levels.
+
+Derivative of 384 entries
+=========================
+
+Release 1.4 is a derivative for a lower-cost forwarding pipeline. It holds 48 entries
+a tile, 384 in the slice, at 1.125 GHz. Its levels are ``lpm_tile_48`` (module
+``lpm_tile`` with ``ENTRIES`` = 48) and ``castlebar_lpm_48`` (module ``castlebar_lpm``,
+eight ``lpm_tile_48`` instances ``u_tile0`` to ``u_tile7``), each with separate
+locked limits. The function is release 1.3's with ``ENTRIES`` = 48. The clocks, modes,
+port budgets, uncertainty, derates, layer rules, IR rules and shares, skew limits and
+SLVT limits are those of release 1.3.
+
+The four SRAMs are kept, since they are sized for 64 entries a tile. The 9-bit index
+stays ``{tile, entry}``, and the next-hop and counter addresses and the register map
+are unchanged. Entries 48 to 63 of each tile have no flops. They ignore writes, read 0
+and never match, and the ``ENTRIES`` register reads 48. The derivative is port- and
+function-compatible with releases 1.1 and 1.3, but not footprint-compatible.
+
+The RTL is a patch on release 1.3's patched copy of the sources, applied by
+``make d48-source``.
+
+Tile outline
+------------
+
+The tile follows the outline rule of section "Floorplan" from its own synthesis, 1.25
+to 1 and 52% after routing. Release 1.3's tile grew from 2,601.2 um2 after synthesis
+to 3,260 um2 of cells and taps after routing (1.253 times, counting the scan flops,
+the clock tree, repair and taps together). The same growth brings the 48-entry
+netlist to about 2,468 um2, and at 52% that needs a core of 4,746 um2. Inside margins
+of 1.08 um such a core is 61.4 um tall, which rounds up to 228 rows of 0.27 um.
+
+.. list-table:: Outline of lpm_tile_48
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Figure
+     - Derived
+     - Routed (run D01)
+   * - cells
+     - 10,923 after synthesis
+     - 12,715
+   * - registers
+     - 3,764
+     - 3,764
+   * - cell area
+     - 1,969.2 um2 after synthesis
+     - 2,447 um2
+   * - cells and taps after routing
+     - 2,468 um2 (1.253 times)
+     - 51.79% of the core
+   * - core
+     - 4,746 um2 at 52%, 61.4 um tall
+     - 228 rows, 61.56 um tall
+   * - die
+     - 79.65 x 63.72 um, 5,075.3 um2
+     - as derived
+   * - utilization after placement
+     -
+     - 49.5%
+   * - SLVT cells
+     -
+     - 0.17%
+
+The die is close to the plan's estimate of about 80 x 64 um and under the locked
+ceiling of 5,500 um2. That ceiling would pass a larger tile as well, so the 52% is held
+by the project's layout check within the band of ``lpm_tile``.
+
+Top floorplan
+-------------
+
+The die is 350 x 200 um, 7 x 4 whole bump sites, the smallest whole-pitch die that
+holds two rows of four tiles over a spine of at least 46 um. Its area is locked at
+exactly 70,000 um2. The core is ``0 1.08 350 200``.
+
+A 63.72 um tile cannot hold whole bump squares of two bump rows, so the tile rows stand
+against the bump lattice (``TILE_ROWS = lattice``) and not against the die's edges. The
+lower row's north edge lies on the row of bump centres below the spine (y = 75 um), and
+the upper row is mirrored about the die's middle, with its south edge at y = 125 um.
+The lower row (``u_tile4`` to ``u_tile7``, placed MX) stands at y = 11.28 um and the
+upper row (``u_tile0`` to ``u_tile3``, placed R0) at y = 125.0 um. Under each bump
+column that it spans, a tile then holds the whole outer square and 10 um of the
+spine-side square, which belongs to the other rail. The spine between the rows is
+50 um, where the 42 um next-hop SRAMs need at least 46 um.
+
+Case D2 of the design review suggests spine edges at 75 and 121 um, a 46 um spine. A
+63.72 um upper row at 121 um reaches only 184.72 um, 0.28 um short of its outer square.
+The mirrored rule gives both rows the same alignment and a whole outer square.
+
+The tile columns stand at x = 11.232, 93.744, 176.256 and 258.768 um, 82.512 um apart,
+with channels of 2.862 um. A next-hop bank stands across a channel between the pin
+fields of two tiles and needs its 16.72 um and a halo of 1.08 um at each side. The
+least channel of 2.16 um would give channels of 2.43 um on the 0.432 um macro grid,
+and the 48-entry tile's pin-free ends (8.93 um at the west and 7.43 um at the east)
+would then leave 18.79 um for the bank's 18.88 um. The channel is therefore widened by
+one grid step.
+
+.. list-table:: SRAM placement in castlebar_lpm_48
+   :header-rows: 1
+   :widths: 24 30 16 30
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Lower-left corner (um)
+   * - ``u_nh_ram0``
+     - ``fakeram_256x64``
+     - MY
+     - (167.184, 79.920)
+   * - ``u_nh_ram1``
+     - ``fakeram_256x64``
+     - R0
+     - (249.696, 79.920)
+   * - ``u_cnt_ram0``
+     - ``fakeregfile_128x64``
+     - R0
+     - (279.936, 84.240)
+   * - ``u_cnt_ram1``
+     - ``fakeregfile_128x64``
+     - R0
+     - (304.560, 84.240)
+
+The spine's rows cover 14,228 um2, and the top's own cells fill 10.7% of them after
+routing.
+
+Pins
+----
+
+The derivative's ports, sides and layers are those of ``castlebar_lpm``, and their
+positions are re-derived for the new outline. In the first layout run the flow's
+pin placement (``flow/scripts/top_pins.tcl``, with the sides, layers and regions of
+``castlebar_lpm``) placed them, and ``scripts/pins/pin_table.py`` wrote the routed
+pins to ``flow/castlebar_lpm_48/pin_table.tsv``, 248 signal pins. Each later build
+places the pins from that table (``flow/scripts/top_pins_table.tcl``), and the layout
+check compares the routed pins with it.
+
+.. list-table:: Pin sides of castlebar_lpm_48
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Pins
+     - Edge
+     - Layer
+   * - ``key_*``, ``clk``, ``rst_n``
+     - west, along the spine
+     - M4
+   * - ``res_*``
+     - east, along the spine
+     - M4
+   * - ``rp_*``, ``reg_clk``, ``reg_rst_n``, ``scan_*``
+     - south
+     - M5
+
+The south pins are reached over the lower tiles on M7, as in ``castlebar_lpm``.
+
+Bumps and IR drop
+-----------------
+
+The bumps keep the checkerboard of section "Power grid and IR drop", centred at
+(25 + 50 i, 25 + 50 j) um for i = 0 to 6 and j = 0 to 3, with VDD where i + j is even.
+The die has 14 VDD and 14 VSS bumps. The bump sources of the sign-off configuration are
+written by ``scripts/ir/bump_sources.py --die 350 200``. A tile's feed area on a rail
+is the overlap of its footprint with the 20 um squares of that rail's bumps.
+
+.. list-table:: Tile alignments and feed areas
+   :header-rows: 1
+   :widths: 12 20 10 24 10 24
+
+   * - Tile
+     - Origin (um)
+     - VDD (um2)
+     - VDD squares (i, j)
+     - VSS (um2)
+     - VSS squares (i, j)
+   * - ``u_tile0``
+     - (11.232, 125.0)
+     - 600
+     - (0, 2) 20 x 10, (1, 3) 20 x 20
+     - 600
+     - (0, 3) 20 x 20, (1, 2) 20 x 10
+   * - ``u_tile1``
+     - (93.744, 125.0)
+     - 368
+     - (2, 2) 20 x 10, (3, 3) 8.4 x 20
+     - 484
+     - (2, 3) 20 x 20, (3, 2) 8.4 x 10
+   * - ``u_tile2``
+     - (176.256, 125.0)
+     - 375
+     - (3, 3) 8.7 x 20, (4, 2) 20 x 10
+     - 487
+     - (3, 2) 8.7 x 10, (4, 3) 20 x 20
+   * - ``u_tile3``
+     - (258.768, 125.0)
+     - 600
+     - (5, 3) 20 x 20, (6, 2) 20 x 10
+     - 600
+     - (5, 2) 20 x 10, (6, 3) 20 x 20
+   * - ``u_tile4``
+     - (11.232, 11.28)
+     - 600
+     - (0, 0) 20 x 20, (1, 1) 20 x 10
+     - 600
+     - (0, 1) 20 x 10, (1, 0) 20 x 20
+   * - ``u_tile5``
+     - (93.744, 11.28)
+     - 484
+     - (2, 0) 20 x 20, (3, 1) 8.4 x 10
+     - 368
+     - (2, 1) 20 x 10, (3, 0) 8.4 x 20
+   * - ``u_tile6``
+     - (176.256, 11.28)
+     - 487
+     - (3, 1) 8.7 x 10, (4, 0) 20 x 20
+     - 375
+     - (3, 0) 8.7 x 20, (4, 1) 20 x 10
+   * - ``u_tile7``
+     - (258.768, 11.28)
+     - 600
+     - (5, 1) 20 x 10, (6, 0) 20 x 20
+     - 600
+     - (5, 0) 20 x 20, (6, 1) 20 x 10
+
+The worst alignments are ``u_tile1`` for VDD and ``u_tile5`` for VSS, each with
+368 um2. The tile-alone IR analysis covers all eight placements and reports the worst.
+Its figure at the first floorplan is given in run D01.
+
+Size and power
+--------------
+
+.. list-table:: Placed cells of the derivative
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Planned
+     - First routed
+   * - each tile
+     - 13,000 (77% of 16,700)
+     - 12,715 (run D01)
+   * - eight tiles
+     - 104,000
+     - 101,720
+   * - top's own logic
+     - 11,400
+     - 10,763, of them 924 hold buffers
+   * - slice
+     - 115,400
+     - 112,483
+
+The first tile sign-off run reads 4.670 mW at TT over the virus window, against
+5.578 mW for release 1.3's tile. The SRAMs' load for IR is unchanged at 4 mW a
+``fakeram_256x64`` access per cycle and 3 mW a ``fakeregfile_128x64`` access per
+cycle. The virus run reads ``u_nh_ram0`` and reads and writes ``u_cnt_ram0`` in every
+cycle. The closing run's virus account will replace the estimate below.
+
+.. list-table:: Virus power of the slice, estimated (mW)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Power
+     - Basis
+   * - each tile
+     - 4.670
+     - first tile sign-off run
+   * - eight tiles
+     - 37.4
+     - 8 x 4.670
+   * - top's own cells
+     - 4.3
+     - release 1.3's top
+   * - SRAMs
+     - 10
+     - ``u_nh_ram0`` 4, ``u_cnt_ram0`` 6
+   * - slice
+     - about 52
+     - estimate
+
+Flow
+----
+
+The flow is release 1.3's with its levers: the output budgets read as sign-off reads
+them, ``XOR2x1`` in the compare, delay cells for hold and the clock-leaf target. Two
+faults of release 1.3 are fixed at their cause.
+
+In release 1.3 the floorplan stage's first repair ran before any stage barred a cell
+(section "Power recovery at 1.125 GHz", "As built"). Both derivative levels bar their
+cells ahead of that repair (``flow/scripts/bar_cells.tcl`` as ``PRE_FLOORPLAN_TCL``),
+so no netlist of either level holds a barred cell. The layout check counts barred cells
+at every stage and fails on any.
+
+Release 1.3 left its worst tile 39.4 ps after the top's registers at SS, against the
+40 ps allowed between the levels. The derivative keeps the tile's mean register
+arrival within 30 ps of the top's at both corners. Each tile's ``clk`` pin hangs on a
+separate clock leaf, and in the first layout the tiles stood +17.8 to +37.3 ps after
+the top at SS, +35 to +37 ps behind LVT leaves and +18 to +22 ps behind SLVT ones.
+After the tree is built each tile leaf therefore takes the SLVT cell of its size,
+which has the same footprint (``flow/scripts/top_tile_clock.tcl``). The second layout
+reads +18.3 to +28.5 ps at SS and -0.7 to +9.9 ps at FF, with a slice skew of 70.3 ps
+at SS.
+
+The ECO stage reads its repair margins and barred cells from the level's settings file
+alone and not from the files that it includes. The derivative's settings files
+therefore state them again.
+
+Testbench inputs at 48 entries
+------------------------------
+
+The locked testbench reads ``ENTRIES`` from its register and accepts 48, but five of
+its twelve runs failed on the 48-entry RTL through vectors and bench code written for
+64 entries (run M03). Release 1.1's vector
+generator takes ``--entries``, and at 48 it writes the cases into
+``tests/cases/entries_48``. There entry 47 takes the part of entry 63, and each case
+writes entries 48 to 63 and checks that they are ignored, read 0 and never match. The
+bench's patch
+points the vectors at the copy's folder and moves each use of the last entry from
+63 to the last entry that ``ENTRIES`` reports (index 495 in place of 511). The copy's
+tile bench has ``ENTRIES`` = 48.
+
+The virus run makes all 384 entries valid with a mask of 0, so that every entry matches
+through all eight stages. With its set-up it takes 6,153 cycles, against 7,412 at 64
+entries.
+
+Held
+----
+
+* The virus run is the highest at every level over every run's busiest window.
+* Power is reported for every bench run.
+* Releases 1.0.1, 1.1, 1.2 and 1.3 are rebuilt unchanged by ``make``. The top's
+  geometry is now derived from the die and the tile's abstract, and after that change
+  the seven routed DEFs of those releases have the digests of closing run S07.
