@@ -149,11 +149,15 @@ power-windows-test:
 CHECKS_FORCE:
 
 # targets that the sign-off command does not measure, from the routed figures
+# The derivative holds its tiles within 30 ps of the top's registers, inside
+# the plan's 40 ps.
+TARGETS_OFFSET_LIMIT := $(if $(filter 48,$(GRADE)),30,40)
 .PHONY: targets targets-test
 targets:
 	@mkdir -p $(CHECKS_BUILD)
 	python3 scripts/targets/targets.py --tile $(TILE_BUILD)/reports/final_figures.rpt \
 	  --top $(TOP_BUILD)/reports/final_figures.rpt --flat $(ANALYSIS)/flat_timing/figures.rpt \
+	  --offset-limit $(TARGETS_OFFSET_LIMIT) \
 	  > $(CHECKS_BUILD)/targets.rpt; status=$$?; cat $(CHECKS_BUILD)/targets.rpt; exit $$status
 
 targets-test:

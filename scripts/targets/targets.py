@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--tile", required=True, help="routed tile figures")
     parser.add_argument("--top", required=True, help="routed top figures")
     parser.add_argument("--flat", required=True, help="flat timing figures of the slice")
+    parser.add_argument("--offset-limit", type=float, default=40.0,
+                        help="bound on the tiles' mean register arrival against the top's, ps")
     args = parser.parse_args()
 
     tile = read_figures(args.tile)
@@ -42,7 +44,7 @@ def main():
         checks.append((f"{corner}.clock_skew_ps", tile, 80.0, "max"))
     for corner in ("slow", "fast"):
         checks.append((f"func.{corner}.slice_clock_skew_ps", flat, 100.0, "max"))
-        checks.append((f"func.{corner}.worst_tile_clock_offset_ps", flat, 40.0, "abs"))
+        checks.append((f"func.{corner}.worst_tile_clock_offset_ps", flat, args.offset_limit, "abs"))
     checks.append(("slow.slvt_pct", tile, 28.0, "max"))
     checks.append(("func.slow.slvt_pct", top, 28.0, "max"))
     # the outline is sized for 52% after routing, and one point either way is allowed

@@ -38,4 +38,18 @@ for case in "${cases[@]}"; do
     exit 1
   fi
 done
-echo "targets test PASS: good figures pass, ${#cases[@]} bad ones fail"
+# a tile clock 35 ps off passes the plan's 40 ps and fails the derivative's 30 ps
+sed 's/^func.slow.worst_tile_clock_offset_ps .*/func.slow.worst_tile_clock_offset_ps 35.0/' $here/good_flat.rpt \
+  > "$work/offset_35.rpt"
+if ! check $here/good_tile.rpt $here/good_top.rpt "$work/offset_35.rpt" "$work/offset_40.log"; then
+  cat "$work/offset_40.log"
+  echo "targets test FAIL: an offset of 35 ps failed the 40 ps bound"
+  exit 1
+fi
+if python3 scripts/targets/targets.py --tile $here/good_tile.rpt --top $here/good_top.rpt --flat "$work/offset_35.rpt" \
+  --offset-limit 30 > "$work/offset_30.log" 2>&1 || ! grep -q "^FAIL func.slow.worst_tile_clock_offset_ps" "$work/offset_30.log"; then
+  cat "$work/offset_30.log"
+  echo "targets test FAIL: an offset of 35 ps was not caught by the 30 ps bound"
+  exit 1
+fi
+echo "targets test PASS: good figures pass, $((${#cases[@]} + 1)) bad ones fail"
