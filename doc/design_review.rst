@@ -528,3 +528,91 @@ was revised before the layout runs.
      - The ECO stage repairs, then times the result one corner and mode a session and
        fails if any figure is negative.
      - ``tests/eco_stop``
+
+Release 1.4 derivative review
+=============================
+
+The section "Derivative of 384 entries" of the specification was reviewed in one pass
+that had no part in writing it and was given only the requirements, the plan and the
+change request. It ran after the first layout runs of the new levels (D01 to D04), not
+before them, so its findings were settled against a floorplan that already stood. It
+found D1 to D8 without D3, which it could not test from those documents. D1, D2 and D4
+are the cases of the plan's own review of the derivative.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Sign-off holds only the die's area. A 400 x 175 um die has the same 70,000 um2
+       and puts the bump row j = 3 on its north edge, and a 280 x 250 um die puts the
+       column i = 5 across its east edge.
+     - medium
+     - The layout check holds the die to the settings' ``DIE_AREA`` (350 x 200 um) and
+       each side to a whole number of 50 um bump pitches. The bump sources of the
+       sign-off configuration are written from the same die by
+       ``scripts/ir/bump_sources.py``, which refuses a die that is not a whole number
+       of pitches.
+     - layout check ``outline/die`` and ``outline/bumps``, and its test with a
+       337.5 x 176 um die; sign-off ``goals``
+   * - D2
+     - Tile rows centred in the die leave ``u_tile1``, ``u_tile2``, ``u_tile5`` and
+       ``u_tile6`` with one whole bump square of one rail and 44% of a square of the
+       other at one end, with the bump rows at y = 75 and 125 um wholly in the spine.
+     - medium
+     - The rows stand against the bump lattice: the lower row's north edge at
+       y = 75 um and the upper row mirrored about the die's middle (south edge at
+       125 um, a 50 um spine). The plan lists the eight alignments; the least feed is
+       368 um2 on one rail (``u_tile1`` VDD, ``u_tile5`` VSS). At the first floorplan
+       the tile-alone analysis stopped on the grid builder's straps over the lower
+       tiles (run D03); at the fixed floorplan the worst is 0.554% VDD in ``u_tile6``
+       and 0.504% VSS in ``u_tile2`` at 1.2 times (run D04).
+     - ``tile-ir`` in runs D03 and D04 and in the closing run
+   * - D4
+     - The tile's die-area limit is a ceiling 7% over the estimate. A 1.25 to 1 tile
+       of 82.69 x 66.15 um passes it and holds the same cells at 47.9%.
+     - medium
+     - The layout check holds a placed tile to 36% to 50% and a routed tile to 50% to
+       54% (52% +/- 2 points), the bands that ``lpm_tile`` keeps (51.4% routed in
+       release 1.1). The derivative's tile reads 49.5% placed and 51.79% routed.
+     - layout check ``utilization`` at placement in CI and ``utilization/final`` in
+       ``make signoff``, and its test with a routed tile at 41%
+   * - D5
+     - The plan keeps delay cells for hold, which the platform bars among its
+       fractional-drive cells, while the layout check fails on any barred cell.
+     - medium
+     - The barred list is the level's own ``DONT_USE_CELLS``, release 1.3's tile list,
+       which names every fractional-drive cell but ``HB1xp67`` to ``HB4xp67``. The
+       check counts against that list.
+     - layout check ``barred_cells`` at every stage of both levels
+   * - D6
+     - The top's tree is bounded at 40 ps of skew, and the first SLVT swap left the
+       worst tile at +28.5 ps, 1.5 ps inside 30 ps, measured on the router's wires.
+     - medium
+     - The offset is judged on the flat timing of the routed slice at SS and FF, from
+       the hand-off views and their extracted parasitics, against 30 ps
+       (``targets``). With the bank grid fixed the rebuilt tree reads -7.7 to +2.2 ps
+       at SS and -15.8 to -6.3 ps at FF (run D04).
+     - ``targets`` with ``--offset-limit 30`` and ``flat-timing`` in the closing run
+   * - D7
+     - A write decode that drops bit 4 or 5 sends a write to entry 48 onto entry 32 or
+       16 while entry 48 still reads 0, and a hit at an absent entry is hidden wherever
+       a lower entry of the tile matches.
+     - low
+     - The 48-entry cases key each absent entry against rows of later tiles, so a false
+       hit there wins over the expected one (run M03). A read-back of every present
+       entry after each write to an absent one is not in the cases, and stays listed
+       as a weakness of the bench.
+     - sign-off ``bench``, ``mutants`` and ``coverage`` of both levels (run M03)
+   * - D8
+     - The die has strips outside the spine (below and above the tile rows and at the
+       sides), where cells could land off the grid and far from their logic.
+     - low
+     - The macro placement removes every row outside the spine, so no cell of the top
+       can be placed there.
+     - ``FLW-0962`` in the floorplan log; layout check ``utilization`` over the rows

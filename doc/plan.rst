@@ -1442,7 +1442,8 @@ of 1.08 um such a core is 61.4 um tall, which rounds up to 228 rows of 0.27 um.
 
 The die is close to the plan's estimate of about 80 x 64 um and under the locked
 ceiling of 5,500 um2. That ceiling would pass a larger tile as well, so the 52% is held
-by the project's layout check within the band of ``lpm_tile``.
+by the project's layout check in the bands of ``lpm_tile``: 36% to 50% after placement
+and 50% to 54% after routing.
 
 Top floorplan
 -------------
@@ -1498,8 +1499,17 @@ one grid step.
      - R0
      - (304.560, 84.240)
 
-The spine's rows cover 14,228 um2, and the top's own cells fill 10.7% of them after
+Rows stand only in the spine. The macro placement removes the rows of the strips below
+and above the tile rows and beside them, so no cell of the top lands off the grid. The
+spine's rows cover 14,228 um2, and the top's own cells fill 10.7% of them after
 routing.
+
+The spine leaves 3.84 um of rows under each next-hop bank and 2 um over it. The spine's
+M6 pairs nearest to a bank fall within the 1.08 um halo of the bank's grid, so the
+bank's grid keeps its halo at the sides only (``NEXT_HOP_GRID_HALO``), and those pairs
+feed the rows beside the bank. With the halo all round, the grid builder fed those
+rows through straps of its own down the tile channels and across the lower tiles'
+reserved M6 bands (run D03).
 
 Pins
 ----
@@ -1601,7 +1611,10 @@ is the overlap of its footprint with the 20 um squares of that rail's bumps.
 
 The worst alignments are ``u_tile1`` for VDD and ``u_tile5`` for VSS, each with
 368 um2. The tile-alone IR analysis covers all eight placements and reports the worst.
-Its figure at the first floorplan is given in run D01.
+At the first floorplan it stopped on the grid builder's straps over the lower tiles
+(run D03, below). At the fixed floorplan its worst is 0.554% on VDD in ``u_tile6`` and
+0.504% on VSS in ``u_tile2`` at 1.2 times the virus power (run D04), so the least feed
+area does not decide the drop.
 
 Size and power
 --------------
@@ -1665,8 +1678,11 @@ faults of release 1.3 are fixed at their cause.
 In release 1.3 the floorplan stage's first repair ran before any stage barred a cell
 (section "Power recovery at 1.125 GHz", "As built"). Both derivative levels bar their
 cells ahead of that repair (``flow/scripts/bar_cells.tcl`` as ``PRE_FLOORPLAN_TCL``),
-so no netlist of either level holds a barred cell. The layout check counts barred cells
-at every stage and fails on any.
+so no netlist of either level holds a barred cell. A level's barred cells are its own
+``DONT_USE_CELLS``: the tile's list is release 1.3's, which names every fractional-drive
+cell but the delay cells ``HB1xp67`` to ``HB4xp67`` that hold repair may use, and the
+top's bars every fractional-drive cell. The layout check counts barred cells at every
+stage and fails on any.
 
 Release 1.3 left its worst tile 39.4 ps after the top's registers at SS, against the
 40 ps allowed between the levels. The derivative keeps the tile's mean register
@@ -1675,8 +1691,15 @@ separate clock leaf, and in the first layout the tiles stood +17.8 to +37.3 ps a
 the top at SS, +35 to +37 ps behind LVT leaves and +18 to +22 ps behind SLVT ones.
 After the tree is built each tile leaf therefore takes the SLVT cell of its size,
 which has the same footprint (``flow/scripts/top_tile_clock.tcl``). The second layout
-reads +18.3 to +28.5 ps at SS and -0.7 to +9.9 ps at FF, with a slice skew of 70.3 ps
-at SS.
+read +18.3 to +28.5 ps at SS and -0.7 to +9.9 ps at FF. The tree of the fixed floorplan
+(run D04) reads -7.7 to +2.2 ps at SS and -15.8 to -6.3 ps at FF, with a slice skew of
+50.4 ps at SS. The offset is judged as the project's target checks judge the 40 ps of
+the other configurations: on the flat timing of the routed slice at SS and FF, from the
+hand-off views and their extracted parasitics, against 30 ps.
+
+Every clock pin of one SRAM joins the clock leaf chosen for its first pin, since the
+SRAM gets one leaf buffer of its own. In the derivative's tree the two pins of a
+counter bank first fell on two leaves.
 
 The ECO stage reads its repair margins and barred cells from the level's settings file
 alone and not from the files that it includes. The derivative's settings files
