@@ -111,6 +111,24 @@ lpm_tile_1250,setup_slack_ns,0.025801
 lpm_tile_1250,synth_cells,14507
 lpm_tile_1250,timed_endpoints,20374
 lpm_tile_1250,wire_length_um,116622
+lpm_tile_48,bench_latency_cycles,17
+lpm_tile_48,bench_lookups_per_cycle_pct,100
+lpm_tile_48,bench_virus_setup_cycles,4016
+lpm_tile_48,bench_virus_total_cycles,6153
+lpm_tile_48,bench_virus_window_end_ns,5353.8
+lpm_tile_48,bench_virus_window_start_ns,3590.26
+lpm_tile_48,cell_area_um2,2446.98
+lpm_tile_48,core_area_um2,4770.28
+lpm_tile_48,die_area_um2,5075.3
+lpm_tile_48,excepted_endpoints,0
+lpm_tile_48,exceptions,1
+lpm_tile_48,hold_slack_ns,0.012447
+lpm_tile_48,period_ns,0.889
+lpm_tile_48,power_mw,4.66958
+lpm_tile_48,setup_slack_ns,0.028211
+lpm_tile_48,synth_cells,10923
+lpm_tile_48,timed_endpoints,15544
+lpm_tile_48,wire_length_um,82772.2
 lpm_tile_lp,bench_latency_cycles,17
 lpm_tile_lp,bench_lookups_per_cycle_pct,100
 lpm_tile_lp,bench_virus_setup_cycles,5275
