@@ -37,6 +37,25 @@ castlebar_lpm_1250,setup_slack_ns,0.097988
 castlebar_lpm_1250,synth_cells,5117
 castlebar_lpm_1250,timed_endpoints,9232
 castlebar_lpm_1250,wire_length_um,158894
+castlebar_lpm_48,bench_latency_cycles,17
+castlebar_lpm_48,bench_lookups_per_cycle_pct,100
+castlebar_lpm_48,bench_virus_setup_cycles,4016
+castlebar_lpm_48,bench_virus_total_cycles,6153
+castlebar_lpm_48,bench_virus_window_end_ns,5353.8
+castlebar_lpm_48,bench_virus_window_start_ns,3590.26
+castlebar_lpm_48,cell_area_um2,1477.03
+castlebar_lpm_48,core_area_um2,17386.7
+castlebar_lpm_48,die_area_um2,70000
+castlebar_lpm_48,excepted_endpoints,360
+castlebar_lpm_48,exceptions,13
+castlebar_lpm_48,hold_slack_ns,0.009422
+castlebar_lpm_48,max_delays_ns,10.889
+castlebar_lpm_48,period_ns,0.889
+castlebar_lpm_48,power_mw,80.3559
+castlebar_lpm_48,setup_slack_ns,0.116229
+castlebar_lpm_48,synth_cells,5116
+castlebar_lpm_48,timed_endpoints,9232
+castlebar_lpm_48,wire_length_um,149133
 castlebar_lpm_eco1,bench_latency_cycles,17
 castlebar_lpm_eco1,bench_lookups_per_cycle_pct,100
 castlebar_lpm_eco1,bench_virus_setup_cycles,5275
