@@ -194,6 +194,7 @@ Gate-level simulation, the four-state simulator and power were not part of this 
 Both survivors of the tile and the two control survivors of the second draw stay open,
 because the vectors cannot place a register access among the keys and the locked
 bench was not changed for them. The cases were generated for 48 entries only. Release
-1.1's and 1.3's copies take the whole of ``tests/cases`` and now also hold
-``entries_48``, and release 1.1's source stamp lists its files. The files that their
-benches read are unchanged.
+1.1's copy, from which 1.3's and the derivative's are made, leaves ``entries_48`` out
+and its source stamp skips that folder, so the files that release 1.1's and 1.3's
+benches read and their stamps are those of S07 (commit d0a7ecc; an earlier state of
+this run copied the folder into 1.1's copy).

@@ -549,6 +549,71 @@ produced that figure. Runs with a record of their own are linked below the table
      - -
      - release bars PASS for all seven, all 24 statuses 0, figures and pictures equal
        to S06's; commit acf08d9
+   * - F12
+     - top
+     - flat IR of 1.1 and 1.3 read again (S07's build)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.3's VSS rise: ``u_cnt_ram0``'s clock buffer 1.13 um past its rail's last via
+       stack (0.28 um in 1.1); not fixed
+   * - M03
+     - both
+     - bench, mutants and coverage at 48 entries
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - vectors for 48 entries from the generator, bench patch; tile 26/30 by the top
+       bench alone, top 28/30, 20/20 control
+   * - D01
+     - tile, 48 entries
+     - whole sign-off
+     - +28.2
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 2,447
+     - 79.65 x 63.72 um, 12,715 cells, 51.79%, no barred cell; SIGNOFF PASS, recorded
+   * - D02
+     - top, 350 x 200 um
+     - detailed route
+     - +105.8
+     - 0
+     - +10.2
+     - 0
+     - -
+     - -
+     - channel widened for a bank between pin fields; pin table written; tiles up to
+       +37.3 ps after the top at SS
+   * - D03
+     - top, 350 x 200 um
+     - detailed route
+     - +91.9
+     - 0
+     - +10.2
+     - 0
+     - -
+     - -
+     - pins from the table, SLVT tile leaves (offset up to +28.5 ps); tile-alone IR
+       stopped on grid straps over the lower tiles
+   * - D04
+     - top, 350 x 200 um
+     - whole sign-off
+     - +116.2
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,477
+     - no bank-grid halo above and below, one leaf a SRAM; offset -7.7 to +2.2 ps at SS;
+       tile-alone IR 0.554% / 0.504%
 
 Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
@@ -560,7 +625,8 @@ Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04
 ``G01_grade_diagnosis.rst``, ``G02_grade_first_build.rst``, ``S05_closing_run.rst``,
 ``L01_power_account.rst``, ``L02_router_correlation.rst``, ``L03_power_test_trial.rst``,
 ``L04_layout_levers.rst``, ``L05_store_gate.rst``, ``L06_scan_shift_gates.rst``,
-``S06_closing_run.rst``, ``S07_closing_run.rst``.
+``S06_closing_run.rst``, ``S07_closing_run.rst``, ``F12_vss_drop.rst``, ``M03_bench_48.rst``,
+``D01_derivative_layout.rst`` (D01 to D04).
 
 The releases, with the commits of their layouts and documents, their closing runs,
 verdicts and open items, and the figures of each release's closing run, are in
