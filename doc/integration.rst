@@ -8,7 +8,8 @@ rows around a spine that holds the top's logic and four SRAMs. The block routes 
 signals on M1 to M7 and its power grid on M1 to M9, and it is fed from VDD and VSS
 bumps placed over it. Function, ports and the register map are given in the
 Castlebar-LPM specification and the Castlebar-LPM interface specification. These
-notes give what an integrator needs beyond them.
+notes give what an integrator needs beyond them. Release 1.4's 384-entry derivative,
+350 x 200 um, differs in outline, pins and bumps (section "384-entry derivative").
 
 Every figure below comes from the closing run S02. S02 built both levels from a
 clean checkout of commit 50f5b89 with one ``make signoff``, given
@@ -314,6 +315,234 @@ tree takes that into account. The SRAM figures of sign-off and the IR analyses a
      - 5.810
 
 The virus run stays the highest at every level: in 1.3 by 2.96 times at the tile, 1.06 at the top's cells and 2.19 at the slice (1.1: 2.73, 1.09 and 2.13).
+
+384-entry derivative
+====================
+
+Release 1.4 ships a fourth configuration, ``castlebar_lpm_48`` with ``lpm_tile_48``,
+for a lower-cost forwarding pipeline: release 1.3's function with 48 entries a tile,
+384 in the slice, at 1.125 GHz (Castlebar-LPM specification, section "Derivative of
+384 entries"). It keeps the ports, their sides and layers, the clocks, modes, port
+budgets, corners and derates, the reset and scan behaviour, the register map, the
+four SRAMs and the 9-bit ``{tile, entry}`` index of releases 1.1 and 1.3. It is port-
+and function-compatible with them, but not footprint-compatible: its outline, pin
+positions, bump map and supply pins are its own, so a chip that takes it needs its
+own floorplan, bumps and routing to the block.
+
+.. list-table:: What differs for an integrator between 1.3 and 1.4
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.3 (``castlebar_lpm_lp``)
+     - 1.4 (``castlebar_lpm_48``)
+   * - entries a tile / in the slice
+     - 64 / 512
+     - 48 / 384
+   * - ``ENTRIES`` register (0x0001)
+     - 64
+     - 48
+   * - entries 48 to 63 of each tile
+     - present
+     - absent: writes are ignored, reads return 0, no lookup matches
+   * - die
+     - 400 x 200 um, 8 x 4 bump sites
+     - 350 x 200 um, 7 x 4 bump sites (70,000 um2)
+   * - tile
+     - 91.125 x 72.9 um, 262 rows
+     - 79.65 x 63.72 um, 228 rows
+   * - tile origins (column c = 0 to 3)
+     - x = 14.256 + 93.312 c; y = 1.08 (MX) and 126.9 (R0)
+     - x = 11.232 + 82.512 c; y = 11.28 (MX) and 125.0 (R0)
+   * - signal pins
+     - release 1.1's, from 1.1's pin table
+     - the same 248 ports, edges and layers at positions of its own, from the
+       derivative's pin table ``flow/castlebar_lpm_48/pin_table.tsv``
+   * - bumps
+     - 16 VDD and 16 VSS
+     - 14 VDD and 14 VSS
+   * - supply pins (M9 pieces under the bumps)
+     - 80
+     - 70
+   * - hand-off folder
+     - ``build/castlebar_lpm_lp/handoff``
+     - ``build/castlebar_lpm_48/handoff``
+
+The absent entries. The tiles of 1.4 have no flops for entries 48 to 63, so those
+entries can't be made valid. Their entry fields ignore writes and read 0 over the
+register port, and no key matches them, so ``res_index`` never names an entry
+``e`` with ``e mod 64`` of 48 or more. The next-hop words and counters at those indices
+remain in the SRAMs and can still be written and read, but no lookup reaches them
+(Castlebar-LPM interface specification, section "Register map"). Software that
+reads ``ENTRIES`` and writes only entries below it runs unchanged on both.
+
+Outline and placement. The block's origin is the lower-left corner of its die, and the
+die is (0, 0) to (350, 200) um. The tile rows stand against the bump lattice rather
+than against the die's edges: the lower row's north edge lies at y = 75 um and the
+upper row's south edge at y = 125 um, so the spine between the rows is 50 um. The
+channels between the columns are 2.862 um wide.
+
+.. list-table:: Hard instances of castlebar_lpm_48
+   :header-rows: 1
+   :widths: 26 26 28 20
+
+   * - Instance
+     - Master
+     - Origin (um)
+     - Orientation
+   * - ``u_tile0`` to ``u_tile3``
+     - ``lpm_tile`` (48 entries)
+     - (11.232 + 82.512 c, 125.000)
+     - R0, ports south
+   * - ``u_tile4`` to ``u_tile7``
+     - ``lpm_tile`` (48 entries)
+     - (11.232 + 82.512 c, 11.280)
+     - MX, ports north
+   * - ``u_nh_ram0.u_ram``
+     - ``fakeram_256x64``
+     - (167.184, 79.920)
+     - MY
+   * - ``u_nh_ram1.u_ram``
+     - ``fakeram_256x64``
+     - (249.696, 79.920)
+     - R0
+   * - ``u_cnt_ram0.u_ram``
+     - ``fakeregfile_128x64``
+     - (279.936, 84.240)
+     - R0
+   * - ``u_cnt_ram1.u_ram``
+     - ``fakeregfile_128x64``
+     - (304.560, 84.240)
+     - R0
+
+Pins. Each port keeps its edge, layer and pin shape (0.024 um wide, 0.084 um deep).
+The positions come from the derivative's own first layout and are held by its pin
+table, against which the layout check compares the routed pins.
+
+.. list-table:: Signal pins of castlebar_lpm_48 (from its pin table)
+   :header-rows: 1
+   :widths: 24 10 10 12 44
+
+   * - Port
+     - Bits
+     - Edge
+     - Layer
+     - Position along the edge (um)
+   * - ``clk``, ``rst_n``
+     - 1 each
+     - west
+     - M4
+     - y = 100.236, 98.604
+   * - ``key_valid``, ``key_tag``, ``key_addr``
+     - 1, 12, 32
+     - west
+     - M4
+     - y = 77.196 to 81.708
+   * - ``res_valid``, ``res_hit``, ``res_tag``
+     - 1, 1, 12
+     - east
+     - M4
+     - y = 81.612 to 91.596
+   * - ``res_nexthop``
+     - 56
+     - east
+     - M4
+     - y = 84.396 to 104.268
+   * - ``res_index``
+     - 9
+     - east
+     - M4
+     - y = 121.644 to 123.564
+   * - ``reg_clk``, ``reg_rst_n``
+     - 1 each
+     - south
+     - M5
+     - x = 236.076, 237.708
+   * - ``rp_req``, ``rp_we``, ``rp_ack``, ``rp_addr``, ``rp_wdata``, ``rp_rdata``
+     - 1, 1, 1, 16, 32, 32
+     - south
+     - M5
+     - x = 230.892 to 238.956
+   * - ``scan_en``
+     - 1
+     - south
+     - M5
+     - x = 198.828
+   * - ``scan_in``, ``scan_out``
+     - 18 each
+     - south
+     - M5
+     - x = 12.780 to 260.556, 72.012 to 335.532
+
+The 48-entry tile keeps the tile's 121 signal pins on its long edge at y = 0 on M5,
+from x = 1.632 to 76.704 um, with ``clk`` at x = 47.712 um. The tile's views are named
+``lpm_tile`` like those of the 64-entry tile, so a chip that holds both
+configurations must rename one set.
+
+Bumps. The checkerboard of 50 um keeps its rule on the smaller die: bumps centred at
+(25 + 50 i, 25 + 50 j) um for i = 0 to 6 and j = 0 to 3, VDD where i + j is even.
+Each bump must land on all supply pins within its 20 um square, as in section "Bumps
+and supply pins". The tiles' alignments to the bumps differ: ``u_tile1`` and
+``u_tile2`` (and their mirrors ``u_tile5`` and ``u_tile6``) reach only 8.4 to 8.7 um
+into one bump column, so one rail feeds them over 368 to 375 um2 of bump squares
+against 600 um2 for the outer tiles (Castlebar-LPM specification, section "Derivative
+of 384 entries").
+
+.. list-table:: Figures for an integrator, 1.3 (S07) and 1.4 (run D04's build, reproduced by S08)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.3
+     - 1.4
+   * - sign-off ``power_mw`` of the virus window at TT, tile / top
+     - 5.578 / 87.597 mW
+     - 4.670 / 80.356 mW
+   * - the top's own cells, virus window
+     - 4.325 mW
+     - 4.348 mW
+   * - slice account, virus window (tiles, top's cells, SRAMs by access)
+     - 58.933 mW
+     - 51.691 mW
+   * - top's worst setup at SS / hold at FF
+     - +113.0 / +9.5 ps
+     - +116.2 / +9.4 ps
+   * - flat slice, setup at SS / hold at FF
+     - +92.5 / +8.5 ps
+     - +97.3 / +9.4 ps
+   * - worst tile's mean clock arrival after the top's, SS / FF
+     - +39.4 / +12.5 ps
+     - -6.9 / -16.6 ps
+   * - flat IR at 1.2 times, worse bank, VDD / VSS
+     - 0.631% / 0.746%
+     - 0.620% / 0.597%
+   * - tile alone, worst placement, 1.2 times, VDD / VSS
+     - 0.508% / 0.529%
+     - 0.554% (``u_tile6``) / 0.504% (``u_tile2``)
+   * - integrator's check of the hand-off views
+     - 16 of 16 equal to sign-off
+     - 16 of 16 equal to sign-off
+
+The virus window of 1.4 runs from 3,590.260 to 5,353.795 ns of its virus run, 1,984
+cycles, in which all 384 entries are valid and match through all eight stages. The
+SRAM figures are the same estimates per access as in the other configurations: 3.994 mW
+for ``u_nh_ram0`` and 5.992 mW for ``u_cnt_ram0``. The top's sign-off charges each SRAM
+its Liberty clock power and the specification's full figure for its kind, so its total
+is 28.665 mW over the account of the items. The worst flat drops lie in the spine, at
+the row end beside ``u_nh_ram1`` (VDD) and at ``u_nh_ram1`` (VSS), with the lookups on
+SRAM bank 1.
+
+Views. ``make GRADE=48 handoff`` collects the derivative's views into
+``build/castlebar_lpm_48/handoff``, with the same kinds, file names, modes and corners
+as section "Hand-off views" lists, and ``make GRADE=48 handoff-check`` reads them back
+as an integrator would. The top's Liberty views hold the derivative's arcs, its
+abstract the 350 x 200 um outline with the tiles' M6 bands and the M7 over the tiles
+open, and the tile's views the 48-entry tile. Nothing of 1.3's views serves 1.4.
+
+Sections "Routing layers" to "What the integrator must keep" hold for 1.4 with its
+own coordinates. Their figures (open tracks, insertion delays, port budgets' reference
+registers) are those of 1.1 and were not written out again for 1.4; the derivative's
+are in its hand-off folder's ``integration_figures.rpt``.
 
 Hand-off views
 ==============

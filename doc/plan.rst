@@ -1643,7 +1643,8 @@ The first tile sign-off run reads 4.670 mW at TT over the virus window, against
 5.578 mW for release 1.3's tile. The SRAMs' load for IR is unchanged at 4 mW a
 ``fakeram_256x64`` access per cycle and 3 mW a ``fakeregfile_128x64`` access per
 cycle. The virus run reads ``u_nh_ram0`` and reads and writes ``u_cnt_ram0`` in every
-cycle. The closing run's virus account will replace the estimate below.
+cycle. The estimate below was made before the top's layout. The virus account of the
+routed slice read 51.691 mW, with the top's own cells at 4.348 mW (run D04's build).
 
 .. list-table:: Virus power of the slice, estimated (mW)
    :header-rows: 1

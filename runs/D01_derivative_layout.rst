@@ -163,6 +163,33 @@ After the geometry change and again after the bank halo and leaf changes, the re
 scripts built releases 1.0.1 to 1.3 in a separate build, and the seven routed DEFs have
 the digests of closing run S07.
 
-Not checked in these runs: timing and IR under sign-off's own extraction (the top's
-sign-off run follows D04), the flat analyses of the slice, and more than one placement
-seed.
+Sign-off of D04's layout
+------------------------
+
+D04's layout was built again from commit 76effc4 in a fresh team build (D04's build was lost
+with the machine's cache), where the flow's figures and the tile's recorded rows came
+out equal to D04's, and signed off there with ``--record``. The
+top's first run was started beside the tile's, before the tile's run had written its
+report, and failed ``power``, ``ir`` and ``levels`` on the missing tile report::
+
+   error run: macro.report: there is no file build/lpm_tile_48/signoff_full/report.json
+
+Run again after the tile's had ended, it passed (``SIGNOFF PASS castlebar_lpm_48: 29
+passed``): setup +116.2 ps, hold +9.4 ps, sign-off power 80.356 mW, sign-off IR 1.163%,
+mutants 28 of 30 and 20 of 20, lines 99.2% and branches 97.4%. The tile's run passed
+with 27 checks (setup +28.2 ps, hold +12.4 ps, 4.670 mW, IR 0.193%, mutants 29 of 30
+and 20 of 20, 26 of 30 by the top bench alone). ``make signoff`` starts a top's run only
+after its tile's.
+
+The project's checks of ``GRADE=48`` then ran on that build and passed: the targets
+(skew 19.6 ps in the tile and 33.0 ps across the slice, tile offsets -6.9 ps at SS and
+-16.6 ps at FF against 30 ps, SLVT 0.17% and 8.05%, utilization 51.79%), flat timing
+(+97.3 ps setup at SS, +9.4 ps hold at FF), flat IR (0.620% VDD and 0.597% VSS at 1.2
+times, bank 1), the IR banks and maps, the tile-alone IR, the virus account (51.691 mW),
+the power of every bench run at the tile, the hand-off views and the integrator's check
+(8 of 8 figures of each level within 1 ps) with its bad-input test, the power account,
+scan shift (18 chains) and equivalence (646 of 646 compare points at the tile, 1,318 of
+1,318 at the top). The power-windows check was stopped unfinished there to free the
+machine for closing run S08, which ran it.
+
+Not checked in these runs: more than one placement seed.

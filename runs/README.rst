@@ -614,6 +614,17 @@ produced that figure. Runs with a record of their own are linked below the table
      - 1,477
      - no bank-grid halo above and below, one leaf a SRAM; offset -7.7 to +2.2 ps at SS;
        tile-alone IR 0.554% / 0.504%
+   * - S08
+     - all nine configurations
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout
+     - +28.2 / +116.2
+     - 0
+     - +12.4 / +9.4
+     - -
+     - 0
+     - -
+     - release bars PASS for all nine, 1.4's figures for tile / top; checks still running at the
+       first record; commit 6073b10
 
 Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
@@ -626,7 +637,7 @@ Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04
 ``L01_power_account.rst``, ``L02_router_correlation.rst``, ``L03_power_test_trial.rst``,
 ``L04_layout_levers.rst``, ``L05_store_gate.rst``, ``L06_scan_shift_gates.rst``,
 ``S06_closing_run.rst``, ``S07_closing_run.rst``, ``F12_vss_drop.rst``, ``M03_bench_48.rst``,
-``D01_derivative_layout.rst`` (D01 to D04).
+``D01_derivative_layout.rst`` (D01 to D04), ``S08_closing_run.rst``.
 
 The releases, with the commits of their layouts and documents, their closing runs,
 verdicts and open items, and the figures of each release's closing run, are in

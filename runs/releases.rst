@@ -72,6 +72,98 @@ not repeated below.
        39.4 ps after the top's at SS, against 40 ps; the top's cells' virus margin is
        1.06 times; S07 rebuilt 1.0.1 unchanged and signed off 1.1 and 1.2 again with
        the release bars
+   * - 1.4
+     - 6073b10 (S08)
+     - the commit that records S08
+     - S08
+     - PASS, 28 passed / PASS, 30 passed (``lpm_tile_48`` / ``castlebar_lpm_48``),
+       release bars
+     - PASS, 28 passed / PASS, 30 passed
+     - none in ``signoff/pending``; the plan was reviewed after the first layout runs;
+       the bench reads back no present entry after the writes to absent ones; the
+       tile catches 26 of 30 mutants by the top bench alone; S08 rebuilt 1.0.1
+       unchanged and signed off 1.1, 1.2 and 1.3 again with the release bars; S08's
+       after-sign-off checks were still running at the first record
+
+Release 1.4
+-----------
+
+Release 1.4 is a 384-entry derivative of release 1.3, in the configurations
+``lpm_tile_48`` and ``castlebar_lpm_48``, with their locked limits: 48 entries a tile on a
+tile outline of its own (79.65 x 63.72 um) and a 350 x 200 um top, with release 1.3's
+function, ports, clocks, budgets and SRAMs, and a pin table and bump map of its own.
+The tile was laid out once and the top four times (runs D01 to D04). The geometry
+scripts now derive the tile columns, channels and rows from the die and the tile's
+abstract; the first floorplan widened the least channel by one grid step so a next-hop
+bank fits between two pin fields, the tile rows stand against the bump lattice, the
+next-hop banks' grid keeps no halo above and below them, and every tile's clock leaf
+takes the SLVT cell of its size, which brought the tiles from up to +37.3 ps after the
+top at SS to -6.9 ps. The barred fractional-drive cells are barred before the
+floorplan's first repair, so neither level carries one. The bench took a generated set
+of 48-entry cases and a patch on its copy (run M03). Run F12 found the cause of 1.3's
+flat VSS rise, which was not fixed. After the geometry change the release scripts built
+releases 1.0.1 to 1.3 with the routed DEF digests of S07. Closing run S08 (commit
+6073b10) built all nine configurations as one command, and every configuration
+passed the release bars (``S08_closing_run.rst``).
+
+.. list-table:: Figures of release 1.2 from S07, whose layouts S08 rebuilt unchanged (the README gives 1.1, 1.3 and 1.4)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Target
+     - Limit
+     - 1.2, 1.25 GHz
+   * - core clock period at SS
+     - 800 ps
+     - 800 ps
+   * - sign-off with the release bars, tile / top
+     - SIGNOFF PASS
+     - PASS, 28 / 31 passed
+   * - virus power at TT, sign-off, tile / top
+     - reported
+     - 7.211 / 105.528 mW
+   * - setup at SS / hold at FF, tile / top
+     - slack >= 0
+     - +25.8 / +6.1 ps, +98.0 / +5.4 ps
+   * - flat timing of the slice, setup / hold
+     - slack >= 0
+     - +62.1 / +3.9 ps
+   * - clock skew in a tile / across the slice
+     - 80 / 100 ps
+     - 27.3 / 41.2 ps
+   * - tile to top mean arrival, SS / FF
+     - 40 ps
+     - +14.3 / +15.4 ps
+   * - SLVT share of cells, tile / top
+     - 28%
+     - 6.58% / 11.24%
+   * - tile utilization after routing
+     - 52%
+     - 51.03%
+   * - scan chains, longest
+     - 3,000 flops
+     - 18 flushed, 2,648
+   * - flat IR at 1.2 times, worse bank, VDD / VSS
+     - 3% a rail
+     - 0.637% / 0.640%
+   * - IR of each tile alone, worst alignment, 1.2 times
+     - 3% a rail
+     - 0.672% / 0.647%
+   * - sign-off IR share, tile / top
+     - 1.0% / 1.5%
+     - 0.260% / 1.203%
+   * - virus power of the slice at TT, 1.0 / 1.2 times
+     - reported
+     - 73.715 / 88.457 mW
+   * - virus run over the next run's window, tile / top cells / slice
+     - highest
+     - 2.68 / 1.05 / 2.09
+   * - final netlist equal to the RTL, tile / top
+     - every point
+     - 835 / 1,318
+   * - mutants, coverage
+     - as the README
+     - as 1.1's
 
 Release 1.3
 -----------
@@ -449,6 +541,20 @@ stood after S03.
   ``build/castlebar_lpm_eco1/src``, so they read the team build's copy when
   ``BUILD`` points elsewhere. The bench's 12 runs took 38 to 40 s under sign-off on a
   loaded machine, at the 40 s that the sign-off command asks for (S03).
+
+- Release 1.4: the plan's review was made after the first layout runs (D1 to D8 in
+  the design review), not before them. The bench never reads back a present entry
+  after the writes to the absent entries 48 to 63, and the cases are generated for 48
+  entries only (D7). By the top bench alone the tile catches 26 of 30 mutants, the
+  least that the bar passes; its survivor (the valid bit of entry 23 stuck at 1 at
+  stage 8) and two control survivors of a second draw in ``lpm_nexthop`` have no test
+  yet (M03). The top's pin script (``flow/scripts/top_pins.tcl``) asks for the
+  south pins on M7 and says so in a comment, while the routed pins of every top are on
+  M5, as the pin tables and sign-off hold; the later step that puts them on M5 was not
+  traced. The tile views of 1.4 are named ``lpm_tile`` like
+  the 64-entry tile's.
+- Run F12's cause of 1.3's flat VSS rise, the clock buffer of ``u_cnt_ram0`` 1.13 um
+  past its rail's last via stack, was not moved in 1.3.
 
 What make signoff runs
 ----------------------
