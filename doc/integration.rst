@@ -488,7 +488,7 @@ into one bump column, so one rail feeds them over 368 to 375 um2 of bump squares
 against 600 um2 for the outer tiles (Castlebar-LPM specification, section "Derivative
 of 384 entries").
 
-.. list-table:: Figures for an integrator, 1.3 (S07) and 1.4 (run D04's build, reproduced by S08)
+.. list-table:: Figures for an integrator, 1.3 (S07) and 1.4 (S08)
    :header-rows: 1
    :widths: 46 27 27
 

@@ -623,8 +623,8 @@ produced that figure. Runs with a record of their own are linked below the table
      - -
      - 0
      - -
-     - release bars PASS for all nine, 1.4's figures for tile / top; checks still running at the
-       first record; commit 6073b10
+     - release bars PASS for all nine, 1.4's figures for tile / top; four power-windows
+       checks stopped, so not exit 0; commit 6073b10
 
 Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),

@@ -10,10 +10,34 @@ only)::
 The run rebuilt release 1.0.1, applied release 1.1's ECO, built the 1.25 GHz grade,
 the power-recovered levels of release 1.3 and the 384-entry levels of release 1.4, ran
 all nine sign-off runs with the release bars and the project's checks. It started at
-11:49:42 UTC. At 15:15 the nine sign-off runs had passed and 20 of the 30 status
-files of ``make signoff`` were 0; the power-windows checks of four chains, their
-after-sign-off checks and the derivative's windows and after-sign-off checks were
-still running when this record was first committed.
+11:49:42 UTC. The nine sign-off runs passed with the release bars, but
+``make signoff`` did not pass as one command: the power-windows checks of releases
+1.0.1 and 1.1, of the grade and of 1.3 were stopped at 15:27, each with two or three of
+its eight benches built, and their status files read 2.
+
+Why the streams were stopped
+----------------------------
+
+The five top sign-off runs (four jobs each) ran side by side with the checks beside
+them, and the load average reached 49 on 15 cores. The tops' runs took about 2 h 50 min
+(the derivative's mutants alone 5,884 s, against 2,854 s for the same run at 8 jobs on
+an idle machine in the team build), so they ended at about 14:45, where S07's whole run
+had taken 9,104 s. Each power-windows check then compiled one bench a tile at three
+workers, twelve compiles at once beside the after-sign-off checks, at about 1,900 s a
+bench. At that rate the four would have ended near 16:15, and the derivative's, which
+waits for them, after 16:45, past the session's end. The four were stopped so that the
+derivative's check, never run to its end before, ran on the released build: alone, its
+benches took about 1,130 s each.
+
+The four stopped checks passed in S07, on layouts whose routed DEFs S08 rebuilt byte
+for byte. Their sign-off power tables in S08 were not compared with S07's. A CI dry
+run of commit acc01ff was started beside the derivative's check and stopped after 8
+minutes, to give the check the cores; it is no result.
+
+The plan of five chains at these job counts does not fit 15 cores: a closing run of
+nine configurations needs the top sign-off runs in two waves, or the power-windows
+benches compiled once a configuration and not once a tile, before it can end within a
+session.
 
 Against commit 23beb8e, whose flow, scripts and checks it keeps, commit 6073b10 adds
 only documents, run records, the derivative's two pictures and the recorded rows of
@@ -32,8 +56,8 @@ power-windows checks at 3 workers, the derivative's after the other four.
   power-windows checks compiled their benches beside the after-sign-off checks.
 - Load average: peak 49.4 at 13:12:18, while the five top sign-off runs and the
   checks beside them ran at once.
-- Disk: 104 GB were free at the start; the disk in use rose from 28.4 GB to 68.9 GB
-  by 15:13, so the build held about 41 GB then.
+- Disk: 104 GB were free at the start; the disk in use rose from 28.4 GB to 81.9 GB
+  by 15:47, so the build held about 53 GB then.
 
 Result
 ------
@@ -70,3 +94,21 @@ Result
   recorded its rows (run D01's record, section "Sign-off of D04's layout").
 - Every picture that the run wrote, the derivative's tile and top among them, is byte
   for byte the committed one.
+- Status files: 30 of 30 written. The nine sign-off runs, the release check, the four
+  builds, the checks beside each top's sign-off, the ECO's own checks and the
+  after-sign-off checks of all five tops are 0; the four stopped power-windows checks
+  are 2; the derivative's power-windows check was still running at 16:06, when this record was
+  written.
+- The derivative's after-sign-off checks, on S08's build, gave the figures of the
+  README's 1.4 column: targets (skew 19.6 ps in the tile and 33.0 ps across the slice,
+  tile offsets -6.9 ps at SS and -16.6 ps at FF against 30 ps, SLVT 0.17% and 8.05%,
+  utilization 51.79%, channels 2.862 um), flat IR 0.620% VDD and 0.597% VSS at 1.2
+  times (bank 1), the tile-alone IR 0.554% (``u_tile6``) and 0.504% (``u_tile2``), the
+  virus account 51.691 mW (62.030 mW at 1.2 times), the hand-off of 30 views, the
+  integrator's check (8 of 8 figures of each level within 1 ps) and its bad-input test,
+  and the power account (the groups sum to sign-off's table).
+- Beside the derivative's sign-off: flat timing (+97.3 ps setup at SS, +9.4 ps hold at
+  FF), scan shift (18 chains of the top, the longest 1,999 flops, and both of the
+  tile), equivalence (646 of 646 compare points at the tile, 1,318 of 1,318 at the
+  top), both layout checks with no barred cell at any stage, the pin table check and
+  its test.

@@ -82,8 +82,9 @@ not repeated below.
      - none in ``signoff/pending``; the plan was reviewed after the first layout runs;
        the bench reads back no present entry after the writes to absent ones; the
        tile catches 26 of 30 mutants by the top bench alone; S08 rebuilt 1.0.1
-       unchanged and signed off 1.1, 1.2 and 1.3 again with the release bars; S08's
-       after-sign-off checks were still running at the first record
+       unchanged and signed off 1.1, 1.2 and 1.3 again with the release bars; S08 did
+       not exit 0, since the power-windows checks of 1.0.1 to 1.3 were stopped
+       unfinished; release 1.4 is not closed
 
 Release 1.4
 -----------
@@ -104,7 +105,10 @@ of 48-entry cases and a patch on its copy (run M03). Run F12 found the cause of 
 flat VSS rise, which was not fixed. After the geometry change the release scripts built
 releases 1.0.1 to 1.3 with the routed DEF digests of S07. Closing run S08 (commit
 6073b10) built all nine configurations as one command, and every configuration
-passed the release bars (``S08_closing_run.rst``).
+passed the release bars, but the power-windows checks of releases 1.0.1 to 1.3 were
+stopped unfinished so that 1.4's could run within the session, and the command did not
+exit 0 (``S08_closing_run.rst``). Release 1.4 is not closed until a closing run passes
+as one command.
 
 .. list-table:: Figures of release 1.2 from S07, whose layouts S08 rebuilt unchanged (the README gives 1.1, 1.3 and 1.4)
    :header-rows: 1
