@@ -56,8 +56,9 @@ power-windows checks at 3 workers, the derivative's after the other four.
   power-windows checks compiled their benches beside the after-sign-off checks.
 - Load average: peak 49.4 at 13:12:18, while the five top sign-off runs and the
   checks beside them ran at once.
-- Disk: 104 GB were free at the start; the disk in use rose from 28.4 GB to 81.9 GB
-  by 15:47, so the build held about 53 GB then.
+- Disk: 104 GB were free at the start; the disk in use rose from 28.4 GB as the build
+  grew; the build folder held 54 GB at 16:07 (a team build of 16 GB stood beside it,
+  and a stopped CI dry run left 1.8 GB).
 
 Result
 ------
