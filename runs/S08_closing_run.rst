@@ -13,7 +13,8 @@ all nine sign-off runs with the release bars and the project's checks. It starte
 11:49:42 UTC. The nine sign-off runs passed with the release bars, but
 ``make signoff`` did not pass as one command: the power-windows checks of releases
 1.0.1 and 1.1, of the grade and of 1.3 were stopped at 15:27, each with two or three of
-its eight benches built, and their status files read 2.
+its eight benches built, and their status files read 2. The derivative's own power-windows check was
+stopped at the session's end, before its margins were computed.
 
 Why the streams were stopped
 ----------------------------
@@ -27,7 +28,8 @@ workers, twelve compiles at once beside the after-sign-off checks, at about 1,90
 bench. At that rate the four would have ended near 16:15, and the derivative's, which
 waits for them, after 16:45, past the session's end. The four were stopped so that the
 derivative's check, never run to its end before, ran on the released build: alone, its
-benches took about 1,130 s each.
+benches took about 1,130 s each. Its 96 bench runs at three workers would have needed about
+30 more minutes than the session had.
 
 The four stopped checks passed in S07, on layouts whose routed DEFs S08 rebuilt byte
 for byte. Their sign-off power tables in S08 were not compared with S07's. A CI dry
@@ -95,11 +97,13 @@ Result
   recorded its rows (run D01's record, section "Sign-off of D04's layout").
 - Every picture that the run wrote, the derivative's tile and top among them, is byte
   for byte the committed one.
-- Status files: 30 of 30 written. The nine sign-off runs, the release check, the four
+- Status files: 29 of 30 written, 25 of them 0. The nine sign-off runs, the release check, the four
   builds, the checks beside each top's sign-off, the ECO's own checks and the
   after-sign-off checks of all five tops are 0; the four stopped power-windows checks
-  are 2; the derivative's power-windows check was still running at 16:06, when this record was
-  written.
+  are 2; the derivative's power-windows check was stopped unfinished at the session's end
+  (about 16:40), with all eight benches built (about 1,050 to 1,160 s each) and 24 of
+  its 96 bench runs passed and none failed, so its margins were not computed; its
+  status file was not written.
 - The derivative's after-sign-off checks, on S08's build, gave the figures of the
   README's 1.4 column: targets (skew 19.6 ps in the tile and 33.0 ps across the slice,
   tile offsets -6.9 ps at SS and -16.6 ps at FF against 30 ps, SLVT 0.17% and 8.05%,

@@ -84,7 +84,7 @@ not repeated below.
        tile catches 26 of 30 mutants by the top bench alone; S08 rebuilt 1.0.1
        unchanged and signed off 1.1, 1.2 and 1.3 again with the release bars; S08 did
        not exit 0, since the power-windows checks of 1.0.1 to 1.3 were stopped
-       unfinished; release 1.4 is not closed
+       unfinished and 1.4's did not end within the session; release 1.4 is not closed
 
 Release 1.4
 -----------
@@ -106,8 +106,8 @@ flat VSS rise, which was not fixed. After the geometry change the release script
 releases 1.0.1 to 1.3 with the routed DEF digests of S07. Closing run S08 (commit
 6073b10) built all nine configurations as one command, and every configuration
 passed the release bars, but the power-windows checks of releases 1.0.1 to 1.3 were
-stopped unfinished so that 1.4's could run within the session, and the command did not
-exit 0 (``S08_closing_run.rst``). Release 1.4 is not closed until a closing run passes
+stopped unfinished so that 1.4's could run, 1.4's did not end within the session, and
+the command did not exit 0 (``S08_closing_run.rst``). Release 1.4 is not closed until a closing run passes
 as one command.
 
 .. list-table:: Figures of release 1.2 from S07, whose layouts S08 rebuilt unchanged (the README gives 1.1, 1.3 and 1.4)
