@@ -110,6 +110,19 @@ ci-model:
 layout-check-test:
 	bash tests/check_layout/run.sh
 
+# the sources that a configuration's tile and top synthesize, for the sources check
+.PHONY: print-sources sources-check sources-check-test
+print-sources:
+	@echo tile $(TILE_LEVEL) $(TILE_RTL)
+	@echo top $(TOP_LEVEL) $(TOP_RTL)
+
+# every design description and macro model names those sources
+sources-check: eco1-source lp-source d48-source
+	python3 scripts/check_sources.py
+
+sources-check-test: eco1-source lp-source d48-source
+	bash tests/sources/run.sh
+
 # sign-off of sources, bench, mutants and coverage at each level (coverage since the RTL freeze)
 SIGNOFF_JOBS ?= 8
 ci-signoff-tile ci-signoff-top: ci-signoff-%:
@@ -327,7 +340,7 @@ lp = GRADE=$(SIGNOFF_LP)
 d48 = GRADE=$(SIGNOFF_D48)
 SIGNOFF_STATUSES := lpm_tile castlebar_lpm $(ECO1) lpm_tile_$(SIGNOFF_GRADE) castlebar_lpm_$(SIGNOFF_GRADE) \
   lpm_tile_$(SIGNOFF_LP) castlebar_lpm_$(SIGNOFF_LP) lpm_tile_$(SIGNOFF_D48) castlebar_lpm_$(SIGNOFF_D48) \
-  $(addprefix checks_,release eco_build beside eco_own eco_beside windows eco_windows eco_after after \
+  $(addprefix checks_,sources release eco_build beside eco_own eco_beside windows eco_windows eco_after after \
   grade_build grade_beside grade_windows grade_after lp_build lp_beside lp_windows lp_after \
   d48_build d48_beside d48_windows d48_after)
 
@@ -337,6 +350,7 @@ signoff:
 	mkdir -p $(BUILD)
 	echo '$(HANDOFF_COMMIT)' > $(BUILD)/signoff_commit.txt
 	$(MAKE) eco1-source lp-source d48-source
+	-$(MAKE) sources-check; echo $$? > $(BUILD)/signoff_checks_sources.status
 	$(MAKE) tile-final tile-views & tile=$$!; $(MAKE) $(lp) tile-final tile-views & lp=$$!; \
 	  $(MAKE) $(d48) tile-final tile-views & d48=$$!; $(MAKE) $(grade) tile-final tile-views; status=$$?; \
 	  wait $$tile || status=1; wait $$lp || status=1; wait $$d48 || status=1; exit $$status

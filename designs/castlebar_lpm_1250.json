@@ -91,12 +91,12 @@
     {
       "name": "lpm_tile",
       "model": [
-        "build/castlebar_lpm_eco1/src/rtl/lpm_clock_gate.sv",
-        "build/castlebar_lpm_eco1/src/rtl/lpm_tile_entries.sv",
-        "build/castlebar_lpm_eco1/src/rtl/lpm_tile_key_pipe.sv",
-        "build/castlebar_lpm_eco1/src/rtl/lpm_tile_stage.sv",
-        "build/castlebar_lpm_eco1/src/rtl/lpm_tile_prio_enc.sv",
-        "build/castlebar_lpm_eco1/src/rtl/lpm_tile.sv"
+        "rtl/lpm_clock_gate.sv",
+        "rtl/lpm_tile_entries.sv",
+        "rtl/lpm_tile_key_pipe.sv",
+        "rtl/lpm_tile_stage.sv",
+        "rtl/lpm_tile_prio_enc.sv",
+        "rtl/lpm_tile.sv"
       ]
     }
   ],

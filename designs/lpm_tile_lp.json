@@ -1,12 +1,12 @@
 {
   "top": "lpm_tile",
   "files": [
-    "rtl/lpm_clock_gate.sv",
-    "rtl/lpm_tile_entries.sv",
-    "rtl/lpm_tile_key_pipe.sv",
-    "rtl/lpm_tile_stage.sv",
-    "rtl/lpm_tile_prio_enc.sv",
-    "rtl/lpm_tile.sv"
+    "build/castlebar_lpm_lp/src/rtl/lpm_clock_gate.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_tile_entries.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_tile_key_pipe.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_tile_stage.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_tile_prio_enc.sv",
+    "build/castlebar_lpm_lp/src/rtl/lpm_tile.sv"
   ],
   "inc": [],
   "clocks": [

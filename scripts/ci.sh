@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 # layout steps repeat the flow's own results. Steps within a lane run in order,
 # because each needs the database of the one before it.
 lanes=(
-  "ci-model targets-test abstract-test power-windows-test handoff-sdc-test tile-checks tile-equivalence tile-layout-check layout-check-test tile-early top-early"
+  "ci-model sources-check sources-check-test targets-test abstract-test power-windows-test handoff-sdc-test tile-checks tile-equivalence tile-layout-check layout-check-test tile-early top-early"
   "ci-signoff-top:SIGNOFF_JOBS=7"
   "ci-signoff-tile:SIGNOFF_JOBS=5 ci-eco ci-signoff-eco:SIGNOFF_JOBS=5"
   "ci-grade"

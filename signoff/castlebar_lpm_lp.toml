@@ -74,7 +74,7 @@ lef = "build/lpm_tile_lp/views/lpm_tile.lef"
 gds = "build/lpm_tile_lp/final.gds"
 report = "build/lpm_tile_lp/signoff_full/report.json"
 lib = { slow = "build/lpm_tile_lp/views/lpm_tile_slow.lib", typical = "build/lpm_tile_lp/views/lpm_tile_typical.lib", fast = "build/lpm_tile_lp/views/lpm_tile_fast.lib" }
-model = ["rtl/lpm_tile.sv", "rtl/lpm_tile_key_pipe.sv", "rtl/lpm_tile_stage.sv", "rtl/lpm_tile_entries.sv", "rtl/lpm_tile_prio_enc.sv", "rtl/lpm_clock_gate.sv"]
+model = ["build/castlebar_lpm_lp/src/rtl/lpm_tile.sv", "build/castlebar_lpm_lp/src/rtl/lpm_tile_key_pipe.sv", "build/castlebar_lpm_lp/src/rtl/lpm_tile_stage.sv", "build/castlebar_lpm_lp/src/rtl/lpm_tile_entries.sv", "build/castlebar_lpm_lp/src/rtl/lpm_tile_prio_enc.sv", "build/castlebar_lpm_lp/src/rtl/lpm_clock_gate.sv"]
 
 # scan
 [[inserted]]
