@@ -294,13 +294,16 @@ doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 # top and of the ECO go side by side with the checks that read only routed views.
 # In the second, the 1.25 GHz grade's top is laid out beside its tile's sign-off
 # and then signed off beside the same checks, and the third and fourth do the
-# same for the power-recovered slice and for the 384-entry derivative. In each
-# chain the checks that read a sign-off run follow, in two streams for each
-# configuration, since the power of the bench runs takes longest. The sign-off
-# runs are started directly, not through make. The derivative's power-windows
-# check, which compiles a bench a worker, waits for the other chains' own, since
-# four of them at once beside the other streams would overrun the memory (S07
-# peaked at 45.9 of 48 GB with three). SIGNOFF_FLAGS=--record renews
+# same for the power-recovered slice and for the 384-entry derivative. The
+# power-windows benches, which need only the netlists, are compiled while the
+# top's sign-off runs; the checks that read a sign-off run follow, in two
+# streams for each configuration. The sign-off runs are started directly, not
+# through make. All five power-windows checks share machine-wide slots: at
+# most SIGNOFF_WINDOWS_SLOTS bench processes, SIGNOFF_WINDOWS_BUILDS compilers
+# among them, and a compiler starts only with 10 GB free. In S08, five chains
+# with a check at 3 workers each oversubscribed the 15 cores while the tops
+# ran, and the derivative's check, held back until the other four had ended,
+# ran alone at 3 workers past the session's end. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv; SIGNOFF_FLAGS=--release makes all nine runs the release
 # bars' runs. The patched copies of releases 1.1, 1.3 and 1.4 are made first,
 # because the other configurations' tile sign-off runs their bench.
@@ -315,10 +318,10 @@ SIGNOFF_BESIDE := tile-figures top-figures tile-layout-check flat-timing scan-sh
 SIGNOFF_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs handoff handoff-check \
   handoff-check-test
 SIGNOFF_WINDOWS := power-windows
-# Each power-windows check compiles one bench a worker. Two of them at 8
-# workers, beside the other streams, ran out of memory in S03 (compilers killed
-# by signal 9). Four run here, so each has 3.
-SIGNOFF_WINDOWS_LOAD := POWER_WINDOWS_THREADS=3
+SIGNOFF_WINDOWS_SLOTS ?= 10
+SIGNOFF_WINDOWS_BUILDS ?= 5
+SIGNOFF_WINDOWS_LOAD = POWER_WINDOWS_THREADS=8 POWER_WINDOWS_SLOTS="POWER_SLOTS_DIR=$(abspath $(BUILD))/power_slots \
+  POWER_SLOTS=$(SIGNOFF_WINDOWS_SLOTS) POWER_BUILD_SLOTS=$(SIGNOFF_WINDOWS_BUILDS) POWER_BUILD_FREE_GB=10"
 SIGNOFF_ECO_OWN := eco1-netlist-check eco1-netlist-equivalence eco1-equivalence-test eco1-picture eco1-bench-test
 SIGNOFF_ECO_BESIDE := top-figures top-layout-check flat-timing scan-shift top-synth-equivalence handoff-sdc
 SIGNOFF_ECO_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs handoff handoff-check \
@@ -370,8 +373,11 @@ signoff-releases:
 	-tail -12 $(BUILD)/lpm_tile/signoff_full.log
 	$(MAKE) release-check; echo $$? > $(BUILD)/signoff_checks_release.status
 	$(MAKE) eco1-source eco1-final && $(MAKE) ECO=$(ECO1) top-synth top-views; echo $$? > $(BUILD)/signoff_checks_eco_build.status
+	-$(MAKE) power-windows-inputs && $(MAKE) ECO=$(ECO1) power-windows-inputs
 	( $(call signoff_run,castlebar_lpm,$(SIGNOFF_TOP_JOBS)) ) & \
 	  ( $(call signoff_run,$(ECO1),$(SIGNOFF_TOP_JOBS)) ) & \
+	  ( $(MAKE) -k power-windows-benches $(SIGNOFF_WINDOWS_LOAD) ) & \
+	  ( $(MAKE) -k ECO=$(ECO1) power-windows-benches $(SIGNOFF_WINDOWS_LOAD) ) & \
 	  $(MAKE) -k $(SIGNOFF_BESIDE) $(signoff_commit); echo $$? > $(BUILD)/signoff_checks_beside.status; \
 	  $(MAKE) -k $(SIGNOFF_ECO_OWN); echo $$? > $(BUILD)/signoff_checks_eco_own.status; \
 	  $(MAKE) -k ECO=$(ECO1) $(SIGNOFF_ECO_BESIDE) $(signoff_commit); \
@@ -394,7 +400,9 @@ signoff-grade:
 	    echo $$? > $(BUILD)/signoff_checks_grade_build.status; }; wait
 	-tail -12 $(BUILD)/lpm_tile_$(SIGNOFF_GRADE)/signoff_full.log
 	for wait in $$(seq 540); do test -s $(BUILD)/signoff_checks_eco_build.status && break; sleep 20; done
+	-$(MAKE) $(grade) power-windows-inputs
 	( $(call signoff_run,castlebar_lpm_$(SIGNOFF_GRADE),$(SIGNOFF_TOP_JOBS)) ) & \
+	  ( $(MAKE) -k $(grade) power-windows-benches $(SIGNOFF_WINDOWS_LOAD) ) & \
 	  $(MAKE) -k $(grade) $(SIGNOFF_GRADE_BESIDE) $(signoff_commit); \
 	  echo $$? > $(BUILD)/signoff_checks_grade_beside.status; wait
 	-tail -12 $(BUILD)/castlebar_lpm_$(SIGNOFF_GRADE)/signoff_full.log
@@ -412,7 +420,9 @@ signoff-lp:
 	    echo $$? > $(BUILD)/signoff_checks_lp_build.status; }; wait
 	-tail -12 $(BUILD)/lpm_tile_$(SIGNOFF_LP)/signoff_full.log
 	for wait in $$(seq 540); do test -s $(BUILD)/signoff_checks_eco_build.status && break; sleep 20; done
+	-$(MAKE) $(lp) power-windows-inputs
 	( $(call signoff_run,castlebar_lpm_$(SIGNOFF_LP),$(SIGNOFF_TOP_JOBS)) ) & \
+	  ( $(MAKE) -k $(lp) power-windows-benches $(SIGNOFF_WINDOWS_LOAD) ) & \
 	  $(MAKE) -k $(lp) $(SIGNOFF_LP_BESIDE) $(signoff_commit); \
 	  echo $$? > $(BUILD)/signoff_checks_lp_beside.status; wait
 	-tail -12 $(BUILD)/castlebar_lpm_$(SIGNOFF_LP)/signoff_full.log
@@ -422,21 +432,18 @@ signoff-lp:
 	  echo $$? > $(BUILD)/signoff_checks_lp_after.status; wait
 
 # the 384-entry derivative, from release 1.3's patched sources with 48 entries
-# Its top has its own outline and pin table, so it waits for no other chain
-# until its power-windows check.
+# Its top has its own outline and pin table, so it waits for no other chain.
 signoff-d48:
 	( $(call signoff_run,lpm_tile_$(SIGNOFF_D48),$(SIGNOFF_TILE_JOBS)) ) & \
 	  { $(MAKE) d48-source && $(MAKE) $(d48) top-final top-views; \
 	    echo $$? > $(BUILD)/signoff_checks_d48_build.status; }; wait
 	-tail -12 $(BUILD)/lpm_tile_$(SIGNOFF_D48)/signoff_full.log
+	-$(MAKE) $(d48) power-windows-inputs
 	( $(call signoff_run,castlebar_lpm_$(SIGNOFF_D48),$(SIGNOFF_TOP_JOBS)) ) & \
+	  ( $(MAKE) -k $(d48) power-windows-benches $(SIGNOFF_WINDOWS_LOAD) ) & \
 	  $(MAKE) -k $(d48) $(SIGNOFF_D48_BESIDE) $(signoff_commit); \
 	  echo $$? > $(BUILD)/signoff_checks_d48_beside.status; wait
 	-tail -12 $(BUILD)/castlebar_lpm_$(SIGNOFF_D48)/signoff_full.log
-	for wait in $$(seq 540); do \
-	  test -s $(BUILD)/signoff_checks_windows.status && test -s $(BUILD)/signoff_checks_eco_windows.status && \
-	  test -s $(BUILD)/signoff_checks_grade_windows.status && test -s $(BUILD)/signoff_checks_lp_windows.status && \
-	  break; sleep 20; done
 	( $(MAKE) -k $(d48) $(SIGNOFF_WINDOWS) $(SIGNOFF_WINDOWS_LOAD); \
 	    echo $$? > $(BUILD)/signoff_checks_d48_windows.status ) & \
 	  $(MAKE) -k $(d48) $(SIGNOFF_D48_AFTER) $(signoff_commit); \

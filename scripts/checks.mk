@@ -37,7 +37,7 @@ CHECKS_TILE_NETLIST := $(CHECKS_BUILD)/netlists/lpm_tile.v
 CHECKS_TOP_NETLIST := $(CHECKS_BUILD)/netlists/castlebar_lpm.v
 
 .PHONY: CHECKS_FORCE checks scan-shift scan-shift-tile scan-shift-top scan-shift-cut power-runs power-windows \
-  power-windows-test
+  power-windows-benches power-windows-inputs power-windows-test
 
 checks: scan-shift power-runs power-windows
 scan-shift: scan-shift-tile scan-shift-top
@@ -129,18 +129,33 @@ $(CHECKS_BUILD)/power/pass: $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_RUNS_
 # virus window, and each SRAM's power from its accesses.
 POWER_WINDOWS_FILES := scripts/power_runs/power_windows.py scripts/power_runs/window_table.py \
   scripts/power_runs/saif_main.cpp scripts/ir/sram_access_probe.sv scripts/ir/sram_power.py
-# make signoff runs two such checks at once and gives each 4
+# make signoff gives each check 8 workers, and bounds those of all its checks
+# together by machine-wide slots (POWER_WINDOWS_SLOTS)
 POWER_WINDOWS_THREADS ?= 8
 POWER_NETLIST_TILES ?= u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 POWER_TOP_TABLE ?= $(TOP_BUILD)/signoff_full/power/instances.tsv
 POWER_TILE_TABLE ?= $(TILE_BUILD)/signoff_full/power/instances.tsv
-$(CHECKS_BUILD)/power_windows/pass: $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_WINDOWS_FILES) \
-  $(CHECKS_BENCH_SOURCES) $(CHECKS_LIMITS)
-	rm -f $@
-	POWER_THREADS=$(POWER_WINDOWS_THREADS) POWER_NETLIST_TILES="$(POWER_NETLIST_TILES)"$(CHECKS_BENCH_ENV) \
-	  python3 scripts/power_runs/power_windows.py $(@D) $(CHECKS_TOP_NETLIST) \
-	  $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_TOP_TABLE) $(POWER_TILE_TABLE)
+POWER_WINDOWS_SLOTS ?=
+POWER_WINDOWS_RUN = POWER_THREADS=$(POWER_WINDOWS_THREADS) POWER_NETLIST_TILES="$(POWER_NETLIST_TILES)" \
+  $(POWER_WINDOWS_SLOTS)$(CHECKS_BENCH_ENV) python3 scripts/power_runs/power_windows.py $(CHECKS_BUILD)/power_windows \
+  $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) $(POWER_TOP_TABLE) $(POWER_TILE_TABLE)
+# The benches need no power table, so make signoff builds them while the
+# sign-off runs; the runs then read the tables that the sign-off wrote.
+$(CHECKS_BUILD)/power_windows/benches.pass: $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS) \
+  $(POWER_WINDOWS_FILES) $(CHECKS_BENCH_SOURCES) $(CHECKS_LIMITS)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	POWER_BUILD_ONLY=1 $(POWER_WINDOWS_RUN)
 	touch $@
+
+$(CHECKS_BUILD)/power_windows/pass: $(CHECKS_BUILD)/power_windows/benches.pass
+	rm -f $@
+	POWER_REUSE=1 $(POWER_WINDOWS_RUN)
+	touch $@
+
+power-windows-benches: $(CHECKS_BUILD)/power_windows/benches.pass
+# made ahead of the streams that read them, so that no two makes write them at once
+power-windows-inputs: $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST) $(CHECKS_CELLS)
 
 # the judge of that table on good and bad tables
 power-windows-test:

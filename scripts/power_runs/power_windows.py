@@ -6,9 +6,17 @@ usage: power_windows.py BUILD_DIR TOP_NETLIST TILE_NETLIST CELL_MODELS TOP_POWER
 Each cell's dynamic power is taken to scale with the toggles on its pins, at the
 energy per toggle that its figure in the sign-off table of the virus window gives.
 The SRAMs draw the power per access a cycle that the top's locked limits give.
+
+POWER_BUILD_ONLY=1 builds the benches and stops, which needs no power table, so
+that the benches can be built while the sign-off runs; POWER_REUSE=1 then runs
+the benches already built. POWER_SLOTS_DIR, POWER_SLOTS, POWER_BUILD_SLOTS and
+POWER_BUILD_FREE_GB bound the bench processes and compilers of every check that
+runs at once, and hold a compiler back until that much memory is free.
 """
 
 import concurrent.futures
+import contextlib
+import fcntl
 import json
 import os
 import re
@@ -35,6 +43,50 @@ segments_per_window = 4
 def run(command, log, **options):
     with open(log, "w") as handle:
         return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, **options).returncode
+
+
+@contextlib.contextmanager
+def slot(pool, count):
+    """One of the machine-wide slots that POWER_SLOTS_DIR holds, shared by every check that runs at once.
+
+    A slot is a lock file; the lock is freed when its holder ends, however it ends.
+    Without POWER_SLOTS_DIR each check keeps to its own workers alone.
+    """
+    folder = os.environ.get("POWER_SLOTS_DIR")
+    if not folder or count <= 0:
+        yield
+        return
+    os.makedirs(folder, exist_ok=True)
+    while True:
+        for number in range(count):
+            handle = open(os.path.join(folder, f"{pool}{number}"), "w")
+            try:
+                fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+            except BlockingIOError:
+                handle.close()
+                continue
+            try:
+                yield
+            finally:
+                fcntl.flock(handle, fcntl.LOCK_UN)
+                handle.close()
+            return
+        time.sleep(2)
+
+
+def available_gb():
+    with open("/proc/meminfo") as handle:
+        for line in handle:
+            if line.startswith("MemAvailable:"):
+                return int(line.split()[1]) / 1048576
+    sys.exit("POWER FAIL /proc/meminfo gives no MemAvailable")
+
+
+# machine-wide bounds: bench processes at once, compilers among them, and the
+# memory that must be free before a compiler starts
+SLOTS = int(os.environ.get("POWER_SLOTS", "0"))
+BUILD_SLOTS = int(os.environ.get("POWER_BUILD_SLOTS", "0"))
+BUILD_FREE_GB = float(os.environ.get("POWER_BUILD_FREE_GB", "0"))
 
 
 def load_design():
@@ -73,8 +125,16 @@ def build_bench(build, tile, top_netlist, tile_netlist, cells, sram_probe):
     top_netlist, tile_netlist = netlist_tiles(build, tile, top_netlist, tile_netlist)
     command += [control, top_netlist, tile_netlist] + models + ([sram_probe] if sram_probe else [])
     command += design["bench"]["files"] + [cells, os.path.join(here, "saif_main.cpp")]
-    start = time.time()
-    status = run(command, os.path.join(build, "build.log"))
+    with slot("build", BUILD_SLOTS), slot("bench", SLOTS):
+        waited = False
+        while BUILD_FREE_GB and available_gb() < BUILD_FREE_GB:
+            if not waited:
+                print(f"power: bench with {tile} as a netlist waits for {BUILD_FREE_GB:.0f} GB of free memory",
+                      flush=True)
+                waited = True
+            time.sleep(10)
+        start = time.time()
+        status = run(command, os.path.join(build, "build.log"))
     return tile, status, time.time() - start
 
 
@@ -207,8 +267,9 @@ def bench_run(build, label, plusargs, period_ns, segment_ns, phase_ns=0.0):
     command += plusargs.split() + [f"+period_ns={period_ns}"]
     if segment_ns:
         command += [f"+saif_file={folder}/run.saif", f"+saif_segment_ns={segment_ns}", f"+saif_from_ns={phase_ns}"]
-    start = time.time()
-    status = run(command, log)
+    with slot("bench", SLOTS):
+        start = time.time()
+        status = run(command, log)
     with open(log) as handle:
         lines = [line.rstrip("\n") for line in handle]
     printed = [line for line in lines
@@ -295,6 +356,8 @@ def main():
                 os.system(f"grep -m 10 %Error {folders[tile]}/build.log")
                 sys.exit(f"POWER FAIL the bench does not build with {tile} as a netlist")
     print(f"power: {len(TILES)} benches built in {time.time() - start:.0f} s", flush=True)
+    if os.environ.get("POWER_BUILD_ONLY") == "1":
+        return
 
     # the virus window's length sets the window of every run
     plusargs_of = {",".join(argument.lstrip("+") for argument in plusargs.split()): plusargs
