@@ -1093,7 +1093,12 @@ Resets
 Each clock domain has an asynchronous, active-low reset, ``rst_n`` for ``clk`` and
 ``reg_rst_n`` for ``reg_clk``. Each is released by the synchronizer of its domain at
 the fourth or fifth rising edge of its clock after the input rises, so the clocks must
-run while a reset is released. The tiles leave reset one ``clk`` cycle after the top.
+run while a reset is released. After power-up, ``rst_n`` is released only after
+``reg_clk`` has given at least three rising edges with ``reg_rst_n`` low, since the
+register port's synchronizer asserts its reset only on edges of ``reg_clk``. After
+that, ``reg_clk`` may stop while the port is idle (``rp_req`` and ``rp_ack`` 0), also
+across a core reset; lookups do not depend on it, and the port resumes when it runs.
+The tiles leave reset one ``clk`` cycle after the top.
 
 The two resets may be released in either order, and the outcome does not depend on
 the order. Keys are accepted from the sixth ``clk`` edge after ``rst_n`` rises. The
@@ -1281,8 +1286,9 @@ What the integrator must keep
 - Bumps at the sites above, each landing on the block's M9 supply pins within its
   20 um square. Another bump pattern needs a new IR analysis.
 - M8 and M9 over the block for its power grid only.
-- Both clocks running while the resets are released, and ``scan_en`` changed only
-  with both clocks stopped.
+- After power-up, at least three rising edges of ``reg_clk`` with ``reg_rst_n`` low
+  before ``rst_n`` is released; both clocks running while the resets are released;
+  ``scan_en`` changed only with both clocks stopped.
 - Room outside the west and east edges for M4 wires to the key and result pins, and
   outside the south edge for M5 wires to the register port and scan pins.
 

@@ -398,7 +398,8 @@ Register port protocol
 ======================
 
 The register port is a four-phase handshake on ``reg_clk``. The rules below apply at
-the rising edges of ``reg_clk``.
+the rising edges of ``reg_clk``. The two clocks have no phase relation, and either
+may run slower than rated. The bounds in ``reg_clk`` edges hold at the rated periods.
 
 1. The requester raises ``rp_req`` only while ``rp_ack`` is 0. It holds ``rp_we``,
    ``rp_addr`` and ``rp_wdata`` stable from the edge at which ``rp_req`` is first 1
@@ -410,13 +411,13 @@ the rising edges of ``reg_clk``.
 4. The requester holds ``rp_req`` at 1 until it samples ``rp_ack`` = 1, and then
    drops it. An access is complete at the edge at which the slice samples ``rp_req``
    = 0 with ``rp_ack`` = 1.
-5. The slice drops ``rp_ack`` at the first edge after it samples ``rp_req`` = 0.
+5. The slice drops ``rp_ack`` at the edge at which it samples ``rp_req`` = 0.
 6. The slice takes the next request no earlier than the edge after ``rp_ack`` has
    fallen.
 
 Without a reset each access is done exactly once. When no reset intervenes and the
 access finds its bank free, ``rp_ack`` rises at most 12 ``reg_clk`` edges after the
-edge that took the request. A next-hop or counter access also waits for its slot, as
+first edge that samples ``rp_req`` = 1. A next-hop or counter access also waits for its slot, as
 described below.
 
 Where requests meet
@@ -525,7 +526,11 @@ count ``reg_clk`` edges. Results registered at the first and second edge after
 ``rst_n`` falls are delivered, a result at the third may be delivered or dropped, and
 from the fourth edge no result of a key accepted before the reset leaves. After
 ``rst_n`` rises, keys at edges 1 to 4 are dropped, a key at edge 5 may be accepted or
-dropped, and keys from edge 6 on are accepted.
+dropped, and keys from edge 6 on are accepted. A request sampled at the first or
+second ``reg_clk`` edge after ``reg_rst_n`` falls may still be taken and take effect.
+``rp_ack`` may still rise for an access done before the reset acted, at the latest at
+the second ``reg_clk`` edge after ``reg_rst_n`` falls or the third after ``rst_n``
+falls.
 
 .. list-table:: Outcome of each reset
    :header-rows: 1
@@ -603,8 +608,10 @@ First access after a reset
 An access requested in the first ``reg_clk`` cycle after either reset input rises
 waits until both holds are released and is then performed and acknowledged normally.
 The slice takes such a request at most 16 ``reg_clk`` edges after the later of the
-two reset inputs rises. The release of the holds needs ``reg_clk`` to run, and
-lookups do not depend on it.
+two reset inputs rises. After power-up, ``rst_n`` is released only after ``reg_clk``
+has given at least three rising edges with ``reg_rst_n`` low. After that, ``reg_clk``
+may stop while the port is idle (``rp_req`` and ``rp_ack`` 0), also across a core
+reset. Lookups do not depend on it, and the port resumes when it runs.
 
 When both resets are asserted together, the outcome does not depend on the order in
 which they are released.
