@@ -300,10 +300,13 @@ doc/images/castlebar_lpm.png: $(BUILD)/castlebar_lpm/castlebar_lpm.png
 # streams for each configuration. The sign-off runs are started directly, not
 # through make. All five power-windows checks share machine-wide slots: at
 # most SIGNOFF_WINDOWS_SLOTS bench processes, SIGNOFF_WINDOWS_BUILDS compilers
-# among them, and a compiler starts only with 10 GB free. In S08, five chains
-# with a check at 3 workers each oversubscribed the 15 cores while the tops
-# ran, and the derivative's check, held back until the other four had ended,
-# ran alone at 3 workers past the session's end. SIGNOFF_FLAGS=--record renews
+# among them, and a compiler starts only with 12 GB free. The compilers are
+# the kernel's first choice when memory runs out, and a compiler so stopped is
+# started again; in S09 five compilers beside the five top sign-off runs took
+# the memory, and the kernel stopped castlebar_lpm_lp's sign-off run. In S08,
+# five chains with a check at 3 workers each oversubscribed the 15 cores while
+# the tops ran, and the derivative's check, held back until the other four had
+# ended, ran alone at 3 workers past the session's end. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv; SIGNOFF_FLAGS=--release makes all nine runs the release
 # bars' runs. The patched copies of releases 1.1, 1.3 and 1.4 are made first,
 # because the other configurations' tile sign-off runs their bench.
@@ -319,9 +322,9 @@ SIGNOFF_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs
   handoff-check-test
 SIGNOFF_WINDOWS := power-windows
 SIGNOFF_WINDOWS_SLOTS ?= 10
-SIGNOFF_WINDOWS_BUILDS ?= 5
+SIGNOFF_WINDOWS_BUILDS ?= 4
 SIGNOFF_WINDOWS_LOAD = POWER_WINDOWS_THREADS=8 POWER_WINDOWS_SLOTS="POWER_SLOTS_DIR=$(abspath $(BUILD))/power_slots \
-  POWER_SLOTS=$(SIGNOFF_WINDOWS_SLOTS) POWER_BUILD_SLOTS=$(SIGNOFF_WINDOWS_BUILDS) POWER_BUILD_FREE_GB=10"
+  POWER_SLOTS=$(SIGNOFF_WINDOWS_SLOTS) POWER_BUILD_SLOTS=$(SIGNOFF_WINDOWS_BUILDS) POWER_BUILD_FREE_GB=12"
 SIGNOFF_ECO_OWN := eco1-netlist-check eco1-netlist-equivalence eco1-equivalence-test eco1-picture eco1-bench-test
 SIGNOFF_ECO_BESIDE := top-figures top-layout-check flat-timing scan-shift top-synth-equivalence handoff-sdc
 SIGNOFF_ECO_AFTER := targets flat-ir ir-banks ir-maps tile-ir virus-power power-runs handoff handoff-check \
