@@ -625,6 +625,29 @@ produced that figure. Runs with a record of their own are linked below the table
      - -
      - release bars PASS for all nine, 1.4's figures for tile / top; four power-windows
        checks stopped, so not exit 0; commit 6073b10
+   * - S09
+     - all nine configurations
+     - make signoff SIGNOFF_FLAGS=--release; stopped during the top sign-off runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - out of memory with five compilers beside five top sign-off runs; the kernel
+       stopped castlebar_lpm_lp's run; four tiles PASS, 1.3's on its patched RTL;
+       commit f45f1e4
+   * - S10
+     - all nine configurations
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout
+     - +28.2 / +116.2
+     - 0
+     - +12.4 / +9.4
+     - -
+     - 0
+     - -
+     - exit 0 in 12,729 s; release bars PASS for all nine, S08's DEFs; 1.4's power
+       windows 2.71 / 1.02 / 1.96; compiler slots widened by hand once; commit 2f418b0
 
 Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04),
 ``T06_match_gate_groups.rst``, ``T09_tile_routed.rst`` (T07 to T09),
@@ -637,7 +660,8 @@ Records: ``T02_isolation.rst`` (T01, T02), ``T04_scan_chain_ends.rst`` (T03, T04
 ``L01_power_account.rst``, ``L02_router_correlation.rst``, ``L03_power_test_trial.rst``,
 ``L04_layout_levers.rst``, ``L05_store_gate.rst``, ``L06_scan_shift_gates.rst``,
 ``S06_closing_run.rst``, ``S07_closing_run.rst``, ``F12_vss_drop.rst``, ``M03_bench_48.rst``,
-``D01_derivative_layout.rst`` (D01 to D04), ``S08_closing_run.rst``.
+``D01_derivative_layout.rst`` (D01 to D04), ``S08_closing_run.rst``,
+``S09_closing_run.rst``, ``S10_closing_run.rst``.
 
 The releases, with the commits of their layouts and documents, their closing runs,
 verdicts and open items, and the figures of each release's closing run, are in

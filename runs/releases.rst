@@ -73,18 +73,18 @@ not repeated below.
        1.06 times; S07 rebuilt 1.0.1 unchanged and signed off 1.1 and 1.2 again with
        the release bars
    * - 1.4
-     - 6073b10 (S08)
-     - the commit that records S08
-     - S08
+     - 2f418b0 (S10); S08 from 6073b10 with the same layouts
+     - the commit that records S10
+     - S10, after S08 and S09
      - PASS, 28 passed / PASS, 30 passed (``lpm_tile_48`` / ``castlebar_lpm_48``),
        release bars
      - PASS, 28 passed / PASS, 30 passed
-     - none in ``signoff/pending``; the plan was reviewed after the first layout runs;
-       the bench reads back no present entry after the writes to absent ones; the
-       tile catches 26 of 30 mutants by the top bench alone; S08 rebuilt 1.0.1
-       unchanged and signed off 1.1, 1.2 and 1.3 again with the release bars; S08 did
-       not exit 0, since the power-windows checks of 1.0.1 to 1.3 were stopped
-       unfinished and 1.4's did not end within the session; release 1.4 is not closed
+     - none in ``signoff/pending``; S10 exited 0 (S08 and S09 did not finish); the
+       plan was reviewed after the first layout runs; the bench reads back no present
+       entry after the writes to absent ones; the tile catches 26 of 30 mutants by the
+       top bench alone; the top's cells' virus margin is 1.02 times; S10 rebuilt 1.0.1
+       unchanged and signed off 1.1, 1.2 and 1.3 again with the release bars, 1.3's
+       tile on its patched RTL
 
 Release 1.4
 -----------
@@ -107,8 +107,16 @@ releases 1.0.1 to 1.3 with the routed DEF digests of S07. Closing run S08 (commi
 6073b10) built all nine configurations as one command, and every configuration
 passed the release bars, but the power-windows checks of releases 1.0.1 to 1.3 were
 stopped unfinished so that 1.4's could run, 1.4's did not end within the session, and
-the command did not exit 0 (``S08_closing_run.rst``). Release 1.4 is not closed until a closing run passes
-as one command.
+the command did not exit 0 (``S08_closing_run.rst``). The streams were replanned: the
+power-windows benches compile while the tops' sign-off runs, within machine-wide
+slots. Closing run S09 (commit f45f1e4) ran out of memory with five compilers beside
+the five top sign-off runs and was stopped (``S09_closing_run.rst``); the compilers
+then took half the memory and became the kernel's first choice. Closing run S10
+(commit 2f418b0) built all nine configurations, passed the release bars in all nine
+and every project check, and exited 0 in 12,729 s, with the nine routed DEFs of S08;
+one scheduling step was taken by hand during it (``S10_closing_run.rst``). Its
+power windows gave 1.4 margins of 2.71 at the tile, 1.02 at the top's cells and 1.96
+at the slice.
 
 .. list-table:: Figures of release 1.2 from S07, whose layouts S08 rebuilt unchanged (the README gives 1.1, 1.3 and 1.4)
    :header-rows: 1
@@ -190,6 +198,19 @@ changes only records, documents and pictures against 04b1c6e), with the disk fre
 beforehand, did the same as one command in 9,104 s and exited 0: all seven
 configurations passed the release bars, every project check passed, and 1.3's figures
 equal S06's (``S07_closing_run.rst``).
+
+Until commit 543ab3f the design description of ``lpm_tile_lp`` and the tile model of
+``castlebar_lpm_lp``'s sign-off named release 1.1's tile sources, without the store's
+clock gate, so the RTL-side checks of 1.3's tile (bench, coverage, mutants, design,
+structure and sign-off's rtl check) ran on 1.1's tile; the project's own equivalence
+check did prove the 1.3 netlist against the patched RTL. From S10 on, both name the
+patched copy, and S10's sign-off of both levels with the release bars passed on the
+layouts of S07: the tile's mutants 27 of 30 and 19 of 20 by the top bench, lines 70
+of 70, branches 19 of 19, sign-off's rtl check 40 of 40 outputs and 4,940 of 4,940
+registers proved; the top's mutants 28 of 30 and 20 of 20, lines 476 of 480 and
+branches 184 of 189; the equivalence checker 838 of 838 points at the tile and 1,318
+of 1,318 at the top. The tile's four surviving mutants have no test
+(``S10_closing_run.rst``).
 
 Release 1.2
 -----------
@@ -557,6 +578,12 @@ stood after S03.
   M5, as the pin tables and sign-off hold; the later step that puts them on M5 was not
   traced. The tile views of 1.4 are named ``lpm_tile`` like
   the 64-entry tile's.
+- Release 1.3's tile, judged on its patched RTL since S10, catches 27 of 30 mutants
+  and 19 of 20 in control logic by the top bench; the survivors (``u_key_pipe.valid[1]``
+  stuck at 1, the reset of ``u_key_pipe.valid`` stuck at 0, entry 61's control-field
+  write enable with ``selected`` stuck at 1, and entry 54's ``selected`` with
+  ``write`` stuck at 1) have no test. Release 1.4's top cells' virus margin over
+  other runs' windows is 1.02 times.
 - Run F12's cause of 1.3's flat VSS rise, the clock buffer of ``u_cnt_ram0`` 1.13 um
   past its rail's last via stack, was not moved in 1.3.
 
